@@ -1,0 +1,239 @@
+Springhare-PEQ interface
+========================
+
+This document gives what is seen at the ports of ``peq_slice`` and of its lane
+partition ``peq_lane``, the register map, the data formats and the outcome
+wherever two requests can meet. The arithmetic that produces the output samples
+is defined in the specification (Datapath arithmetic). Cycles are core_clk
+cycles unless stated otherwise.
+
+Top-level ports
+---------------
+
+Lane inputs (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 0 is XI, lane 1 is XQ, lane 2 is YI and lane 3 is YQ. Each lane has the
+same ports, shown here for lane N.
+
+=================== ===== ====== ==================================================
+Port                Dir   Width  Description
+=================== ===== ====== ==================================================
+fwd_clkN            in    1      forwarded clock, 562.5 MHz, data on both edges
+laneN_data          in    12     one sample pair on each fwd_clkN edge
+laneN_frame         in    1      frame marker, high with pair 0 of every block
+=================== ===== ====== ==================================================
+
+A pair carries two 6-bit two's complement samples: ``laneN_data[5:0]`` is the
+earlier sample (index 2p) and ``laneN_data[11:6]`` the later one (2p+1). The
+pair on a rising edge precedes the pair on the following falling edge. A block
+is 68 pairs (136 samples); the frame marker is high with pair 0 and low with
+pairs 1 to 67. Data is valid from 300 ps before to 300 ps after every edge at
+the pins. The lanes are frequency-locked to core_clk at an unknown phase, and
+may arrive up to 4 pairs (4 UI) apart.
+
+Core clock, reset and output (north and east edges)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ==================================================
+Port                Dir   Width  Description
+=================== ===== ====== ==================================================
+core_clk            in    1      core clock, 1.125 GHz
+core_rst_n          in    1      core reset, active low, asynchronous to core_clk
+out_valid           out   1      high for beats 4 to 67 of every block
+out_data            out   80     two output samples of four 10-bit components
+fec_trigger         in    1      freeze request from the FEC, sampled on core_clk
+=================== ===== ====== ==================================================
+
+``out_data[40*s + 10*c +: 10]`` holds sample s of the beat (0 is the earlier)
+and component c (0 X real, 1 X imaginary, 2 Y real, 3 Y imaginary). out_data is
+zero whenever out_valid is low. There is no backpressure.
+
+AXI4-Lite slave (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ==================================================
+Port                Dir   Width  Description
+=================== ===== ====== ==================================================
+axi_clk             in    1      562.5 MHz, rising edges aligned with every second
+                                 core_clk rising edge
+axi_rst_n           in    1      AXI reset, active low, asynchronous to axi_clk
+s_axi_awaddr        in    16     write address (byte address, bits 1:0 ignored)
+s_axi_awvalid       in    1
+s_axi_awready       out   1
+s_axi_wdata         in    32
+s_axi_wstrb         in    4
+s_axi_wvalid        in    1
+s_axi_wready        out   1
+s_axi_bresp         out   2      OKAY (0), SLVERR (2) or DECERR (3)
+s_axi_bvalid        out   1
+s_axi_bready        in    1
+s_axi_araddr        in    16     read address (byte address, bits 1:0 ignored)
+s_axi_arvalid       in    1
+s_axi_arready       out   1
+s_axi_rdata         out   32
+s_axi_rresp         out   2      OKAY (0), SLVERR (2) or DECERR (3)
+s_axi_rvalid        out   1
+s_axi_rready        in    1
+=================== ===== ====== ==================================================
+
+Scan (south edge)
+~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ==================================================
+Port                Dir   Width  Description
+=================== ===== ====== ==================================================
+scan_clk            in    1      100 MHz tester clock, used in shift mode only
+test_mode           in    1      1 selects scan_clk at every clock root
+scan_en             in    1      1 shifts the scan chains
+scan_in             in    24     chains 4N to 4N+3 run through lane N, 16 to 23
+                                 through the top
+scan_out            out   24
+=================== ===== ====== ==================================================
+
+test_mode and scan_en are 0 in functional mode and 1 in shift mode.
+
+Register map
+------------
+
+Every register is 32 bits wide and is accessed with full words. A write with
+``s_axi_wstrb`` other than ``4'hF`` changes nothing and gets SLVERR. An address
+that no row below covers gets DECERR. Reserved bits read as 0.
+
+======= ================ ==== ===========================================================
+Offset  Name             Type Fields
+======= ================ ==== ===========================================================
+0x0000  ID               RO   [31:0] 0x5045_5131
+0x0004  CONTROL          RW   [3:0] LANE_RESET, one bit per lane; 1 holds the lane in reset
+0x0008  STATUS           RO   [0] ALIGNED, [7:4] lane running, [11:8] lane parked,
+                              [15:12] lane marker error (sticky until that lane is reset),
+                              [16] LOADING, [17] SWITCH_PENDING, [18] FROZEN, [19] ARMED
+0x000C  KERNEL_SELECT    RW   write [3:0]: set to load and switch to;
+                              read [3:0] active set, [11:8] last requested set
+0x0010  HISTORY_CONTROL  RW   write 1 to [0] RELEASE; read [0] FROZEN, [1] ARMED,
+                              [7:4] LAST_SLOT, the ring slot (0 to 14) of the last block kept
+0x0014  BANK_COMMIT      WO   write [5:0]: writes the staging row to that kernel-bank row;
+                              reads return 0
+0x0020  STAGING0..7      RW   the 256-bit staging row, word w at 0x0020 + 4w
+0x1000  KERNEL_BANK      RO   row r (0 to 63), word w (0 to 7) at 0x1000 + 32r + 4w
+0x4000  HISTORY          RO   ring position p (0 to 1019), word w (0 to 3) at
+                              0x4000 + 16p + 4w; only while FROZEN
+======= ================ ==== ===========================================================
+
+Word w of a 256-bit or 128-bit row is bits ``[32w+31:32w]``. A write to a
+read-only window gets SLVERR and changes nothing, and so does a write to ID or
+STATUS.
+
+Kernel sets
+~~~~~~~~~~~
+
+The kernel bank holds 16 sets. Set s starts at bank row 4s. Its word u
+(0 to 4T+2, where T is the tap count) is word ``u mod 8`` of row ``4s + u div 8``.
+
+========== ===========================================================================
+Words      Contents
+========== ===========================================================================
+0 to 4T-1  lane ``u div T``, lane word ``u mod T``
+4T         layer two: bytes gxx_re, gxx_im, gxy_re, gxy_im (byte 0 first)
+4T+1       layer two: bytes gyx_re, gyx_im, gyy_re, gyy_im
+4T+2       [2:0] activation shift, [5:3] requantizing shift, [9:6] output shift
+========== ===========================================================================
+
+Byte j of a word is bits ``[8j+7:8j]``. Lane byte i (word ``i div 4``, byte
+``i mod 4``, i from 0 to 4T-1) is the weight of kernel ``i div T`` at tap
+``i mod T``. At T = 5 a set is 23 words in three rows.
+
+History ring
+~~~~~~~~~~~~
+
+The ring holds 1,020 rows, 15 slots of one block each. Ring position p is row
+``p mod 256`` of history macro ``p div 256``, and slot n holds positions 68n to
+68n+67. The row at position ``68n + k`` holds the input pairs of block position
+k and the output beat made from them.
+
+=========== ====================================================================
+Bits        Contents
+=========== ====================================================================
+[47:0]      input pair of lane l at ``[12l+11:12l]``, as read from its buffer
+[127:48]    the out_data value for that pair's beat (zero for beats 0 to 3)
+=========== ====================================================================
+
+Operation
+---------
+
+Alignment
+~~~~~~~~~
+
+After reset each lane hunts for a frame marker, discarding up to two pairs a
+cycle, and parks with the marker pair at the head of its elastic buffer. The
+common start is given 8 cycles after the last lane parks, provided that all
+four parked within 8 cycles of the first. Otherwise the parked lanes are
+released and hunt for their next marker. From the start on, every lane reads
+one pair a cycle with no stall, so the latency from the pins to out_data is
+fixed for the run. STATUS.ALIGNED is then 1. A lane that finds its marker
+missing at block position 0, or present elsewhere, sets its marker-error bit.
+
+The first out_valid of a run comes with beat 4 of the first block. The
+latency from a pair's read out of its elastic buffer to the output register is
+10 cycles (11 register stages).
+
+Kernel switch
+~~~~~~~~~~~~~
+
+A write of set s to KERNEL_SELECT starts the loader, which copies set s from
+the kernel bank into the shadow registers (LOADING is 1). The switch is then
+pending (SWITCH_PENDING is 1) until it takes effect at the next block boundary:
+every kept output of a block is made with one set. While no lane runs, the
+switch takes effect at once. After reset, every weight and shift is 0 and the
+active set reads 0.
+
+History and freeze
+~~~~~~~~~~~~~~~~~~
+
+While aligned and not frozen, the ring writes one row a cycle. A cycle with
+fec_trigger high arms the freeze (ARMED is 1). The ring then writes up to the
+last beat of the block being written and stops, FROZEN is set, and LAST_SLOT
+names that block's slot. The ring then holds 15 complete blocks, the oldest in
+the slot after LAST_SLOT. A write of 1 to HISTORY_CONTROL.RELEASE clears
+FROZEN, and recording starts again at slot 0 with the next beat 0.
+
+Where requests meet
+-------------------
+
+=============================================== ================================================
+Case                                            Outcome
+=============================================== ================================================
+AXI read and write arrive in the same cycle     Accesses execute one at a time. With both
+                                                waiting, the kind not served last goes first.
+AXI access to KERNEL_BANK or BANK_COMMIT while  It waits until the loader has finished, so the
+the loader runs                                 set being loaded is the bank as it stood when
+                                                the load started.
+BANK_COMMIT to a row of the set being loaded    As above: the load reads the old row.
+KERNEL_SELECT while LOADING or SWITCH_PENDING   SLVERR, and the request is dropped.
+HISTORY read while not FROZEN                   SLVERR, rdata 0.
+HISTORY read at p of 1020 or more               SLVERR, rdata 0.
+fec_trigger while ARMED or FROZEN               Ignored.
+RELEASE while not FROZEN                        Ignored (OKAY).
+Lane reset while the other lanes run            The other lanes run on with unchanged latency.
+                                                The reset lane contributes zero samples until it
+                                                rejoins at pair 0 of a later block.
+=============================================== ================================================
+
+Resets
+------
+
+============ ===================================== ===========================================
+Reset        Minimum length                        What it resets
+============ ===================================== ===========================================
+core_rst_n   16 core_clk cycles, with fwd_clk0..3  every core_clk register, the lanes' write
+             running                               sides, the AXI slave's core side
+axi_rst_n    8 axi_clk cycles                      the AXI front end in axi_clk
+LANE_RESET   none (the lane holds itself in reset  that lane's write side, read side and
+             until its write side has acknowledged) alignment state, not its kernels
+============ ===================================== ===========================================
+
+During core reset the AXI slave accepts no access (ready signals low), and an
+access already accepted is answered with SLVERR. After axi_rst_n alone, the
+front end keeps its ready signals low until the core side has dropped any
+access and response left from before the reset, so no old response is
+returned.

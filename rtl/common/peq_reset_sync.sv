@@ -1,0 +1,20 @@
+// Reset synchronizer
+
+module peq_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Both edges of the raw reset are synchronized, since it may change at any time
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
+  end
+
+  assign sync_rst_n = stage2;
+
+endmodule

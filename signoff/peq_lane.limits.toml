@@ -1,0 +1,29 @@
+# Springhare-PEQ lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000                      # twice the partition's estimate of 23,000
+
+# Clocks by mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.8889                 # 1.125 GHz
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["fwd_clk"]
+modes = ["func"]
+period_ns = 1.7778                 # 562.5 MHz, data on both edges
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0                   # arrives on the core_clk pin in shift
+uncertainty_ns = [0.010, 0.250]
+
+[limits]
+ir_drop_pct = 0.5                  # the partition's share of the 3 % per rail
+
+[routing]
+top_layer = "M5"
