@@ -96,9 +96,12 @@ test_mode and scan_en are 0 in functional mode and 1 in shift mode.
 Register map
 ------------
 
-Every register is 32 bits wide and is accessed with full words. A write with
-``s_axi_wstrb`` other than ``4'hF`` changes nothing and gets SLVERR. An address
-that no row below covers gets DECERR. Reserved bits read as 0.
+Every register is 32 bits wide and is accessed with full words. The address is
+decoded first: an address that no row below covers gets DECERR, whatever the
+strobes. A write with ``s_axi_wstrb`` other than ``4'hF`` to a covered address
+changes nothing and gets SLVERR. Reserved bits read as 0 and are ignored on
+writes. Every register resets to 0 (CONTROL, STAGING, KERNEL_SELECT, LAST_SLOT
+and the status bits), except ID.
 
 ======= ================ ==== ===========================================================
 Offset  Name             Type Fields
@@ -117,12 +120,14 @@ Offset  Name             Type Fields
 0x0020  STAGING0..7      RW   the 256-bit staging row, word w at 0x0020 + 4w
 0x1000  KERNEL_BANK      RO   row r (0 to 63), word w (0 to 7) at 0x1000 + 32r + 4w
 0x4000  HISTORY          RO   ring position p (0 to 1019), word w (0 to 3) at
-                              0x4000 + 16p + 4w; only while FROZEN
+                              0x4000 + 16p + 4w, up to 0x7FFF; only while FROZEN
 ======= ================ ==== ===========================================================
 
 Word w of a 256-bit or 128-bit row is bits ``[32w+31:32w]``. A write to a
 read-only window gets SLVERR and changes nothing, and so does a write to ID or
-STATUS.
+STATUS. A read of BANK_COMMIT returns 0 with OKAY. KERNEL_BANK covers 0x1000 to
+0x17FF; HISTORY covers 0x4000 to 0x7FFF, and a read at a position of 1020 to
+1023 gets SLVERR.
 
 Kernel sets
 ~~~~~~~~~~~
@@ -170,8 +175,13 @@ common start is given 8 cycles after the last lane parks, provided that all
 four parked within 8 cycles of the first. Otherwise the parked lanes are
 released and hunt for their next marker. From the start on, every lane reads
 one pair a cycle with no stall, so the latency from the pins to out_data is
-fixed for the run. STATUS.ALIGNED is then 1. A lane that finds its marker
-missing at block position 0, or present elsewhere, sets its marker-error bit.
+fixed for the run. STATUS.ALIGNED is then 1, and it stays 1 while any lane
+runs. The common start needs all four lanes, so a lane held in LANE_RESET
+holds the start back. If every lane stops running, the alignment starts over.
+A lane that finds its marker missing at block position 0, or present
+elsewhere, sets its marker-error bit, which core reset and that lane's reset
+clear. A lane reset alone parks again and is started so that its pair 0 is
+read together with block position 0 of the running lanes.
 
 The first out_valid of a run comes with beat 4 of the first block. The
 latency from a pair's read out of its elastic buffer to the output register is
@@ -183,18 +193,23 @@ Kernel switch
 A write of set s to KERNEL_SELECT starts the loader, which copies set s from
 the kernel bank into the shadow registers (LOADING is 1). The switch is then
 pending (SWITCH_PENDING is 1) until it takes effect at the next block boundary:
-every kept output of a block is made with one set. While no lane runs, the
-switch takes effect at once. After reset, every weight and shift is 0 and the
-active set reads 0.
+every kept output of a block is made with one set. SWITCH_PENDING falls, and
+the active set in KERNEL_SELECT changes, when the last of the top's fields has
+swapped, 7 cycles after the lanes. While no lane runs, the switch takes effect
+at once. A refused request leaves the last requested set unchanged. After
+reset, every weight and shift is 0 and the active set reads 0.
 
 History and freeze
 ~~~~~~~~~~~~~~~~~~
 
-While aligned and not frozen, the ring writes one row a cycle. A cycle with
-fec_trigger high arms the freeze (ARMED is 1). The ring then writes up to the
+After core reset the ring records from slot 0, starting with the first beat 0
+after the common start. While aligned and not frozen, the ring writes one row a
+cycle. A cycle with fec_trigger high while the ring records arms the freeze
+(ARMED is 1); fec_trigger is ignored while not aligned. The ring then writes up to the
 last beat of the block being written and stops, FROZEN is set, and LAST_SLOT
 names that block's slot. The ring then holds 15 complete blocks, the oldest in
-the slot after LAST_SLOT. A write of 1 to HISTORY_CONTROL.RELEASE clears
+the slot after LAST_SLOT. If fewer than 15 blocks were recorded since the
+ring started, the slots after LAST_SLOT hold whatever they held before. A write of 1 to HISTORY_CONTROL.RELEASE clears
 FROZEN, and recording starts again at slot 0 with the next beat 0.
 
 Where requests meet
@@ -204,7 +219,8 @@ Where requests meet
 Case                                            Outcome
 =============================================== ================================================
 AXI read and write arrive in the same cycle     Accesses execute one at a time. With both
-                                                waiting, the kind not served last goes first.
+                                                waiting, the kind not served last goes first;
+                                                after reset the read goes first.
 AXI access to KERNEL_BANK or BANK_COMMIT while  It waits until the loader has finished, so the
 the loader runs                                 set being loaded is the bank as it stood when
                                                 the load started.
@@ -222,15 +238,15 @@ Lane reset while the other lanes run            The other lanes run on with unch
 Resets
 ------
 
-============ ===================================== ===========================================
-Reset        Minimum length                        What it resets
-============ ===================================== ===========================================
-core_rst_n   16 core_clk cycles, with fwd_clk0..3  every core_clk register, the lanes' write
-             running                               sides, the AXI slave's core side
-axi_rst_n    8 axi_clk cycles                      the AXI front end in axi_clk
-LANE_RESET   none (the lane holds itself in reset  that lane's write side, read side and
-             until its write side has acknowledged) alignment state, not its kernels
-============ ===================================== ===========================================
+============ ========================================== ===========================================
+Reset        Minimum length                             What it resets
+============ ========================================== ===========================================
+core_rst_n   16 core_clk cycles, with fwd_clk0..3       every core_clk register, the lanes' write
+             running                                    sides, the AXI slave's core side
+axi_rst_n    8 axi_clk cycles                           the AXI front end in axi_clk
+LANE_RESET   none, since the lane holds itself in reset that lane's write side, read side and
+             until its write side has acknowledged      alignment state, not its kernels
+============ ========================================== ===========================================
 
 During core reset the AXI slave accepts no access (ready signals low), and an
 access already accepted is answered with SLVERR. After axi_rst_n alone, the

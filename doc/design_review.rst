@@ -1,0 +1,157 @@
+Springhare-PEQ design review
+============================
+
+The plan was reviewed against the requirements before any design work. Each
+finding was shown with a concrete failing case, and the plan was fixed before
+the specification was written. No requirement was eased. The table gives each
+finding, its fix, and the testbench run (``+test=NAME``) or layout run that
+covers it. The runs are described in the specification (Verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - With one set of kernels common to all lanes, the identity equalizer (hxx = hyy =
+       1, hxy = hyx = 0) gives X real = k0 * (XI + XQ + YI + YQ), so the
+       polarizations can't be separated.
+     - Every lane holds its own four kernels (16 per set), written by the
+       loader with a lane select.
+     - +test=switch, +test=golden
+   * - DR-2
+     - serious
+     - 32 one-pair slots written two pairs per fwd_clk cycle make the Gray
+       pointer step by two. From 2 to 4 (000011 to 000110) the synchronizer
+       can sample 000111 (5), so the read side parks on a stale marker 32
+       pairs off.
+     - 16 entries of two pairs, written once per fwd_clk cycle, so the
+       pointer steps by one. The read side takes one pair per core cycle.
+     - +test=align, +test=workload
+   * - DR-3
+     - serious
+     - XI is 4 pairs ahead of YQ and the hunt starts just after XI's marker of
+       block k. YQ parks on block k and XI on block k+1, 66 pairs later, so
+       YQ's buffer overflows or the lanes run a block apart unnoticed.
+     - The common start is given only if all four lanes park within 8 cycles
+       of the first. Otherwise they are released and park on their next
+       marker.
+     - +test=align
+   * - DR-4
+     - serious
+     - One swap strobe for the whole set. The fields are used at stages 3, 7,
+       8 and 10, so every choice of swap cycle leaves kept beats that mix old
+       layer-one weights with a new output shift (up to 10 samples a switch).
+     - Staged swap. The lanes swap on the strobe and the top's fields 4, 5
+       and 7 cycles later, as beat 0 of the new block reaches each stage.
+     - +test=switch
+   * - DR-5
+     - serious
+     - A ring row paired a cycle's input with the beat leaving in that cycle,
+       which was made 10 rows earlier. Fifteen complete blocks then need
+       1,030 rows of the 1,024, so a freeze keeps only 14.
+     - The 48-bit input record is delayed by the pipeline depth (480 flops),
+       and the ring stops at the block boundary after the trigger.
+     - +test=freeze
+   * - DR-6
+     - serious
+     - The lane reset cleared only the write side. In mid-traffic the write
+       pointer jumps from 23 to 0, three Gray bits change at once, and the
+       read side reads stale entries into X and Y.
+     - The read side and alignment state stay in reset until a synchronized
+       acknowledge from the write side. The lane then parks and rejoins alone
+       at pair 0 of the running block count.
+     - +test=lane_reset
+   * - DR-7
+     - serious
+     - A 15 um capture fence and a 5 um keep-out took 960 of the partition's
+       4,656 um2 for about 30 um2 of cells. The rest would be at 68 to 72 %
+       before taps, tree and repair, where 74 % does not route.
+     - Only the capture flops and their buffers are fenced, in about 2 um,
+       and the keep-out applies to the multiplier array alone.
+     - placement check
+   * - DR-8
+     - serious
+     - fwd_clk through port buffer, scan mux and two buffer levels is 157 ps
+       at SS and 165 ps derated, over 150 ps. core_clk at 350 + 200 ps is
+       577.5 ps derated, only 17.5 ps under 595 ps.
+     - One buffer level after the fwd_clk mux (about 132 ps derated), with
+       the write side on its own branch. The top trunk is budgeted at 300 ps,
+       525 ps derated in all.
+     - signoff timing
+   * - DR-9
+     - minor
+     - The 7 um pin channels, the strip beside the kernel bank and the
+       1.26 um east of H1 and H3 are row segments under 14 um. The stock tap
+       step leaves them untapped, so hold buffers there break the tap
+       distance.
+     - A script taps every short row segment, the logic column is 41 um
+       wide, and H1 and H3 sit flush with the east core edge.
+     - placement check
+   * - DR-10
+     - no fault
+     - The east output delay of 400 ps was read against the clock at the
+       pin, which with 550 ps of insertion gives -75 ps or worse.
+     - None. Port budgets count from the mean clock arrival at the
+       registers, as sign-off holds them, and the budget is met on that
+       basis.
+     - signoff timing
+
+Second review
+-------------
+
+A second review worked through the alignment, kernel switch and reset
+changes of the first. It found four more faults, all fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - serious
+     - A lane that is 4 UI ahead misses its marker at reset. The others are
+       released at about cycle 9 and, read at one pair a cycle, stay 9 pairs
+       behind. Their gap to that lane stays above 8 cycles, so the window
+       never closes and the buffers overflow.
+     - While hunting, the read side discards a whole entry (two pairs) a
+       cycle and checks both halves, so the backlog drains before the next
+       marker.
+     - +test=align
+   * - SR-2
+     - serious
+     - With the start about 3 cycles after the last park, a lane reset alone
+       whose data returns 4 UI later parks after the others have read pair 0.
+       It then waits about 67 cycles with a 32-pair buffer.
+     - The common start is given exactly 8 cycles after the last lane parks,
+       which leaves a rejoining lane room to park in time.
+     - +test=lane_reset
+   * - SR-3
+     - serious
+     - A kernel load requested a few cycles after a block boundary overwrote
+       the top's shadow fields before they had swapped, so the switch took
+       the new set's layer two and shifts.
+     - The loader writes no shadow register between a switch request and the
+       swap of the top's last field, 7 cycles after the lanes.
+     - +test=switch
+   * - SR-4
+     - serious
+     - A reset of only the core domain or only the AXI domain could hang the
+       bus, or return a response to an access made before the reset.
+     - During core reset the slave holds its ready signals low and answers
+       accepted accesses with SLVERR. After an AXI reset, ready stays low
+       until the core side has dropped its old access.
+     - +test=resets
