@@ -220,7 +220,7 @@ Case                                            Outcome
 =============================================== ================================================
 AXI read and write arrive in the same cycle     Accesses execute one at a time. With both
                                                 waiting, the kind not served last goes first;
-                                                after reset the read goes first.
+                                                after reset the write goes first.
 AXI access to KERNEL_BANK or BANK_COMMIT while  It waits until the loader has finished, so the
 the loader runs                                 set being loaded is the bank as it stood when
                                                 the load started.

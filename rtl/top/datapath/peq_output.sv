@@ -87,9 +87,13 @@ module peq_output
     end
   end
 
-  // The data needs no reset: next_valid is low from the second reset cycle on, which clears it
+  // Clear the data with out_valid, so it is zero from the first reset cycle on
   always_ff @(posedge core_clk) begin
-    out_data <= next_valid ? beat : '0;
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= next_valid ? beat : '0;
+    end
   end
 
 endmodule
