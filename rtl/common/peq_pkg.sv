@@ -3,7 +3,7 @@
 package peq_pkg;
 
   // Layer-one taps (3 to 7)
-  localparam int TAPS = 5;
+  localparam int TAPS = 7;
 
   // Lanes and samples
   localparam int LANES = 4;
