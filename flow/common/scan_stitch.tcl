@@ -85,6 +85,17 @@ foreach domain $domains {
   puts "scan: [llength $members($domain)] flops in $domain"
 }
 
+# Start the order with a few flops of the main domain, the last one listed, so
+# that every chain starts and ends on it and the level's scan ports are timed
+# against one clock
+set main_domain [lindex $domains end]
+set lead_count 8
+set main_first [lsearch -index 0 $order $main_domain]
+if {$main_first > 0} {
+  set lead [lrange $order $main_first [expr {$main_first + $lead_count - 1}]]
+  set order [concat $lead [lreplace $order $main_first [expr {$main_first + $lead_count - 1}]]]
+}
+
 # Cut the order into chains of equal length
 set chain_count $::env(SCAN_CHAINS)
 set total [llength $order]
@@ -140,10 +151,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_domain != "" && $domain != $previous_domain} {
       set launch_edge [string index [[$previous_inst getMaster] getName] 3]
       set latch_master [$db findMaster [expr {$launch_edge == "H" ? $::env(LOCKUP_LATCH) : $::env(LOCKUP_LATCH_HIGH)}]]
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latch_count"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_net_$chain"]
+      set net [odb::dbNet_create $block "scan_lockup_net_${chain}_$latch_count"]
       [$latch findITerm Q] connect $net
       lassign [$previous_inst getLocation] x y
       $latch setLocation $x $y
