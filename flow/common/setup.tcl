@@ -42,10 +42,36 @@ proc read_constraints {} {
 proc check_constraints {} {
   with_output_to_variable messages { set clean [check_setup -verbose] }
   puts -nonewline $messages
-  if {!$clean} {
+  if {$clean} {
+    puts "check_setup: clean"
+    return
+  }
+
+  # Accept only the level's asynchronous inputs and their synchronizers'
+  # first stages, which the constraints bound with set_max_delay alone
+  set allowed [expr {[info exists ::env(ASYNC_NAMES)] ? $::env(ASYNC_NAMES) : {}}]
+  set open 0
+  set listed 0
+  foreach line [split $messages "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    incr listed
+    set matched 0
+    foreach pattern $allowed {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      puts "check_setup: $name is not a listed asynchronous input or synchronizer"
+      incr open
+    }
+  }
+  if {$open > 0 || $listed == 0} {
     error "constraints: check_setup found unconstrained or unclocked endpoints"
   }
-  puts "check_setup: clean"
+  puts "check_setup: clean apart from $listed listed asynchronous inputs and synchronizer stages"
 }
 
 # Apply the kit's wire values and the level's routing layers

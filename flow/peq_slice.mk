@@ -1,0 +1,105 @@
+# Top level layout settings and stages
+
+SLICE_DIR = build/peq_slice
+SLICE_KEYS = $(SLICE_DIR)/keys
+SLICE_NETLIST ?= $(SLICE_DIR)/synth/peq_slice.v
+SLICE_SDC = constraints/peq_slice_func.sdc
+SLICE_LANE_LEF ?= build/peq_lane/views/peq_lane.lef
+SLICE_LANE_LIB ?= build/peq_lane/views/peq_lane_slow.lib
+SLICE_SCRIPTS = $(wildcard flow/peq_slice/*.tcl)
+
+# Macro views, after the kit's cells
+SLICE_LEFS = $(CELL_LEFS) $(KIT_LEF_DIR)/fakeram7_64x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef \
+  $(abspath $(SLICE_LANE_LEF))
+SLICE_LIBS = $(SLOW_LIBS) $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeram_256x128.lib \
+  $(abspath $(SLICE_LANE_LIB))
+
+# Floorplan
+SLICE_THREADS = 4
+SLICE_TAP_DISTANCE = 25
+SLICE_SIGNAL_LAYERS = M2-M7
+SLICE_CLOCK_LAYERS = M4-M7
+
+# Placement
+# The top's rows are about a quarter full. A target density of 0.6 keeps
+# each unit's logic together near the macro pins that it serves.
+SLICE_PLACE_DENSITY = 0.6
+
+# Scan
+# Chains 16 to 23 run through the top's own flops. core_clk is listed last,
+# which makes every chain start and end on one of its flops, and the scan
+# ports are then timed against one clock.
+SLICE_SCAN_FIRST_PORT = 16
+SLICE_SCAN_CHAINS = 8
+SLICE_SCAN_DOMAINS = axi_clk core_clk
+SLICE_SCAN_BAND = 2.16
+SLICE_SYNC_FIRST_STAGE = *stage1*
+
+# Reports
+SLICE_WORST_PATHS = 20
+
+# Inputs bounded by set_max_delay alone, which the timing check accepts: the
+# two resets and their synchronizers' first stages, and scan_clk, which is a
+# clock only in shift mode
+SLICE_ASYNC_NAMES = core_rst_n axi_rst_n scan_clk *_reset_sync.stage1*/D
+
+# Settings that the top's stage scripts read
+SLICE_ENV = TOP=peq_slice THREADS=$(SLICE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SLICE_LEFS)" RC_FILE=$(RC_FILE) SLOW_LIBS="$(SLICE_LIBS)" \
+  SDC_FILES=$(SLICE_SDC) SITE=$(SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(SLICE_TAP_DISTANCE) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" PORT_BUFFER=$(PORT_BUFFER) LOCKUP_LATCH=$(LOCKUP_LATCH) \
+  LOCKUP_LATCH_HIGH=$(LOCKUP_LATCH_HIGH) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) PLACE_DENSITY=$(SLICE_PLACE_DENSITY) \
+  SCAN_FIRST_PORT=$(SLICE_SCAN_FIRST_PORT) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
+  SCAN_DOMAINS="$(SLICE_SCAN_DOMAINS)" SCAN_BAND=$(SLICE_SCAN_BAND) \
+  SYNC_FIRST_STAGE="$(SLICE_SYNC_FIRST_STAGE)" WORST_PATHS=$(SLICE_WORST_PATHS) \
+  ASYNC_NAMES="$(SLICE_ASYNC_NAMES)" \
+  FLOW_DIR=$(FLOW_DIR) LEVEL=peq_slice LEVEL_DIR=$(abspath $(SLICE_DIR)) \
+  SYNTH_NETLIST=$(abspath $(SLICE_NETLIST)) TRACKS_FILE=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SLICE_SETTINGS = "$(PNR_VERSION)" $(SLICE_ENV)
+SLICE_PNR = cd $(SLICE_DIR) && $(SLICE_ENV) $(PNR)
+
+.PHONY: slice-floorplan slice-place
+
+slice-floorplan: $(SLICE_DIR)/floorplan.odb
+slice-place: $(SLICE_DIR)/placed.odb $(SLICE_DIR)/timing.txt $(SLICE_DIR)/placed.png
+
+# Floorplan, with the scan flops swapped in
+$(SLICE_KEYS)/floorplan.key: $(SLICE_NETLIST) FORCE
+	@$(STAGE_KEY) $@ $(SLICE_NETLIST) $(SLICE_LANE_LEF) $(SLICE_LANE_LIB) $(SLICE_SDC) $(SLICE_SCRIPTS) \
+	  flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl -- $(SLICE_SETTINGS)
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_KEYS)/floorplan.key
+	@echo "== floorplan of peq_slice"
+	@$(SLICE_PNR) $(FLOW_DIR)/common/floorplan.tcl > floorplan.log 2>&1 || { tail -20 floorplan.log; exit 1; }
+	@grep -E '^(floorplan|scan):' $(SLICE_DIR)/floorplan.log
+
+# Global placement, scan chains, repair and detailed placement
+$(SLICE_KEYS)/place.key: $(SLICE_DIR)/floorplan.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/floorplan.odb $(SLICE_SDC) $(SLICE_SCRIPTS) flow/common/setup.tcl \
+	  flow/common/scan_stitch.tcl -- $(SLICE_SETTINGS)
+
+$(SLICE_DIR)/placed.odb: $(SLICE_KEYS)/place.key
+	@echo "== placement of peq_slice"
+	@$(SLICE_PNR) $(FLOW_DIR)/peq_slice/place.tcl > place.log 2>&1 || { tail -20 place.log; exit 1; }
+	@grep -E '^(place|scan):' $(SLICE_DIR)/place.log
+
+# Placed timing at the slow corner
+$(SLICE_KEYS)/timing.key: $(SLICE_DIR)/placed.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/placed.odb $(SLICE_SDC) flow/common/setup.tcl flow/common/timing.tcl \
+	  -- $(SLICE_SETTINGS)
+
+$(SLICE_DIR)/timing.txt: $(SLICE_KEYS)/timing.key
+	@echo "== placed timing of peq_slice"
+	@$(SLICE_PNR) $(FLOW_DIR)/common/timing.tcl > timing.log 2>&1 || { tail -40 timing.log; exit 1; }
+	@cat $@
+
+# Picture, drawn from the DEF by OpenROAD
+$(SLICE_KEYS)/picture.key: $(SLICE_DIR)/placed.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/placed.def flow/common/picture.tcl -- $(TECH_LEF) $(SLICE_LEFS)
+
+$(SLICE_DIR)/placed.png: $(SLICE_KEYS)/picture.key
+	@echo "== picture of peq_slice"
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SLICE_LEFS)" LEVEL_DIR=$(abspath $(SLICE_DIR)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/picture.log; exit 1; }

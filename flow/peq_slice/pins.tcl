@@ -1,0 +1,102 @@
+# peq_slice pin order
+
+set block [ord::get_db_block]
+
+# Find the macros
+proc macro_boxes {master} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend boxes [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  lsort -dictionary -index 0 $boxes
+}
+set lane_boxes [macro_boxes peq_lane]
+set history_boxes [macro_boxes fakeram_256x128]
+set logic_x0 [ord::dbu_to_microns [[lindex $lane_boxes 0 1] xMax]]
+set history_x0 [ord::dbu_to_microns [[lindex $history_boxes 0 1] xMin]]
+set band_y0 [ord::dbu_to_microns [[lindex $history_boxes 3 1] yMax]]
+set band_y1 [ord::dbu_to_microns [[lindex $history_boxes 1 1] yMin]]
+
+# Place the lane pins on the west edge
+# Each top pin is put level with the partition pin that it feeds, so the
+# lane's wires cross the west strip straight and alike. The partition must
+# already have fwd_clk in the middle of its 13 data pins.
+foreach pair $lane_boxes {
+  set lane_inst [$block findInst [lindex $pair 0]]
+  regexp {(\d+)$} [$lane_inst getName] -> lane
+  set data_ys {}
+  foreach iterm [$lane_inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^lane_data\[(\d+)\]$} $pin -> bit]} {
+      set port "lane${lane}_data\[$bit\]"
+    } elseif {$pin eq "lane_frame"} {
+      set port lane${lane}_frame
+    } elseif {$pin eq "fwd_clk"} {
+      set port fwd_clk$lane
+    } else {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$pin eq "fwd_clk"} {
+      set clock_y $y
+    } else {
+      lappend data_ys $y
+    }
+    place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
+  }
+  set above 0
+  foreach y $data_ys {
+    if {$y > $clock_y} {
+      incr above
+    }
+  }
+  if {[llength $data_ys] != 13 || $above < 6 || $above > 7} {
+    error "pins: [$lane_inst getName]: fwd_clk has $above of [llength $data_ys] data pins above it, not the middle"
+  }
+}
+
+# Collect ports by pattern
+proc ports {args} {
+  set names {}
+  foreach pattern $args {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {$matched eq ""} {
+      error "pins: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# Put AXI, clocks and resets on the north edge, over the logic column
+set north [ports s_axi_aw* s_axi_w* s_axi_b* axi_clk axi_rst_n core_clk core_rst_n s_axi_ar* s_axi_r*]
+set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $logic_x0 $history_x0]
+set_io_pin_constraint -pin_names $north -group -order
+
+# Put the output stream and FEC trigger on the east edge, in the middle band
+set east [ports fec_trigger out_valid out_data*]
+set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $band_y0 $band_y1]
+set_io_pin_constraint -pin_names $east -group -order
+
+# Put scan on the south edge, under the logic column
+set south [ports scan_clk test_mode scan_en scan_in* scan_out*]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" $logic_x0 $history_x0]
+set_io_pin_constraint -pin_names $south -group -order
+
+# Check that every port has a side
+set sided [concat $north $east $south [ports fwd_clk* lane*]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $sided [$bterm getName]] < 0} {
+    error "pins: port [$bterm getName] has no side in the pin order"
+  }
+}
+
+place_pins -hor_layers M4 -ver_layers M5
