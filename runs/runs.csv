@@ -1,0 +1,7 @@
+record,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+first_synthesis,peq_lane,synthesis T=5,work,,,,,,1301.4
+first_synthesis,peq_lane,synthesis T=7,a4583e7,,,,,,1634.5
+first_synthesis,peq_slice,synthesis,a4583e7,,,,,,2593.4
+placement,peq_lane,placement,226987f,38.3,0,-4.4,,,1844.1
+placement,peq_slice,placement (first stitching),work,-60.4,-92.7,,,,
+placement,peq_slice,placement,226987f,38.8,0,0.5,,,3425.9
