@@ -28,7 +28,7 @@ module peq_lane_reset (
   );
 
   // Return the write side's reset state as the acknowledge.
-  // It resets to running, so only a real acknowledge can end a request.
+  // It resets to running because only a real acknowledge may end a request.
   peq_sync #(
     .RESET_VALUE (1'b1)
   ) u_write_running_sync (
