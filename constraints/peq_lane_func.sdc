@@ -58,7 +58,9 @@ source /opt/signoff/sdc.tcl
 # Lane, against the pins on both edges
 set lane_window [expr {300 - 30}]
 set lane_min $lane_window
-set lane_max [expr {$fwd_period / 2 - $lane_window}]
+# Round the late edge of the window up to 0.1 ps, so the budget is never
+# easier than the one written in the sign-off configuration
+set lane_max [expr {ceil(10 * ($fwd_period / 2 - $lane_window)) / 10.0}]
 set lane_inputs [get_ports {lane_data* lane_frame}]
 set_input_delay -clock fwd_clk -min $lane_min $lane_inputs
 set_input_delay -clock fwd_clk -max $lane_max $lane_inputs

@@ -39,8 +39,10 @@ set_output_delay {*}$scan_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # Lane pins
+# The capture flops that take the lane pins sample on the falling edge of the
+# shift clock, half a period after launch, so the budget stays under half
 set lane_inputs [get_ports {lane_data* lane_frame}]
-set_input_delay {*}$scan_outside -max [expr {0.55 * $scan_period}] $lane_inputs
+set_input_delay {*}$scan_outside -max [expr {0.40 * $scan_period}] $lane_inputs
 set_input_delay {*}$scan_outside -min 0 $lane_inputs
 
 # Top registers to the partition

@@ -25,7 +25,7 @@ against = "pin"
 [[timing.port]]
 name = ["lane_*"]
 modes = ["shift"]
-input_pct = [0.0, 55.0]
+input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -74,3 +74,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so synthesis and the RTL have no scan path"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latches join a chain across clock domains; they are transparent only in shift"

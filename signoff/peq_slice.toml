@@ -59,3 +59,9 @@ sources.VSS = [["M9", 23.68, 28.68], ["M9", 23.68, 78.68], ["M9", 23.68, 128.68]
                ["M9", 72.28, 28.68], ["M9", 72.28, 78.68], ["M9", 72.28, 128.68], ["M9", 72.28, 178.68],
                ["M9", 120.88, 28.68], ["M9", 120.88, 78.68], ["M9", 120.88, 128.68], ["M9", 120.88, 178.68],
                ["M9", 169.48, 28.68], ["M9", 169.48, 78.68], ["M9", 169.48, 128.68], ["M9", 169.48, 178.68]]
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latches join a chain across clock domains; they are transparent only in shift"
