@@ -34,7 +34,7 @@
       "tests/cases/golden/samples.hex",
       "tests/cases/golden/expected.hex"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=golden",

@@ -1169,12 +1169,10 @@ module peq_tb;
   task automatic select_beside_read(int slot, kernel_set set, logic [15:0] address, output logic [31:0] data,
                                     output logic [1:0] read_response);
     logic [1:0] write_response;
-    logic [1:0] response;
-    logic [31:0] id;
     bit write_completed;
     bit read_completed;
     int version;
-    read_reg(ADDR_ID, id, response);
+    check_read(ADDR_ID, ID_VALUE, '1, OKAY, "ID");
     version = add_version(set, VERSION_TENTATIVE);
     pending_version = version;
     fork
@@ -1501,6 +1499,8 @@ module peq_tb;
     held = rand_range(0, LANES - 1);
     check_write(ADDR_CONTROL, 32'(1 << held), 4'hF, OKAY, "LANE_RESET before the start");
     select_set(slot, set, response);
+    if (response != OKAY)
+      error("KERNEL_SELECT after reset refused");
     wait_switch_done(slot);
     note($sformatf("trial %0d: lane %0d held in reset over the markers of stream blocks %0d and %0d", trial, held, target, target + 1));
     wait_until_cycle(block_start_cycle(target + 1) + 30);
@@ -1511,6 +1511,8 @@ module peq_tb;
     watch_alignment(released, aligned);
     if (!aligned)
       error("STATUS.ALIGNED not set after the held lane was released");
+    if (released)
+      note("parked lanes were released and hunted again");
     wait_blocks(4);
     check_aligned('0);
     if (epoch_first_block < target + 2)
@@ -1566,7 +1568,6 @@ module peq_tb;
 
   task automatic test_switch();
     kernel_set sets [5];
-    int order [$];
     logic [1:0] response;
     int slot;
     int next;
@@ -2332,6 +2333,8 @@ module peq_tb;
     watch_alignment(released, aligned);
     if (!aligned)
       error("STATUS.ALIGNED not set after every lane was reset");
+    if (released)
+      note("parked lanes were released and hunted again");
     wait_blocks(3);
     epoch_may_end = 1'b0;
     wait_blocks(2);
