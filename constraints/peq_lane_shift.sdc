@@ -2,10 +2,12 @@
 #
 # The top's core_clk mux has already selected scan_clk, which arrives on the
 # core_clk pin, and the partition's own mux moves the write side onto it. The
-# east-edge ports keep their functional shares of the period. The scan and
-# lane pins connect to top ports, whose shift budgets are 40 % (scan) and
-# 50 % (lanes). The top's port buffers and wiring take up to 5 % more, so
-# these pins get 45 % and 55 %.
+# east-edge ports keep their functional shares of the period. The scan pins
+# connect to top ports whose shift budget is 40 %, and the top's port buffers
+# and wiring take up to 5 % more, so these pins get 45 %. The lane pins get
+# 40 %, less than the top's 50 %, because their capture flops sample on the
+# falling edge of the shift clock. In shift, scan_en selects every flop's scan
+# input, so this path carries no data; the gap is listed as open.
 
 # Scan clock on the core_clk pin
 set scan_period 10000

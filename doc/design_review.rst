@@ -4,8 +4,9 @@ Springhare-PEQ design review
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a concrete failing case, and the plan was fixed before
 the specification was written. No requirement was eased. The table gives each
-finding, its fix, and the testbench run (``+test=NAME``) or layout run that
-covers it. The runs are described in the specification (Verification plan).
+finding, its fix, and what covers it: a testbench run (``+test=NAME`` in
+``design.json``), one of the project's own checks, or a sign-off check. All of
+them are described in the specification (Verification plan).
 
 First review
 ------------
@@ -77,7 +78,7 @@ First review
        before taps, tree and repair, where 74 % does not route.
      - Only the capture flops and their buffers are fenced, in about 2 um,
        and the keep-out applies to the multiplier array alone.
-     - placement check
+     - layout check (``make check-lane``)
    * - DR-8
      - serious
      - fwd_clk through port buffer, scan mux and two buffer levels is 157 ps
@@ -86,7 +87,7 @@ First review
      - One buffer level after the fwd_clk mux (about 132 ps derated), with
        the write side on its own branch. The top trunk is budgeted at 300 ps,
        525 ps derated in all.
-     - signoff timing
+     - clock report (``make targets``)
    * - DR-9
      - minor
      - The 7 um pin channels, the strip beside the kernel bank and the
@@ -95,7 +96,7 @@ First review
        distance.
      - A script taps every short row segment, the logic column is 41 um
        wide, and H1 and H3 sit flush with the east core edge.
-     - placement check
+     - sign-off check placement
    * - DR-10
      - no fault
      - The east output delay of 400 ps was read against the clock at the
@@ -103,7 +104,7 @@ First review
      - None. Port budgets count from the mean clock arrival at the
        registers, as sign-off holds them, and the budget is met on that
        basis.
-     - signoff timing
+     - sign-off checks sdc and slack
 
 Second review
 -------------
@@ -123,10 +124,10 @@ specification.
      - Covered by
    * - SR-1
      - serious
-     - A lane that is 4 UI ahead misses its marker at reset. The others are
-       released at about cycle 9 and, read at one pair a cycle, stay 9 pairs
-       behind. Their gap to that lane stays above 8 cycles, so the window
-       never closes and the buffers overflow.
+     - A lane that was 4 UI ahead missed its marker at reset. The others were
+       released at about cycle 9 and, read at one pair a cycle, stayed 9 pairs
+       behind. Their gap to that lane stayed above 8 cycles, so the window
+       never closed and the buffers overflowed.
      - While hunting, the read side discards a whole entry (two pairs) a
        cycle and checks both halves, so the backlog drains before the next
        marker.
@@ -134,8 +135,8 @@ specification.
    * - SR-2
      - serious
      - With the start about 3 cycles after the last park, a lane reset alone
-       whose data returns 4 UI later parks after the others have read pair 0.
-       It then waits about 67 cycles with a 32-pair buffer.
+       whose data returned 4 UI later parked after the others had read pair 0.
+       It then had to wait about 67 cycles with a 32-pair buffer.
      - The common start is given exactly 8 cycles after the last lane parks,
        which leaves a rejoining lane room to park in time.
      - +test=lane_reset

@@ -11,22 +11,112 @@ interface, and the design in Springhare-PEQ specification.
 Deliverables
 ------------
 
-================================ ==================================================================
-Item                             Contents
-================================ ==================================================================
-Layout                           GDS of the routed top with its four partition instances
-Abstract                         LEF of ``peq_slice``
-Timing views                     Liberty at the slow and fast corners
-Netlist                          the routed top's Verilog netlist, with each partition's
-Parasitics                       SPEF of the top and of each partition
-Constraints                      SDC for func mode and for shift mode
-Pin order                        written by a script in ``flow/``
-Lane skew report                 each lane's data-to-clock spread at both corners, in ``runs/``
-================================ ==================================================================
+You build every view from a clean checkout with the project's Makefile. The
+layout stages of the top read the partition's views, so the partition is
+built first. Check the README for the sign-off status of the release that you
+take.
 
-The pin order script and the lane skew report are added with the first
-layout. The project's Makefile builds the views from a clean checkout. Check
-the README for the sign-off status of the release that you take.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Item
+     - File
+     - Made by
+   * - Layout
+     - ``build/peq_slice/final.gds``
+     - ``make final-slice``
+   * - Routed design
+     - ``build/peq_slice/final.def``
+     - ``make final-slice``
+   * - Netlist
+     - ``build/peq_slice/final.v``
+     - ``make final-slice``
+   * - Parasitics
+     - ``SS.spef``, ``TT.spef`` and ``FF.spef`` in
+       ``build/signoff_slice_full/parasitics``
+     - ``make signoff-full-slice``
+   * - Constraints
+     - ``constraints/peq_slice_func.sdc`` and
+       ``constraints/peq_slice_shift.sdc``
+     - committed
+   * - Pin order
+     - ``flow/peq_slice/pins.tcl``
+     - committed
+
+The GDS holds the routed top with the partitions' layout merged in. The kit has
+no layout of the SRAMs, so they are streamed as their LEF draws them. The
+netlist instantiates ``peq_lane`` four times, and the partition's own netlist
+is ``build/peq_lane/final.v``. The flow does not yet write an abstract or
+timing views of ``peq_slice``.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top is built on these views of the hardened partition. They are written
+by ``make backend-lane``, the parasitics by ``make signoff-full-lane``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - View
+     - File
+     - Use
+   * - Abstract
+     - ``build/peq_lane/views/peq_lane.lef``
+     - the top's floorplan, placement and routing
+   * - Timing
+     - ``build/peq_lane/views/peq_lane_slow.lib``, ``peq_lane_typical.lib``
+       and ``peq_lane_fast.lib``
+     - the top's timing and sign-off at each corner
+   * - Layout
+     - ``build/peq_lane/final.gds``
+     - merged into the top's GDS
+   * - Routed design
+     - ``build/peq_lane/final.def``
+     - sign-off and the flat checks
+   * - Netlist
+     - ``build/peq_lane/final.v``
+     - the flat checks
+   * - Parasitics
+     - ``SS.spef``, ``TT.spef`` and ``FF.spef`` in
+       ``build/signoff_lane_full/parasitics``
+     - the partition's own timing at each corner, as sign-off extracts it
+   * - Constraints
+     - ``constraints/peq_lane_func.sdc`` and ``constraints/peq_lane_shift.sdc``
+     - the partition's port budgets, derived in the specification
+
+Each timing view is written in a session with its corner alone, because with
+several corners loaded every view takes the slow corner's clock-to-output. The
+views are written from a copy of the functional constraints without
+``set_driving_cell``, since the top drives the partition's ports itself and a
+driving cell would be counted into every arc.
+
+Pin order
+---------
+
+Two scripts place the pins, and the top's script checks that the partition's
+pins are where it expects them.
+
+=============================== ===========================================================
+Script                          Order
+=============================== ===========================================================
+``flow/peq_lane/pins.tcl``      West edge: lane_frame, lane_data[11:6], fwd_clk and
+                                lane_data[5:0] on M4 at a 0.48 um pitch, centred on the
+                                edge. East edge: the kernel writes and alignment ports,
+                                the partial-sum bus across the middle, then smp_pair,
+                                core_clk, rst_n, test_mode, scan_en, scan_in and scan_out.
+``flow/peq_slice/pins.tcl``     West edge: each lane's pins level with the partition pins
+                                that they feed. North edge: AXI, clocks and resets over
+                                the logic column. East edge: fec_trigger, out_valid and
+                                out_data in the middle band. South edge: scan under the
+                                logic column.
+=============================== ===========================================================
+
+The top's pins are on M4 on the west and east edges and on M5 on the north and
+south edges. The top's script stops if fwd_clk is not in the middle of a
+partition's 13 lane pins.
 
 Clocks
 ------
@@ -44,10 +134,12 @@ scan_clk    100 MHz      from the tester, shift mode only
 =========== ============ ====================================================================
 
 You must deliver axi_clk edge-aligned with core_clk, because the paths between
-them are timed as synchronous and have no synchronizer. The forwarded clocks
-may take any phase, and the lanes may arrive up to 4 UI apart. The core_clk
-insertion inside the block is at most 595 ps from the pin, and the skew over
-all its registers at most 100 ps.
+them are timed as synchronous and have no synchronizer. Inside the block,
+axi_clk is delayed to core_clk's mean arrival at the registers. The forwarded
+clocks may take any phase, and the lanes may arrive up to 4 UI apart. The
+core_clk insertion inside the block is at most 595 ps from the pin, and the
+skew over all its registers at most 100 ps. The routed figures are given in
+the specification (Clock trees).
 
 Resets
 ------
@@ -90,13 +182,25 @@ out_valid, out_data                out    core_clk      400 ps output delay
 fec_trigger                        in     core_clk      400 ps input delay
 s_axi_*                            both   axi_clk       710 ps input and output delay
 core_rst_n, axi_rst_n              in     none          asynchronous, synchronized inside
-scan_in, scan_out, scan_en         both   scan_clk      40 % of the period, shift mode only
-test_mode                          in     none          static in each mode
+scan_in, scan_out                  both   scan_clk      40 % of the period in shift mode
+test_mode, scan_en                 in     none          static in each mode
 ================================== ====== ============= ======================================
 
 Inputs are timed with a BUFx4 driver and outputs with a 5 fF load. The
 400 ps budgets assume that carrier recovery, which receives out_data and
-drives fec_trigger, sits close to the east edge.
+drives fec_trigger, sits close to the east edge. In shift mode every
+functional port has 50 % of the scan_clk period.
+
+Lane skew report
+----------------
+
+The lane skew report gives, for each lane and each of its 13 bits, the data
+arrival at the capture flop less the clock arrival, both counted from the
+top's pins, at the slow and fast corners. The spread over the 13 bits must
+stay within 60 ps. ``make targets`` writes it to
+``build/checks/targets/lane_skew.txt`` from both levels' routed netlists and
+parasitics, and it fails if any lane is over the limit. Its figures go into
+the run record of the routed layout.
 
 Scan
 ----
@@ -109,20 +213,22 @@ shift      1         1       scan_clk at every clock root
 ========== ========= ======= ==============================================
 
 The block has full scan in 24 chains. Chains 4N to 4N+3 run through lane
-partition N, and chains 16 to 23 through the top. The scan flops are SDFH and
-SDFL cells, which have only an inverted output, so a chain may invert the data
-that you shift through it. Lockup latches join chains where they pass from one
-functional clock's flops to another's. Capture runs on scan_clk with scan_en 0
-and is not timed at speed.
+partition N, with 538 or 539 flops each, and chains 16 to 23 through the top,
+with 466 or 467 flops each. The scan flops are SDFH and SDFL cells, which have
+only an inverted output, so a chain may invert the data that you shift through
+it. Lockup latches join chains where they pass from one functional clock's
+flops to another's, and every chain starts and ends on a core_clk flop.
+Capture runs on scan_clk with scan_en 0 and is not timed at speed.
 
 Power
 -----
 
-The block takes its supply from M9 straps. Sign-off feeds them at points on a
-50 um grid, which stands in for the chip's grid, so the block's drop figures hold for
-feed points at least that dense. The static IR drop is held to 2.5 % per
-rail in the top and 0.5 % in each partition, 3 % in all, so the drop in the
-chip's grid above comes on top of that.
+The block takes its supply from M9 straps. Sign-off feeds them at 16 points on
+each rail, about 50 um apart, which stands in for the chip's grid, so the
+block's drop figures hold for feed points at least that dense. The static IR
+drop is held to 2.5 % per rail in the top and 0.5 % in each partition, 3 % in
+all, and the drop in the chip's grid above comes on top of that. The
+measured drops are given in the specification (Budgets).
 
 For the IR analysis, each of the four history macros draws 3 mW and the
 kernel bank 1 mW. The cells' power comes from the sustained-workload

@@ -146,7 +146,7 @@ Words      Contents
 
 Byte j of a word is bits ``[8j+7:8j]``. Lane byte i (word ``i div 4``, byte
 ``i mod 4``, i from 0 to 4T-1) is the weight of kernel ``i div T`` at tap
-``i mod T``. At T = 5 a set is 23 words in three rows.
+``i mod T``. At T = 7 a set is 31 words in four rows.
 
 History ring
 ~~~~~~~~~~~~
