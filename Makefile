@@ -186,3 +186,7 @@ ci:
 	test $$failed -eq 0
 
 FORCE:
+-include flow/backend_slice.mk
+
+-include flow/backend_lane.mk
+-include flow/checks.mk

@@ -33,6 +33,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "peq_lane"
 lef = "$lane_views/peq_lane.lef"
 gds = "build/peq_lane/final.gds"
+report = "build/signoff_lane_full/report.json"
 lib = { slow = "$lane_views/peq_lane_slow.lib", typical = "$lane_views/peq_lane_typical.lib", fast = "$lane_views/peq_lane_fast.lib" }
 
 # Resets

@@ -1,0 +1,163 @@
+# Top level back end
+
+include tools/backend_slice.mk
+
+SLICE_BACKEND_THREADS = 8
+
+# Modes, corners and extraction
+SLICE_MODE_SDC_FILES = func=constraints/peq_slice_func.sdc shift=constraints/peq_slice_shift.sdc
+SLICE_MODE_SDCS = $(foreach entry,$(SLICE_MODE_SDC_FILES),$(word 2,$(subst =, ,$(entry))))
+SLICE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The partition's other views. The SRAMs have one typical view, which
+# serves both corners.
+SLICE_LANE_FAST_LIB ?= build/peq_lane/views/peq_lane_fast.lib
+SLICE_LANE_GDS ?= build/peq_lane/final.gds
+SLICE_LANE_VIEWS = $(SLICE_LANE_LEF) $(SLICE_LANE_LIB) $(SLICE_LANE_FAST_LIB)
+SLICE_FAST_LIBS = $(FAST_LIBS) $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeram_256x128.lib \
+  $(abspath $(SLICE_LANE_FAST_LIB))
+
+# Port buffers. Lane data, frame and fwd_clk get the same cell at the same
+# place in the west strip, so the partition sees them matched.
+SLICE_LANE_PORT_BUFFER = BUFx4_ASAP7_75t_L
+SLICE_LANE_PORT_X = 2.16
+
+# Clock trees, LVT like the flops
+SLICE_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+SLICE_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+SLICE_CTS_CLUSTER_SIZE = 40
+SLICE_CTS_CLUSTER_DIAMETER = 20
+SLICE_CTS_ARGS = $(SLICE_CTS_TOOL_ARGS)
+
+# Chain that delays axi_clk to core_clk's flops
+SLICE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# Scan enable tree
+SLICE_SCAN_ENABLE_FANOUT = 100
+SLICE_SCAN_ENABLE_BRANCHES = 8
+SLICE_SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+SLICE_SCAN_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Repair margins and the setup miss that stops routing (ps). The SRAMs'
+# 50 ps of hold is in their Liberty, so the margin is the same as elsewhere.
+SLICE_SETUP_MARGIN = 10
+SLICE_HOLD_MARGIN = 5
+SLICE_ROUTE_SETUP_LIMIT = 20
+
+# Fill in every threshold flavour, which the rows mix
+SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Stream, with the kit's cells and the partition's layout. The kit has no
+# layout of the SRAMs, so they are streamed as their LEF draws them.
+SLICE_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+SLICE_SRAMS = fakeram7_64x256 fakeram_256x128
+SLICE_SRAM_LEFS = $(foreach sram,$(SLICE_SRAMS),$(KIT_LEF_DIR)/$(sram).lef)
+SLICE_SRAM_GDS = $(SLICE_DIR)/srams.gds
+SLICE_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SLICE_LANE_GDS)) \
+  $(abspath $(SLICE_SRAM_GDS))
+SLICE_VIA_LAYERS = 25/0 35/0 45/0
+
+# Settings that the back-end scripts read, on top of the top's placement ones
+SLICE_BACKEND_ENV = $(SLICE_ENV) THREADS=$(SLICE_BACKEND_THREADS) \
+  MODE_SDC_FILES="$(SLICE_MODE_SDC_FILES)" FAST_LIBS="$(SLICE_FAST_LIBS)" RCX_RULES=$(SLICE_RCX_RULES) \
+  LANE_PORT_BUFFER=$(SLICE_LANE_PORT_BUFFER) LANE_PORT_X=$(SLICE_LANE_PORT_X) \
+  CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
+  CTS_CLUSTER_SIZE=$(SLICE_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(SLICE_CTS_CLUSTER_DIAMETER) \
+  CTS_ARGS="$(SLICE_CTS_ARGS)" DELAY_BUFFER=$(SLICE_DELAY_BUFFER) \
+  SCAN_ENABLE_FANOUT=$(SLICE_SCAN_ENABLE_FANOUT) SCAN_ENABLE_BRANCHES=$(SLICE_SCAN_ENABLE_BRANCHES) \
+  SCAN_ENABLE_BUFFER=$(SLICE_SCAN_ENABLE_BUFFER) SCAN_ENABLE_ROOT_BUFFER=$(SLICE_SCAN_ENABLE_ROOT_BUFFER) \
+  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+  ROUTE_SETUP_LIMIT=$(SLICE_ROUTE_SETUP_LIMIT) FILL_CELLS="$(SLICE_FILL_CELLS)"
+SLICE_BACKEND_SETTINGS = "$(PNR_VERSION)" $(SLICE_BACKEND_ENV)
+SLICE_BACKEND_SCRIPTS = flow/common/setup.tcl flow/common/backend_setup.tcl flow/peq_slice/backend/common.tcl \
+  $(SLICE_MODE_SDCS)
+
+# Run a stage script of the top in its build folder, log it and time it
+# (stage name, script)
+define slice_stage
+	@echo "== $(1) of peq_slice"
+	@start=$$(date +%s); cd $(SLICE_DIR) && $(SLICE_BACKEND_ENV) $(PNR) $(FLOW_DIR)/peq_slice/backend/$(2) \
+	  > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }; echo "$(1): runtime $$(($$(date +%s) - start)) s" >> $(1).log
+	@grep -E '^($(1)|route|clock|timing|report): ' $(SLICE_DIR)/$(1).log
+endef
+
+.PHONY: cts-slice route-slice final-slice gds-slice report-slice backend-slice \
+  signoff-quick-slice signoff-full-slice
+
+cts-slice: $(SLICE_DIR)/cts.odb
+route-slice: $(SLICE_DIR)/routed.odb
+final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
+gds-slice: $(SLICE_DIR)/final.gds
+report-slice: $(SLICE_DIR)/report.txt
+backend-slice: final-slice report-slice
+
+# Port buffers, clock trees, the scan enable tree and timing repair
+$(SLICE_KEYS)/cts.key: $(SLICE_DIR)/placed.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/placed.odb $(SLICE_LANE_VIEWS) $(SLICE_BACKEND_SCRIPTS) \
+	  flow/peq_slice/backend/cts.tcl -- $(SLICE_BACKEND_SETTINGS)
+
+$(SLICE_DIR)/cts.odb: $(SLICE_KEYS)/cts.key
+	$(call slice_stage,cts,cts.tcl)
+
+# Global and detailed routing
+$(SLICE_KEYS)/route.key: $(SLICE_DIR)/cts.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/cts.odb $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/route.tcl \
+	  -- $(SLICE_BACKEND_SETTINGS)
+
+$(SLICE_DIR)/routed.odb: $(SLICE_KEYS)/route.key
+	$(call slice_stage,route,route.tcl)
+
+# Fill, then the final database, DEF, netlist and parasitics
+$(SLICE_KEYS)/finish.key: $(SLICE_DIR)/routed.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/routed.odb $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/finish.tcl \
+	  -- $(SLICE_BACKEND_SETTINGS)
+
+$(SLICE_DIR)/final.odb: $(SLICE_KEYS)/finish.key
+	$(call slice_stage,finish,finish.tcl)
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
+
+# Stand-in layout of the SRAMs
+$(SLICE_KEYS)/srams.key: FORCE
+	@$(STAGE_KEY) $@ $(SLICE_SRAM_LEFS) flow/peq_slice/backend/sram_abstract.py -- $(SLICE_TECH_FILE) $(TECH_LEF)
+
+$(SLICE_SRAM_GDS): $(SLICE_KEYS)/srams.key
+	@$(PYTHON) flow/peq_slice/backend/sram_abstract.py --tech $(SLICE_TECH_FILE) --lef $(TECH_LEF) $(SLICE_SRAM_LEFS) \
+	  --macros $(SLICE_SRAMS) --out $@
+
+# Stream, with the kit's cells, the partition's layout and the SRAMs'
+$(SLICE_KEYS)/gds.key: $(SLICE_DIR)/final.odb $(SLICE_SRAM_GDS) FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/final.def $(SLICE_LANE_GDS) $(SLICE_SRAM_GDS) flow/common/gds_merge.py -- \
+	  $(SLICE_TECH_FILE) $(TECH_LEF) $(SLICE_LEFS) $(SLICE_GDS) $(SLICE_VIA_LAYERS)
+
+$(SLICE_DIR)/final.gds: $(SLICE_KEYS)/gds.key
+	@echo "== stream of peq_slice"
+	@$(PYTHON) flow/common/gds_merge.py --def $(SLICE_DIR)/final.def --tech $(SLICE_TECH_FILE) \
+	  --lef $(TECH_LEF) $(SLICE_LEFS) --gds $(SLICE_GDS) --top peq_slice --via-layers $(SLICE_VIA_LAYERS) --out $@
+
+# Picture, drawn from the DEF by OpenROAD
+$(SLICE_KEYS)/final_picture.key: $(SLICE_DIR)/final.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/final.def flow/common/route_picture.tcl -- $(TECH_LEF) $(SLICE_LEFS)
+
+$(SLICE_DIR)/final.png: $(SLICE_KEYS)/final_picture.key
+	@echo "== picture of the routed peq_slice"
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SLICE_LEFS)" LEVEL_DIR=$(abspath $(SLICE_DIR)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/route_picture.tcl > $(SLICE_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/final_picture.log; exit 1; }
+
+# Trees, slack, routing and area of the final layout
+$(SLICE_KEYS)/report.key: $(SLICE_DIR)/final.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_BACKEND_SCRIPTS) \
+	  flow/peq_slice/backend/report.tcl -- $(SLICE_BACKEND_SETTINGS)
+
+$(SLICE_DIR)/report.txt: $(SLICE_KEYS)/report.key
+	$(call slice_stage,report,report.tcl)
+	@cat $@
+
+# Sign-off of the top: timing and limits between layouts, then the whole run,
+# which needs the partition's whole run and must not overlap another
+signoff-quick-slice: $(SLICE_DIR)/final.gds
+	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(SLICE_DIR)/signoff_quick
+
+signoff-full-slice: $(SLICE_DIR)/final.gds
+	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --out build/signoff_slice_full
