@@ -1,0 +1,186 @@
+# Targets that sign-off doesn't judge, on the current layouts
+
+CHECK_DIR = build/checks/targets
+CHECK_KEYS = $(CHECK_DIR)/keys
+CHECK_JOBS = 4
+STA = sta -no_init -no_splash -threads 1 -exit
+
+# Limits from the specification (Budgets), in ps and um
+CORE_INSERTION_LIMIT = 595
+CORE_SKEW_LIMIT = 100
+FWD_INSERTION_LIMIT = 150
+LANE_SPREAD_LIMIT = 60
+CHANNEL_LIMIT = 10
+SLVT_LIMIT = 35
+
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_SDC_func = constraints/peq_slice_func.sdc
+FLAT_SDC_shift = constraints/peq_slice_shift.sdc
+FLAT_NETLISTS = $(LANE_DIR)/final.v $(SLICE_DIR)/final.v
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which leaves every gated register unclocked in shift mode. The gates' clock
+# arcs are read from run-time copies of the kit's sequential cells without
+# the arc's when condition.
+flat_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(CHECK_DIR)/liberty/$(notdir $(lib)),$(lib)))
+FLAT_SRAM_LIBS = $(foreach sram,$(SLICE_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
+FLAT_LIBS_slow = $(call flat_libs,$(SLOW_LIBS)) $(FLAT_SRAM_LIBS)
+FLAT_LIBS_fast = $(call flat_libs,$(FAST_LIBS)) $(FLAT_SRAM_LIBS)
+FLAT_SEQ_LIBS_slow = $(filter $(CHECK_DIR)/liberty/%,$(FLAT_LIBS_slow))
+FLAT_SEQ_LIBS_fast = $(filter $(CHECK_DIR)/liberty/%,$(FLAT_LIBS_fast))
+
+$(CHECK_DIR)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# Session settings (mode, corner, SDC, report)
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=peq_slice FLAT_PARTITION=peq_lane FLAT_SPEF=$(CHECK_DIR)/flat.spef \
+  CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) \
+  FWD_INSERTION_LIMIT=$(FWD_INSERTION_LIMIT) LANE_SPREAD_LIMIT=$(LANE_SPREAD_LIMIT)
+
+# Run a flat session and keep its log, printing its own lines
+# (script, log, settings)
+define flat_session
+	@echo "== $(notdir $(basename $(2)))"
+	@$(3) $(STA) scripts/$(1) > $(2) 2>&1; status=$$?; \
+	  grep -E '^(flat|clock|lane)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
+	  if [ $$status -ne 0 ]; then grep -E '^Error' $(2); fi; exit $$status
+endef
+
+# Parasitics, extracted afresh from each level's DEF and joined at the
+# partition pins
+$(CHECK_KEYS)/extract_lane.key: FORCE
+	@$(STAGE_KEY) $@ $(LANE_DIR)/final.def scripts/flat_extract.tcl -- $(TECH_LEF) $(CELL_LEFS) $(RC_FILE) $(RCX_RULES)
+
+$(CHECK_KEYS)/extract_slice.key: FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/final.def $(SLICE_LANE_LEF) scripts/flat_extract.tcl -- $(TECH_LEF) $(SLICE_LEFS) \
+	  $(RC_FILE) $(RCX_RULES)
+
+# One Liberty file sets the command units, which the kit's RC file needs
+$(CHECK_DIR)/peq_lane.spef: $(CHECK_KEYS)/extract_lane.key
+	@echo "== extraction of peq_lane"
+	@LEFS="$(TECH_LEF) $(CELL_LEFS)" LIBS="$(firstword $(SLOW_LIBS))" DEF=$(LANE_DIR)/final.def \
+	  RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/flat_extract.tcl > $(@D)/extract_$(@F:.spef=.log) 2>&1 \
+	  || { tail -20 $(@D)/extract_$(@F:.spef=.log); exit 1; }
+
+$(CHECK_DIR)/peq_slice.spef: $(CHECK_KEYS)/extract_slice.key
+	@echo "== extraction of peq_slice"
+	@LEFS="$(TECH_LEF) $(SLICE_LEFS)" LIBS="$(firstword $(SLOW_LIBS))" DEF=$(SLICE_DIR)/final.def \
+	  RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/flat_extract.tcl > $(@D)/extract_$(@F:.spef=.log) 2>&1 \
+	  || { tail -20 $(@D)/extract_$(@F:.spef=.log); exit 1; }
+
+$(CHECK_DIR)/flat.spef: $(CHECK_DIR)/peq_lane.spef $(CHECK_DIR)/peq_slice.spef scripts/stitch_spef.py
+	@echo "== flat parasitics"
+	@$(PYTHON) scripts/stitch_spef.py --top $(CHECK_DIR)/peq_slice.spef --block $(CHECK_DIR)/peq_lane.spef \
+	  --cell peq_lane --out $@
+
+$(CHECK_KEYS)/netlists.key: FORCE
+	@$(STAGE_KEY) $@ $(FLAT_NETLISTS)
+
+FLAT_INPUTS = $(CHECK_DIR)/flat.spef $(CHECK_KEYS)/netlists.key scripts/flat_design.tcl
+
+# Flat timing, each mode at each corner
+define flat_timing_rule
+$(CHECK_DIR)/timing_$(1)_$(2).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(2)) $(FLAT_SDC_$(1)) scripts/flat_timing.tcl
+	$$(call flat_session,flat_timing.tcl,$(CHECK_DIR)/timing_$(1)_$(2).log,$$(call flat_env,$(1),$(2),$(FLAT_SDC_$(1)),$(CHECK_DIR)/timing_$(1)_$(2).txt))
+	@touch $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_rule,$(mode),$(corner)))))
+
+# Clock latency and lane skew, in functional mode at each corner
+define flat_clock_rule
+$(CHECK_DIR)/clocks_$(1).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(1)) $(FLAT_SDC_func) scripts/clock_report.tcl
+	$$(call flat_session,clock_report.tcl,$(CHECK_DIR)/clocks_$(1).log,$$(call flat_env,func,$(1),$(FLAT_SDC_func),$(CHECK_DIR)/clocks_$(1).txt))
+	@touch $$@
+
+$(CHECK_DIR)/lane_skew_$(1).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(1)) $(FLAT_SDC_func) scripts/lane_skew.tcl
+	$$(call flat_session,lane_skew.tcl,$(CHECK_DIR)/lane_skew_$(1).log,$$(call flat_env,func,$(1),$(FLAT_SDC_func),$(CHECK_DIR)/lane_skew_$(1).txt))
+	@touch $$@
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_clock_rule,$(corner))))
+
+# The lane skew report, both corners in one file
+$(CHECK_DIR)/lane_skew.txt: $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/lane_skew_$(corner).passed)
+	@cat $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/lane_skew_$(corner).txt) > $@
+
+# Utilization, channels, threshold mix and clock slew
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(TECH_LEF) $(CELL_LEFS) \
+  --utilization $(UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
+  --channel-limit $(CHANNEL_LIMIT) --slvt-limit $(SLVT_LIMIT) --partition peq_lane
+
+$(CHECK_KEYS)/layout.key: FORCE
+	@$(STAGE_KEY) $@ $(LANE_DIR)/final.def $(SLICE_DIR)/final.def $(SLICE_LANE_LEF) $(FLAT_NETLISTS) \
+	  $(SLICE_MODE_SDCS) $(MODE_SDCS)
+
+$(CHECK_DIR)/layout.passed: $(CHECK_KEYS)/layout.key scripts/check_targets.py
+	@echo "== layout targets"
+	@$(CHECK_TARGETS) --partition-def $(LANE_DIR)/final.def --top-def $(SLICE_DIR)/final.def \
+	  --block-lef $(SLICE_LANE_LEF) --partition-netlist $(LANE_DIR)/final.v --top-netlist $(SLICE_DIR)/final.v \
+	  --sdc $(SLICE_MODE_SDCS) $(MODE_SDCS) > $(CHECK_DIR)/layout.log; status=$$?; cat $(CHECK_DIR)/layout.log; exit $$status
+	@touch $@
+
+TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/timing_$(mode)_$(corner).passed)) \
+  $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/clocks_$(corner).passed) $(CHECK_DIR)/lane_skew.txt \
+  $(CHECK_DIR)/layout.passed
+
+.PHONY: targets target-results targets-self-test
+
+# Every target, each check run even after another fails, then every figure
+targets:
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
+	  echo "== figures"; \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout)[a-z ]*[:,]' \
+	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in)'; \
+	  exit $$status
+
+target-results: $(TARGET_RESULTS)
+
+# Each check on a bad input, which it must fail for the reason given
+SELF_TEST_DIR = $(CHECK_DIR)/self_test
+SELF_TEST_CASES = tests/cases
+
+# Run a check that must fail, and show its verdict
+# (name, command, expected verdict)
+define expect_failure
+	@mkdir -p $(SELF_TEST_DIR)
+	@echo "== self-test: $(1)"
+	@$(2) > $(SELF_TEST_DIR)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "self-test: $(1) passed a bad input"; exit 1; fi; \
+	  if ! grep -E '$(3)' $(SELF_TEST_DIR)/$(1).log; then \
+	    tail -5 $(SELF_TEST_DIR)/$(1).log; echo "self-test: $(1) failed for another reason"; exit 1; fi
+	@touch $@
+endef
+
+$(SELF_TEST_DIR)/timing.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/flat_timing.tcl
+	$(call expect_failure,timing,$(call flat_env,func,slow,$(SELF_TEST_CASES)/targets_timing/uncertainty.sdc,$(SELF_TEST_DIR)/timing.txt) \
+	  $(STA) scripts/flat_timing.tcl,^flat timing func slow: FAIL .setup WNS)
+
+$(SELF_TEST_DIR)/clocks.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/clock_report.tcl
+	$(call expect_failure,clocks,$(call flat_env,func,slow,$(SELF_TEST_CASES)/targets_clock/slow_lane_tree.sdc,$(SELF_TEST_DIR)/clocks.txt) \
+	  $(STA) scripts/clock_report.tcl,^clock report slow: FAIL .*core_clk skew.*fwd_clk3 insertion)
+
+$(SELF_TEST_DIR)/lane_skew.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/lane_skew.tcl
+	$(call expect_failure,lane_skew,$(call flat_env,func,slow,$(SELF_TEST_CASES)/targets_lane_skew/slow_bit.sdc,$(SELF_TEST_DIR)/lane_skew.txt) \
+	  $(STA) scripts/lane_skew.tcl,^lane skew slow: FAIL .fwd_clk0 spread [0-9.]+ ps.$$)
+
+LAYOUT_CASE = $(SELF_TEST_CASES)/targets_layout
+$(SELF_TEST_DIR)/layout.failed: scripts/check_targets.py $(wildcard $(LAYOUT_CASE)/*)
+	$(call expect_failure,layout,$(CHECK_TARGETS) --partition-def $(LAYOUT_CASE)/partition.def \
+	  --top-def $(LAYOUT_CASE)/top.def --block-lef $(LAYOUT_CASE)/partition.lef \
+	  --partition-netlist $(LAYOUT_CASE)/partition.v --top-netlist $(LAYOUT_CASE)/top.v --sdc $(LAYOUT_CASE)/top.sdc,^layout targets: FAIL .partition utilization.*channel.*SLVT share.*clock-path slew)
+
+STITCH_CASE = $(SELF_TEST_CASES)/targets_stitch
+$(SELF_TEST_DIR)/stitch.failed: scripts/stitch_spef.py $(wildcard $(STITCH_CASE)/*)
+	$(call expect_failure,stitch,$(PYTHON) scripts/stitch_spef.py --top $(STITCH_CASE)/top.spef \
+	  --block $(STITCH_CASE)/block.spef --cell peq_lane --out $(SELF_TEST_DIR)/stitch.spef,^stitch: FAIL: .*units)
+
+SELF_TESTS = $(foreach check,timing clocks lane_skew layout stitch,$(SELF_TEST_DIR)/$(check).failed)
+
+targets-self-test:
+	@rm -f $(SELF_TESTS)
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SELF_TESTS)
+	@echo "self-test: every check failed its bad input"
