@@ -66,3 +66,9 @@ sources.VSS = [["M9", 23.68, 28.68], ["M9", 23.68, 78.68], ["M9", 23.68, 128.68]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latches join a chain across clock domains; they are transparent only in shift"
+
+# AXI byte-address bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is accessed as a full word, so the byte-address bits are ignored, as the interface document states"
