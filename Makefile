@@ -190,3 +190,19 @@ FORCE:
 
 -include flow/backend_lane.mk
 -include flow/checks.mk
+
+# Every level from a clean checkout to GDS, the whole sign-off run of the
+# partition and then of the top, and the project's own checks; every step
+# runs even after one fails, and the count decides
+SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice signoff-full-slice targets
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
