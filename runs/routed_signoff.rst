@@ -93,6 +93,17 @@ but the limit holds every top port to 50 % in shift and the item stays open.
 The partition's utilization rose from 59.1 % placed to 60.6 % routed through
 the clock tree and repair; the outline is sized for 58.0 % at the floorplan.
 
+Second whole run of the partition
+---------------------------------
+
+After those fixes the partition was rebuilt and run whole again (report at
+02:24, working tree after commit 323c37d). Every check passed but record,
+which needs a first recorded run: setup +71.4 ps at SS (func) and +631.5 ps
+(shift), hold +6.4 ps at FF, IR drop 0.222 %, no DRC marker beyond a stock
+block, LVS clean, 11,853 placed cells, 61.1 % utilization by sign-off's
+figure. An excerpt is in excerpts/peq_lane_signoff.txt. The next step is a
+whole run with ``--record``, whose rows go into runs/signoff.csv.
+
 What was not run
 ----------------
 

@@ -11,9 +11,12 @@ the last 15 blocks of input and output can be frozen for retraining.
 
 ![The routed top with its four partitions](runs/pictures/peq_slice_routed.png)
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. Every open item
-stands in `signoff/pending` with its figure, and the table below gives the
-measured results. The RTL is not frozen.
+**Status: not signed off.** No level has a SIGNOFF PASS yet. The partition's
+last whole run passed every check but `record`, which needs a first recorded
+run; the top's failed ir, drc and levels. Every open item stands in
+`signoff/pending` with its figure, and the table below gives the measured
+results (commit 323c37d and the records under `runs/`). The RTL is not
+frozen.
 
 ## Targets and results
 
@@ -22,9 +25,9 @@ Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +70.8 ps | +34.8 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +5.6 ps (FF) | +6.5 ps (FF) | whole sign-off runs |
-| Setup slack, shift | >= 0 | -868 ps before the budget fix | +819.6 ps | whole sign-off runs |
+| Setup slack, func | >= 0 | +71.4 ps | +34.8 ps | whole sign-off runs |
+| Hold slack, func, SS and FF | >= 0 | +6.4 ps (FF) | +6.5 ps (FF) | whole sign-off runs |
+| Setup slack, shift | >= 0 | +631.5 ps | +819.6 ps | whole sign-off runs |
 | Flat timing across the hierarchy, func | >= 0 | | +38.3 ps SS, hold +6.4 ps FF | own flat timing |
 | Flat timing across the hierarchy, shift | >= 0 | | -457.7 ps SS (open) | own flat timing |
 | core_clk insertion from the pin | <= 595 ps | | 380.0 ps | own clock report |
@@ -34,7 +37,7 @@ Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated.
 | Partition utilization | 58 % | 58.0 % floorplan, 60.6 % routed (open) | | own layout targets |
 | Channels between partitions | <= 10 um | | 3.03 um | own layout targets |
 | SLVT share | <= 35 % | | 1.0 % of 74,728 cells | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.215 % | not computed (open) | whole sign-off runs |
+| Static IR drop | 0.5 % / 2.5 % | 0.222 % | not computed (open) | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 134 M4 spacing (open) | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
