@@ -156,3 +156,45 @@ specification.
        accepted accesses with SLVERR. After an AXI reset, ready stays low
        until the core side has dropped its old access.
      - +test=resets
+
+Changes after the plan
+----------------------
+
+These changes were worked through the same way, against the requirements and
+the failing case that each could bring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Change and the case checked
+     - Outcome
+     - Covered by
+   * - CH-1
+     - minor
+     - T set to 7, the top of the accepted range, since the partition came
+       out at 8,621 cells at T = 5. A kernel set grows to 31 words in four
+       bank rows; kept outputs still depend only on their own block, since
+       the 8 dropped outputs cover up to 8 taps.
+     - No fault. The partition is 10,881 cells, under half of the plan, and
+       the shortfall is reported, not padded.
+     - +test=golden, +test=switch
+   * - CH-2
+     - minor
+     - The outlines follow the placed area: partition 78.7 x 39.7 um, die
+       173.6 x 207.4 um. The height is now set by the history columns, and
+       the partitions' column has spare rows above and below it.
+     - No fault. Channels stay 3.03 um and H1 and H3 flush with the east
+       edge. The routed partition reaches 60.6 %, over 58 +- 2 %, which is
+       listed as open.
+     - make check-lane, make targets
+   * - CH-3
+     - serious
+     - The partition's first scan chain began on fwd_clk flops, so the top
+       would time scan_in[0] against a forwarded clock it cannot see in
+       shift.
+     - Every chain now starts and ends on core_clk flops, with a lockup latch
+       at each change of clock.
+     - the scan shift check, sign-off check constrained
