@@ -104,6 +104,18 @@ block, LVS clean, 11,853 placed cells, 61.1 % utilization by sign-off's
 figure. An excerpt is in excerpts/peq_lane_signoff.txt. The next step is a
 whole run with ``--record``, whose rows go into runs/signoff.csv.
 
+Third whole run of the top
+--------------------------
+
+The top's run that ended at 03:30 (working tree after 4fd2972, SRAMs streamed
+as outline-only stand-ins) cleared the 134 M4.S.2 markers: the first stand-in
+had drawn the SRAMs' LEF pins as metal beside their own supply straps. DRC now
+has no marker beyond a stock block and LVS passes. Setup slack is +38.3 ps and
+hold +6.65 ps. The ir check stayed open because the VDD feed column at
+x = 172.18 um lies on no M9 strap (VSS read 0.93 %); the column was moved onto
+the last VDD strap at x = 166.78 um and has not been run since. levels stays
+open until the partition has a passing recorded run.
+
 What was not run
 ----------------
 

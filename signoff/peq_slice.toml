@@ -55,7 +55,7 @@ reason = "scan flops are swapped in and the chains stitched after placement, so 
 sources.VDD = [["M9", 20.98, 28.68], ["M9", 20.98, 78.68], ["M9", 20.98, 128.68], ["M9", 20.98, 178.68],
                ["M9", 69.58, 28.68], ["M9", 69.58, 78.68], ["M9", 69.58, 128.68], ["M9", 69.58, 178.68],
                ["M9", 123.58, 28.68], ["M9", 123.58, 78.68], ["M9", 123.58, 128.68], ["M9", 123.58, 178.68],
-               ["M9", 172.18, 28.68], ["M9", 172.18, 78.68], ["M9", 172.18, 128.68], ["M9", 172.18, 178.68]]
+               ["M9", 166.78, 28.68], ["M9", 166.78, 78.68], ["M9", 166.78, 128.68], ["M9", 166.78, 178.68]]
 sources.VSS = [["M9", 23.68, 28.68], ["M9", 23.68, 78.68], ["M9", 23.68, 128.68], ["M9", 23.68, 178.68],
                ["M9", 72.28, 28.68], ["M9", 72.28, 78.68], ["M9", 72.28, 128.68], ["M9", 72.28, 178.68],
                ["M9", 120.88, 28.68], ["M9", 120.88, 78.68], ["M9", 120.88, 128.68], ["M9", 120.88, 178.68],

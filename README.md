@@ -13,7 +13,7 @@ the last 15 blocks of input and output can be frozen for retraining.
 
 **Status: not signed off.** No level has a SIGNOFF PASS yet. The partition's
 last whole run passed every check but `record`, which needs a first recorded
-run; the top's failed ir, drc and levels. Every open item stands in
+run; the top's last run left only ir, levels and record open. Every open item stands in
 `signoff/pending` with its figure, and the table below gives the measured
 results (commit 323c37d and the records under `runs/`). The RTL is not
 frozen.
@@ -37,8 +37,8 @@ Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated.
 | Partition utilization | 58 % | 58.0 % floorplan, 60.6 % routed (open) | | own layout targets |
 | Channels between partitions | <= 10 um | | 3.03 um | own layout targets |
 | SLVT share | <= 35 % | | 1.0 % of 74,728 cells | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.222 % | not computed (open) | whole sign-off runs |
-| DRC | none beyond a stock block | 0 | 134 M4 spacing (open) | whole sign-off runs |
+| Static IR drop | 0.5 % / 2.5 % | 0.222 % | VSS 0.93 %, VDD not computed (open) | whole sign-off runs |
+| DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
 | Fixed latency | <= 13 stages | 11 stages | | specification |
