@@ -7,8 +7,13 @@ RTL_FILES = rtl/common/peq_pkg.sv \
 SDC_FILES = constraints/peq_lane_func.sdc
 
 # Floorplan
+# UTILIZATION is the target in the routed partition. The clock tree, hold
+# buffers and repair add about 2.6 points to what the floorplan counts (60.6 %
+# routed from 58.0 % at the floorplan in the run of routed_signoff), so the
+# outline is sized at FLOORPLAN_UTILIZATION.
 UTILIZATION = 58
 UTILIZATION_TOLERANCE = 2
+FLOORPLAN_UTILIZATION = 55.5
 ASPECT_RATIO = 0.5
 TAP_DISTANCE = 25
 STRAP_PITCH = 5.4

@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Size a 2:1 core for the target utilization, whole rows and sites
-set core_area [expr {$cell_area / ($::env(UTILIZATION) / 100.0)}]
+# Size a 2:1 core for the floorplan's utilization, whole rows and sites
+set core_area [expr {$cell_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 set height [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
 set rows [expr {int(ceil($height / $row_height))}]
 set height [expr {$rows * $row_height}]
