@@ -641,16 +641,27 @@ def command_trace(args):
             row = "".join(str(patterns[index][cycle]) if cycle < PATTERN_BITS else "0"
                           for index in reversed(range(chain_count)))
             file.write(row + "\n")
+    randomized = random_inputs(top, shift_clock)
+    print(f"scan: {len(randomized)} functional inputs driven at random in shift")
     summary = {"top": top.name, "shift_clock": shift_clock, "cycles": cycles,
-               "patterns": patterns, "chains": chains}
+               "random_inputs": randomized, "patterns": patterns, "chains": chains}
     (out_dir / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
     (out_dir / "scan_tb.sv").write_text(testbench(top, shift_clock, chain_count, cycles))
     print(f"scan: testbench and {cycles} cycles of patterns in {out_dir}")
 
 
+def random_inputs(top, shift_clock):
+    """Inputs that the testbench drives at random: all but clocks, test_mode, scan_en and scan_in"""
+    return [name for name in top.ports
+            if top.directions.get(name) == "input" and name != shift_clock
+            and name not in (TEST_MODE, SCAN_ENABLE, SCAN_IN) and "clk" not in name]
+
+
 def testbench(top, shift_clock, chain_count, cycles):
     held = []
     connections = []
+    randomized = random_inputs(top, shift_clock)
+    draws = []
     for name in top.ports:
         direction = top.directions.get(name)
         width = ""
@@ -666,6 +677,11 @@ def testbench(top, shift_clock, chain_count, cycles):
             held.append(f"  logic {name} = 1'b1;")
         elif name == SCAN_IN:
             held.append(f"  logic {width}{name} = 'x;")
+        elif name in randomized:
+            bits = abs(top.ranges[name][0] - top.ranges[name][1]) + 1 if name in top.ranges else 1
+            held.append(f"  logic {width}{name} = '0;")
+            words = ", ".join(["$urandom"] * ((bits + 31) // 32))
+            draws.append(f"      {name} = {{{words}}};")
         else:
             held.append(f"  wire {width}{name} = '0;")
     lines = [
@@ -686,6 +702,12 @@ def testbench(top, shift_clock, chain_count, cycles):
         ",\n".join(connections),
         "  );",
         "",
+        "  // The functional inputs take new random values ahead of each clock",
+        "  // edge, which scan_en must keep off the chains",
+        "  task automatic draw_inputs();",
+        *draws,
+        "  endtask",
+        "",
         "  // Rise, strobe, fall, then the next scan_in bit",
         "  initial begin",
         "    $readmemb(\"patterns.mem\", patterns);",
@@ -693,8 +715,10 @@ def testbench(top, shift_clock, chain_count, cycles):
         f"      #(PERIOD / 10) {shift_clock} = 1'b1;",
         "      #(PERIOD * 4 / 10);",
         "      $display(\"shift %0d %b\", cycle, scan_out);",
+        "      draw_inputs();",
         f"      #(PERIOD / 10) {shift_clock} = 1'b0;",
         "      #(PERIOD / 10) scan_in = patterns[cycle];",
+        "      draw_inputs();",
         "      #(PERIOD * 3 / 10);",
         "    end",
         "    $display(\"shift done\");",
