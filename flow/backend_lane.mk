@@ -116,14 +116,14 @@ $(LANE_DIR)/final.png: $(LANE_KEYS)/final_picture.key
 
 # Timing views, one corner a session, and the abstract with the slow one
 $(LANE_KEYS)/views_%.key: $(LANE_DIR)/final.odb FORCE
-	@$(STAGE_KEY) $@ $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/peq_lane/backend/views.tcl $(SDC_FILES) -- \
+	@$(STAGE_KEY) $@ $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/common/views.tcl $(SDC_FILES) -- \
 	  $(LANE_SETTINGS) $* $(VIEW_LIBS_$*)
 
 $(LANE_DIR)/views/$(TOP)_%.lib: $(LANE_KEYS)/views_%.key
 	@mkdir -p $(@D)
 	@echo "== $* view of $(TOP)"
 	@cd $(LANE_DIR) && $(LANE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	  VIEW_ABSTRACT=$(if $(filter slow,$*),1,0) $(PNR) $(FLOW_DIR)/peq_lane/backend/views.tcl > views/views_$*.log 2>&1 \
+	  VIEW_ABSTRACT=$(if $(filter slow,$*),1,0) $(PNR) $(FLOW_DIR)/common/views.tcl > views/views_$*.log 2>&1 \
 	  || { tail -20 views/views_$*.log; exit 1; }
 	@grep -E '^views: ' $(LANE_DIR)/views/views_$*.log
 
@@ -136,4 +136,4 @@ signoff-quick-lane: $(LANE_DIR)/final.gds
 	signoff run signoff/peq_lane.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(LANE_DIR)/signoff_quick
 
 signoff-full-lane: $(LANE_DIR)/final.gds
-	signoff run signoff/peq_lane.toml -j $(SIGNOFF_CORES) --out build/signoff_lane_full
+	signoff run signoff/peq_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff_lane_full

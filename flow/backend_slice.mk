@@ -89,7 +89,7 @@ route-slice: $(SLICE_DIR)/routed.odb
 final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 gds-slice: $(SLICE_DIR)/final.gds
 report-slice: $(SLICE_DIR)/report.txt
-backend-slice: final-slice report-slice
+backend-slice: final-slice report-slice views-slice
 
 # Port buffers, clock trees, the scan enable tree and timing repair
 $(SLICE_KEYS)/cts.key: $(SLICE_DIR)/placed.odb FORCE
@@ -154,10 +154,39 @@ $(SLICE_DIR)/report.txt: $(SLICE_KEYS)/report.key
 	$(call slice_stage,report,report.tcl)
 	@cat $@
 
+# The top's own timing views, one corner a session, and its abstract, for
+# the chip. The SRAMs' typical view serves every corner, and the partition
+# comes in as its view of the same corner.
+SLICE_VIEW_CORNERS = slow fast typical
+SLICE_SRAM_LIBS = $(foreach sram,$(SLICE_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
+SLICE_VIEW_LIBS_slow = $(SLOW_LIBS) $(SLICE_SRAM_LIBS) $(abspath $(SLICE_LANE_LIB))
+SLICE_VIEW_LIBS_fast = $(FAST_LIBS) $(SLICE_SRAM_LIBS) $(abspath $(SLICE_LANE_FAST_LIB))
+SLICE_VIEW_LIBS_typical = $(TYPICAL_LIBS) $(SLICE_SRAM_LIBS) $(abspath build/peq_lane/views/peq_lane_typical.lib)
+
+.PHONY: views-slice
+views-slice: $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_DIR)/views/peq_slice_$(corner).lib) \
+  $(SLICE_DIR)/views/peq_slice.lef
+
+$(SLICE_KEYS)/views_%.key: $(SLICE_DIR)/final.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef flow/common/views.tcl $(SLICE_SDC) \
+	  $(SLICE_VIEW_LIBS_$*) -- $(SLICE_SETTINGS) $*
+
+$(SLICE_DIR)/views/peq_slice_%.lib: $(SLICE_KEYS)/views_%.key
+	@mkdir -p $(@D)
+	@echo "== $* view of peq_slice"
+	@cd $(SLICE_DIR) && $(SLICE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(SLICE_VIEW_LIBS_$*)" \
+	  VIEW_ABSTRACT=$(if $(filter slow,$*),1,0) $(PNR) $(FLOW_DIR)/common/views.tcl > views/views_$*.log 2>&1 \
+	  || { tail -20 views/views_$*.log; exit 1; }
+	@grep -E '^views: ' $(SLICE_DIR)/views/views_$*.log
+
+$(SLICE_DIR)/views/peq_slice.lef: $(SLICE_DIR)/views/peq_slice_slow.lib
+
+.SECONDARY: $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_KEYS)/views_$(corner).key)
+
 # Sign-off of the top: timing and limits between layouts, then the whole run,
 # which needs the partition's whole run and must not overlap another
 signoff-quick-slice: $(SLICE_DIR)/final.gds
 	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(SLICE_DIR)/signoff_quick
 
 signoff-full-slice: $(SLICE_DIR)/final.gds
-	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --out build/signoff_slice_full
+	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff_slice_full

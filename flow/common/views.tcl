@@ -1,4 +1,4 @@
-# Lane partition views for the top
+# Timing views and abstract of a level, for the level above it
 
 # Load one corner alone, since with several loaded every view would take the
 # slow corner's clock-to-output
@@ -15,8 +15,9 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(LEVEL_DIR)/final.odb
 
-# Copy the functional constraints without the driving cells. The top drives
-# these ports itself, and a driving cell would be counted into every arc.
+# Copy the functional constraints without the driving cells. The level above
+# drives these ports itself, and a driving cell would be counted into every
+# arc.
 set root [file dirname $::env(FLOW_DIR)]
 set source_sdc [file join $root [lindex $::env(SDC_FILES) 0]]
 set stream [open $source_sdc]
@@ -28,7 +29,7 @@ if {[llength $kept] == [llength $lines]} {
 }
 set view_sdc $view_dir/$::env(TOP)_views.sdc
 set stream [open $view_sdc w]
-puts $stream "# Written by flow/peq_lane/backend/views.tcl from [lindex $::env(SDC_FILES) 0], without set_driving_cell"
+puts $stream "# Written by flow/common/views.tcl from [lindex $::env(SDC_FILES) 0], without set_driving_cell"
 puts -nonewline $stream [join $kept \n]
 close $stream
 
