@@ -7,7 +7,9 @@
 # and wiring take up to 5 % more, so these pins get 45 %. The lane pins get
 # 40 %, less than the top's 50 %, because their capture flops sample on the
 # falling edge of the shift clock. In shift, scan_en selects every flop's scan
-# input, so this path carries no data; the gap is listed as open.
+# input, so this path carries no data: the top's shift constraints declare
+# the paths from its lane ports false, and the scan shift simulation drives
+# random data on the lane pins while it flushes the chains.
 
 # Scan clock on the core_clk pin
 set scan_period 10000

@@ -36,9 +36,19 @@ take.
      - ``SS.spef``, ``TT.spef`` and ``FF.spef`` in
        ``build/signoff_slice_full/parasitics``
      - ``make signoff-full-slice``
+   * - Abstract
+     - ``build/peq_slice/views/peq_slice.lef``
+     - ``make views-slice``
+   * - Timing
+     - ``build/peq_slice/views/peq_slice_slow.lib``, ``peq_slice_typical.lib``
+       and ``peq_slice_fast.lib``
+     - ``make views-slice``
    * - Constraints
      - ``constraints/peq_slice_func.sdc`` and
        ``constraints/peq_slice_shift.sdc``
+     - committed
+   * - Flat shift additions
+     - ``constraints/peq_slice_shift_flat.sdc``
      - committed
    * - Pin order
      - ``flow/peq_slice/pins.tcl``
@@ -47,8 +57,19 @@ take.
 The GDS holds the routed top with the partitions' layout merged in. The kit has
 no layout of the SRAMs, so they are streamed as their LEF draws them. The
 netlist instantiates ``peq_lane`` four times, and the partition's own netlist
-is ``build/peq_lane/final.v``. The flow does not yet write an abstract or
-timing views of ``peq_slice``.
+is ``build/peq_lane/final.v``. The top's timing views are written the same
+way as the partition's (below): one corner a session, from the functional
+constraints without ``set_driving_cell``, with the partition's view of the
+same corner inside. The SRAMs have a typical view only, which serves every
+corner, so the top's views are estimates where an SRAM path binds.
+
+Where you time the block flat, with the partitions as netlists, read
+``constraints/peq_slice_shift_flat.sdc`` after the shift constraints. In
+shift the lane ports reach only the capture flops' functional inputs, which
+scan_en deselects. The top's 50 % shift budget on those ports fills the
+whole half period to the flops that sample on the falling edge, and its zero
+hold delay counts from an earlier clock arrival than the capture flops see.
+The file declares those two checks false, with the reasons in it.
 
 Partition views
 ~~~~~~~~~~~~~~~

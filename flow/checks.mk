@@ -16,7 +16,7 @@ SLVT_LIMIT = 35
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_SDC_func = constraints/peq_slice_func.sdc
-FLAT_SDC_shift = constraints/peq_slice_shift.sdc
+FLAT_SDC_shift = constraints/peq_slice_shift.sdc constraints/peq_slice_shift_flat.sdc
 FLAT_NETLISTS = $(LANE_DIR)/final.v $(SLICE_DIR)/final.v
 
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
@@ -35,7 +35,7 @@ $(CHECK_DIR)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
 	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # Session settings (mode, corner, SDC, report)
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_REPORT=$(4) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=peq_slice FLAT_PARTITION=peq_lane FLAT_SPEF=$(CHECK_DIR)/flat.spef \
   CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) \
   FWD_INSERTION_LIMIT=$(FWD_INSERTION_LIMIT) LANE_SPREAD_LIMIT=$(LANE_SPREAD_LIMIT)
@@ -123,9 +123,39 @@ $(CHECK_DIR)/layout.passed: $(CHECK_KEYS)/layout.key scripts/check_targets.py
 	  --sdc $(SLICE_MODE_SDCS) $(MODE_SDCS) > $(CHECK_DIR)/layout.log; status=$$?; cat $(CHECK_DIR)/layout.log; exit $$status
 	@touch $@
 
+# Scan shift through every chain, and the four-state reset check, on the
+# routed netlists of both levels
+SIM_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
+SCAN_FILES = tools/scan_shift.sh tests/scan/scan_chains.py tests/scan/cell_models.py
+XCHECK_FILES = tools/xcheck.sh tests/scan/cell_models.py $(wildcard tests/xcheck/*.sv*)
+
+# Run a check script and keep its log, printing its own lines
+# (name, command)
+define sim_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "== $(1)"
+	@$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(scan|xcheck): |^(SCAN|XCHECK) |^ +[0-9]+ +[0-9]+ ' $(CHECK_DIR)/$(1).log; exit $$status
+	@touch $@
+endef
+
+$(CHECK_DIR)/scan_lane.passed: $(LANE_DIR)/final.v $(SCAN_FILES)
+	$(call sim_check,scan_lane,tools/scan_shift.sh --out $(CHECK_DIR)/scan_lane $(LANE_DIR)/final.v)
+
+$(CHECK_DIR)/scan_slice.passed: $(LANE_DIR)/final.v $(SLICE_DIR)/final.v $(SIM_MODELS) $(SCAN_FILES)
+	$(call sim_check,scan_slice,tools/scan_shift.sh --out $(CHECK_DIR)/scan_slice \
+	  $(foreach model,$(SIM_MODELS),--model $(model)) $(SLICE_DIR)/final.v $(LANE_DIR)/final.v)
+
+$(CHECK_DIR)/xcheck_lane.passed: $(LANE_DIR)/final.v $(XCHECK_FILES)
+	$(call sim_check,xcheck_lane,tools/xcheck.sh lane $(LANE_DIR)/final.v --out $(CHECK_DIR)/xcheck_lane)
+
+$(CHECK_DIR)/xcheck_slice.passed: $(LANE_DIR)/final.v $(SLICE_DIR)/final.v $(SIM_MODELS) $(XCHECK_FILES)
+	$(call sim_check,xcheck_slice,tools/xcheck.sh slice $(SLICE_DIR)/final.v $(LANE_DIR)/final.v $(SIM_MODELS) \
+	  --out $(CHECK_DIR)/xcheck_slice)
+
 TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/timing_$(mode)_$(corner).passed)) \
   $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/clocks_$(corner).passed) $(CHECK_DIR)/lane_skew.txt \
-  $(CHECK_DIR)/layout.passed
+  $(CHECK_DIR)/layout.passed $(foreach check,scan xcheck,$(foreach level,lane slice,$(CHECK_DIR)/$(check)_$(level).passed))
 
 .PHONY: targets target-results targets-self-test
 
@@ -133,7 +163,7 @@ TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 targets:
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
-	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout)[a-z ]*[:,]' \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout)[a-z ]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
 	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in)'; \
 	  exit $$status
 
@@ -178,7 +208,22 @@ $(SELF_TEST_DIR)/stitch.failed: scripts/stitch_spef.py $(wildcard $(STITCH_CASE)
 	$(call expect_failure,stitch,$(PYTHON) scripts/stitch_spef.py --top $(STITCH_CASE)/top.spef \
 	  --block $(STITCH_CASE)/block.spef --cell peq_lane --out $(SELF_TEST_DIR)/stitch.spef,^stitch: FAIL: .*units)
 
-SELF_TESTS = $(foreach check,timing clocks lane_skew layout stitch,$(SELF_TEST_DIR)/$(check).failed)
+# The scan shift and four-state checks plant their own faults
+$(SELF_TEST_DIR)/scan.failed: $(SCAN_FILES) $(wildcard tests/cases/scan_*/*)
+	@mkdir -p $(@D)
+	@echo "== self-test: scan"
+	@BUILD_DIR=$(SELF_TEST_DIR) tools/scan_shift.sh --self-test > $(SELF_TEST_DIR)/scan.log 2>&1; status=$$?; \
+	  grep -E '^(self-test|SCAN)' $(SELF_TEST_DIR)/scan.log; exit $$status
+	@touch $@
+
+$(SELF_TEST_DIR)/xcheck.failed: $(XCHECK_FILES) $(wildcard tests/cases/xcheck_*/*)
+	@mkdir -p $(@D)
+	@echo "== self-test: xcheck"
+	@BUILD_DIR=$(SELF_TEST_DIR) tools/xcheck.sh --self-test > $(SELF_TEST_DIR)/xcheck.log 2>&1; status=$$?; \
+	  grep -E '^(self-test|XCHECK)' $(SELF_TEST_DIR)/xcheck.log; exit $$status
+	@touch $@
+
+SELF_TESTS = $(foreach check,timing clocks lane_skew layout stitch scan xcheck,$(SELF_TEST_DIR)/$(check).failed)
 
 targets-self-test:
 	@rm -f $(SELF_TESTS)

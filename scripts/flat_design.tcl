@@ -65,10 +65,12 @@ if {[llength $missing] > 0 || $partial > 0} {
 # Read the mode's constraints on the built clock trees. A warning fails the
 # session, because it means that a line matched nothing and was dropped.
 set ::clock_tree_built 1
-set messages [capture {read_sdc $::env(FLAT_SDC)}]
-puts -nonewline $messages
-if {[regexp -line {^(Warning|Error).*$} $messages line]} {
-  error "flat: $::env(FLAT_SDC) has lines that match nothing or were dropped ($line)"
+foreach sdc $::env(FLAT_SDC) {
+  set messages [capture {read_sdc $sdc}]
+  puts -nonewline $messages
+  if {[regexp -line {^(Warning|Error).*$} $messages line]} {
+    error "flat: $sdc has lines that match nothing or were dropped ($line)"
+  }
 }
 set_propagated_clock [all_clocks]
 
