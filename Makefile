@@ -163,15 +163,16 @@ early-lane: $(LANE_DIR)/placed.odb
 early-slice: $(SLICE_SYNTH_DIR)/peq_slice.v
 	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --early $< --out build/peq_slice/early
 
-# Sources, lock and testbench of each level, then mutants once its testbench passes
+# Sources, lock, testbench and coverage of each level, then mutants once its
+# testbench passes
 signoff-design: signoff-design-lane signoff-design-slice
 
 signoff-design-lane:
-	signoff run signoff/peq_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(LANE_DIR)/design
+	signoff run signoff/peq_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(LANE_DIR)/design
 	signoff run signoff/peq_lane.toml -j $(SIGNOFF_CORES) --only mutants --out $(LANE_DIR)/mutants
 
 signoff-design-slice:
-	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/peq_slice/design
+	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/peq_slice/design
 	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/peq_slice/mutants
 
 # What CI runs: every step, even after one fails, two jobs at a time, then a count
