@@ -9,7 +9,8 @@ import sys
 FIGURES = [
     "setup_slack_func_SS_ns", "hold_slack_func_SS_ns", "setup_slack_func_FF_ns", "hold_slack_func_FF_ns",
     "setup_slack_shift_SS_ns", "hold_slack_shift_SS_ns", "setup_slack_shift_FF_ns", "hold_slack_shift_FF_ns",
-    "clock_arrival_core_clk_func_SS_ns", "clock_arrival_fwd_clk_func_SS_ns", "clock_skew_ns", "port_skew_ns",
+    "clock_arrival_core_clk_func_SS_ns", "clock_arrival_fwd_clk_func_SS_ns", "clock_arrival_scan_clk_shift_SS_ns",
+    "clock_skew_ns", "port_skew_ns",
     "clock_slew_ps", "power_mw", "ir_drop_pct", "drc_violations", "router_violations", "placed_cells",
     "cell_area_um2", "utilisation_pct", "die_width_um", "die_height_um", "synth_cells", "lines_percent",
     "branches_percent", "mutants_percent", "control_mutants_percent",
@@ -39,9 +40,10 @@ def main():
                 print(f"         {item['status']} {item['name']}: {item['text']}")
     print("figures:")
     for name in FIGURES:
-        if name not in figures:
-            sys.exit(f"excerpt: {args.report} has no figure {name}")
-        print(f"  {name} = {figures[name]}")
+        # A level without forwarded clocks of that name, say, lacks a figure
+        print(f"  {name} = {figures[name]}" if name in figures else f"  {name}: not in this report")
+    if not any(name in figures for name in FIGURES):
+        sys.exit(f"excerpt: {args.report} has none of the figures")
 
 
 if __name__ == "__main__":
