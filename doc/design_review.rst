@@ -186,9 +186,10 @@ the failing case that each could bring.
      - The outlines follow the placed area: partition 78.7 x 39.7 um, die
        173.6 x 207.4 um. The height is now set by the history columns, and
        the partitions' column has spare rows above and below it.
-     - No fault. Channels stay 3.03 um and H1 and H3 flush with the east
-       edge. The routed partition reaches 60.6 %, over 58 +- 2 %, which is
-       listed as open.
+     - No fault. Channels stay about 3 um and H1 and H3 flush with the east
+       edge. The routed partition reached 60.6 %, over 58 +- 2 %, so the
+       floorplan now sizes the outline at 55.5 % for 58.3 % routed: 80.6 x
+       40.5 um, and the die 175.5 x 207.4 um.
      - make check-lane, make targets
    * - CH-3
      - serious

@@ -426,7 +426,7 @@ placed partition and top are ``runs/pictures/peq_lane_placed.png`` and
 ``runs/pictures/peq_slice_placed.png``.
 
 The four partitions form a column at the west edge, XI at the north and YQ at
-the south, all R0 at x = 4.32 um. Blocked channels of 3.03 um separate them.
+the south, all R0 at x = 4.32 um. Blocked channels of 3.04 um separate them.
 Between the die's west edge and the partitions, a strip 4.32 um wide holds
 top rows for the lane port buffers. Each lane's top pins lie level with the
 partition pins that they feed, with fwd_clk in the middle of its 13 data pins,
@@ -437,8 +437,8 @@ holds only the 26 capture flops, their 13 input buffers and the head of the
 fwd_clk tree. It spans the lane pins and 2 um beyond them. A keep-out holds
 the multiplier array at least 5 um east of the fence, so the elastic buffer
 and the control logic can use that band. At placement the nearest multiplier
-cell was 13.1 um east of the fence. The rest of the partition is placed
-freely. The lane pins are on the west edge and every other pin on the east
+cell was 15.7 um east of the fence (13.1 um on the first outline). The rest
+of the partition is placed freely. The lane pins are on the west edge and every other pin on the east
 edge, with the partial-sum bus across the middle.
 
 East of the partitions, the logic column is 41.01 um wide. The kernel bank
@@ -465,7 +465,8 @@ The flow derives the partition outline from the cell area, and the top's
 outline from the partition and the macros. The floorplan scripts
 (``flow/peq_lane/floorplan.tcl`` and ``flow/peq_slice/floorplan.tcl``) compute
 the sizes below and print them in their logs. The placed figures are from the
-record Placement of both levels.
+record Placement of both levels for the first outline, and from the record
+Resized partition and signed-off levels for the present one.
 
 .. list-table::
    :header-rows: 1
@@ -475,18 +476,19 @@ record Placement of both levels.
      - Derivation
    * - Partition
      - The floorplan counts 1,809.9 um2 of cells (the synthesized netlist with
-       its port buffers, each flop counted as its scan flop). At 58 % this
-       needs 3,120 um2. A 2:1 core of that area is 39.5 um high, which is
-       rounded up to 147 rows (39.69 um), and the width is rounded up to 1,457
-       sites (78.678 um). The outline holds 58.0 % at the floorplan and 59.1 %
-       placed.
+       its port buffers, each flop counted as its scan flop). The clock tree,
+       hold buffers and repair add about 2.6 points, so the floorplan sizes
+       the outline at 55.5 %, which needs 3,261 um2. A 2:1 core of that area
+       is 40.4 um high, which is rounded up to 150 rows (40.5 um), and the
+       width is rounded up to 1,492 sites (80.568 um). The outline holds
+       55.5 % at the floorplan, 56.6 % placed and 58.3 % routed.
    * - Capture fence
      - 37 sites (1.998 um) wide, for about 30 um2 of cells. The keep-out line
        lies 5 um further east, at x = 7.02 um.
    * - Partition column
      - The partition height and a 3 um channel, rounded up to the 0.048 um M4
-       pitch so that every copy's pins stay on track, give a pitch of 42.72 um
-       and channels of 3.03 um. The column is 3 x 42.72 + 39.69 = 167.85 um
+       pitch so that every copy's pins stay on track, give a pitch of 43.536 um
+       and channels of 3.036 um. The column is 3 x 43.536 + 40.5 = 171.108 um
        tall.
    * - Core height
      - Two 84 um history SRAMs and a 34 um middle band need 202 um, more than
@@ -494,24 +496,25 @@ record Placement of both levels.
        so that the macros' M4 pins sit on the top's tracks), this is 203.04 um,
        and the middle band is 35.04 um. The partition column is centred in it.
    * - Core width
-     - 3.24 um of west-strip rows, a 78.678 um partition, a 41 um logic column
-       and two history columns of 7 + 16.72 um add up to 170.358 um, which
-       rounds up to 170.37 um of whole sites. The logic column comes out at
-       41.012 um.
+     - 3.24 um of west-strip rows, an 80.568 um partition, a 41 um logic
+       column and two history columns of 7 + 16.72 um add up to 172.248 um,
+       which rounds up to 172.26 um of whole sites. The logic column comes out
+       at 41.012 um.
    * - Die
      - 2.16 um is added above, below and east of the core, and 1.08 um west of
-       it. The die is 173.61 x 207.36 um, with the core from (1.08, 2.16) to
-       (171.45, 205.20).
+       it. The die is 175.50 x 207.36 um (36,391.7 um2), with the core from
+       (1.08, 2.16) to (173.34, 205.20).
    * - Top logic
      - The rows left beside the partitions, channels, macros and pin channels
-       cover about 13,000 um2. The top's 16,987 cells placed in 3,425.9 um2
-       (26.4 %), which leaves room for the four 112-bit buses, the SRAMs' hold
+       cover 13,308.9 um2. The top's 16,987 cells placed in 3,418.7 um2
+       (26.8 %), which leaves room for the four 112-bit buses, the SRAMs' hold
        buffers and the port buffers.
 
-After the clock trees and repair, the routed partition holds 1,893 um2 of
-cells, 60.6 % of its core. The layout targets check (see Other checks) holds
-the routed partition to between 56 and 60 % and fails on this figure, which
-is open.
+After the clock trees and repair, the routed partition holds 1,903 um2 of
+cells, 58.3 % of its core (58.8 % by sign-off's own figure). The layout
+targets check (see Other checks) holds the routed partition to between 56
+and 60 %. On the first outline, sized for 58 % at the floorplan, the routed
+partition reached 60.6 % and failed that check.
 
 Power grid and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,10 +542,9 @@ chip's grid above.
 Budgets
 -------
 
-The routed column gives the figures of the routed layouts of both levels,
-built on the working tree after commit 86b6ee1. Unless stated otherwise they
-were measured by ``make targets`` (see Other checks), and they are still to be
-recorded in a run record. Clock
+The routed column gives the figures of the resized layouts of both levels,
+from the record Resized partition and signed-off levels. Unless stated
+otherwise they were measured by ``make targets`` (see Other checks). Clock
 figures are late latencies with the 5 % derate, at the slow corner unless
 stated.
 
@@ -561,38 +563,39 @@ stated.
    * - core_clk insertion
      - 595 ps from the pin
      - top tree to the partition pins, then the partition tree
-     - 400.7 ps (238.7 ps at the fast corner)
+     - 395.2 ps (239.1 ps at the fast corner)
    * - core_clk skew
      - 100 ps over all registers of all levels
      - top 50 ps, partition 40 ps, 10 ps margin
-     - 47.8 ps in all, 36.3 ps at the top, 22.1 ps in each partition
+     - 47.1 ps in all, 32.7 ps at the top with the SRAMs, 21.9 ps in each
+       partition
    * - fwd_clk insertion
      - 150 ps to the capture flops
      - port buffer, scan mux and one buffer level
-     - 134.4 ps
+     - 135.1 ps
    * - Lane data-to-clock mismatch
      - 60 ps spread over 13 bits, at both corners
      - top 30 ps, partition 30 ps
-     - 1.3 ps (1.0 ps at the fast corner)
+     - 1.0 ps (0.8 ps at the fast corner)
    * - Static IR drop
      - 3 % per rail
      - top 2.5 %, partition 0.5 %
-     - partition 0.215 %, top not yet measured
+     - partition 0.243 %, top 1.55 % (VSS) and 1.41 % (VDD), by sign-off
    * - SLVT cells
      - 35 % of all cells
      - LVT first, SLVT only where slack needs it
-     - 1.3 % of 74,694 cells
+     - 1.5 % of 74,765 cells
    * - Partition utilization
      - 58 %
      - outline fixed at RTL freeze
-     - 58.0 % at the floorplan, 60.6 % routed
+     - 55.5 % at the floorplan, 58.3 % routed
    * - Channels between partitions
      - 10 um
      - 3 um planned
-     - 3.03 um
+     - 3.04 um
 
-The partition's IR drop comes from its first whole sign-off run, made before
-commit 7758096 on a layout that has since been rebuilt.
+The IR drops come from the whole sign-off run of the partition that ended at
+05:19 and from the top's run of ir alone that ended at 05:35.
 
 The static IR drops of the two levels add, because the partitions' grid is fed
 from the top's. The partition, with its short M5 straps and no macros, gets
@@ -722,9 +725,15 @@ partition's.
      - constant in each mode (case analysis)
 
 Note that the top's lane ports keep the 50 % of the top's other ports in
-shift mode, which the partitions' falling-edge capture flops can't meet. The
-flat timing in shift mode fails there (-469.2 ps at the slow corner), and this
-is open.
+shift mode, which fills the whole half period to the partitions'
+falling-edge capture flops. In shift, scan_en deselects those flops'
+functional inputs, so the path carries no data: the scan shift simulation
+drives the lane ports at random and every chain still shifts its pattern.
+Flat timing reads ``constraints/peq_slice_shift_flat.sdc`` after the top's
+shift constraints, which declares setup to the falling edge and hold from
+the lane ports false in shift, each with its reason. It failed by 457.7 ps
+of setup at SS before. Sign-off at the top times the partitions by their
+views, in which these paths don't exist.
 
 The east output and FEC trigger (400 ps on core_clk) and the AXI ports
 (710 ps on axi_clk) are given by the chip. Their values at the top's pins are
@@ -819,9 +828,10 @@ stands, and its sign-off runs the workload run of the same testbench with
 Other checks
 ~~~~~~~~~~~~
 
-The project's own checks cover what sign-off does not judge. The first three
-also have a self-test, which plants faults and passes only if the check
-catches each of them.
+The project's own checks cover what sign-off does not judge. Each has a
+self-test (``make targets-self-test``, ``make check-lane`` and the scripts'
+``--self-test``), which gives it bad inputs and passes only if the check
+fails on each of them.
 
 .. list-table::
    :header-rows: 1
@@ -835,12 +845,14 @@ catches each of them.
      - A short simulation of each level from an unknown state, in which no
        control output (out_valid, the AXI ready, valid and response signals,
        scan_out, and the partition's status outputs and buses) is unknown once
-       reset has acted.
+       reset has acted. ``make targets`` runs it on the routed netlists of
+       both levels.
    * - Scan shift check
      - ``tools/scan_shift.sh`` (``tests/scan``)
      - Traces each of the 24 chains through the stitched netlist and simulates
-       shift mode, checking each chain's length, latency and inversion at
-       scan_out.
+       shift mode with every functional input at random, checking each
+       chain's length, latency and inversion at scan_out. ``make targets``
+       runs it on the routed netlists of both levels.
    * - Layout check
      - ``make check-lane`` (``scripts/check_layout.py``)
      - The placed partition against this floorplan and the flow's settings:
@@ -850,11 +862,13 @@ catches each of them.
    * - Equivalence
      - ``make equivalence-lane``
      - Proves the placed partition equal to its RTL with scan_en at 0. The
-       top's placed netlist has not been checked yet.
+       top's routed netlist is proved by sign-off's own equivalence checks
+       only.
    * - Flat timing
      - ``make targets`` (``scripts/flat_timing.tcl``)
      - Times the whole design from both levels' routed netlists and freshly
-       extracted parasitics, in both modes at the slow and fast corners.
+       extracted parasitics, in both modes at the slow and fast corners, with
+       the flat shift additions described under Partition port budgets.
    * - Clock report
      - ``make targets`` (``scripts/clock_report.tcl``)
      - core_clk insertion and skew across the hierarchy and fwd_clk insertion
