@@ -9,3 +9,7 @@ routed_signoff,peq_lane,whole sign-off,work after 5e1f453,70.8,0,5.6,0,0,1893.2
 routed_signoff,peq_slice,whole sign-off,work after 5e1f453,34.8,0,6.5,0,134,3795.1
 routed_signoff,peq_lane,whole sign-off (second),work after 323c37d,71.4,0,6.4,0,0,1892.6
 routed_signoff,peq_slice,whole sign-off (third),work after 4fd2972,38.3,0,6.65,0,0,
+signed_off,peq_lane,whole sign-off with --record,d0656d0,84.7,0,5.6,0,0,1902.7
+signed_off,peq_lane,whole sign-off (PASS),aa3ddab,84.7,0,5.6,0,0,1902.7
+signed_off,peq_slice,ir alone,aa3ddab,,,,,,
+signed_off,peq_slice,whole sign-off with --record (PASS),aa3ddab,50.9,0,7.15,0,0,3786.8

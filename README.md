@@ -11,40 +11,59 @@ the last 15 blocks of input and output can be frozen for retraining.
 
 ![The routed top with its four partitions](runs/pictures/peq_slice_routed.png)
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. The partition's
-last whole run passed every check but `record`, which needs a first recorded
-run; the top's last run left only ir, levels and record open. Every open item stands in
-`signoff/pending` with its figure, and the table below gives the measured
-results (commit 323c37d and the records under `runs/`). The RTL is not
-frozen.
+**Status: both levels sign off.** The whole sign-off runs of `peq_lane`
+(05:19, commit aa3ddab) and `peq_slice` (06:49, commit aa3ddab with an
+empty pending list, committed in be1d9f0) ended SIGNOFF PASS, and
+`signoff/pending` is empty. The project's own checks across the hierarchy
+pass on the same layouts. The record is `runs/signed_off.rst`.
+
+**RTL freeze** is declared on the RTL under `rtl/` as of commit ec3b2df,
+its last change, which every commit since, and the signed-off layouts, carry
+unchanged. From here an RTL change needs a reason from a
+report, a review or a failing test. The outlines that 58 % partition
+utilization gives are 80.568 x 40.500 um (3,263.0 um2) for the partition and
+175.50 x 207.36 um (36,391.7 um2) for the die; the limits hold no
+die_area_um2 goal yet.
+
+Known weaknesses, each listed in the record: the top's mutants sit exactly at
+the bar (26 of 30 and 15 of 20), and nine survivors over both levels still
+want stronger tests; the SRAMs have typical views only, so their paths are
+estimates; scan_clk passes eight repair buffers ahead of the core clock mux
+(676.8 ps of insertion in shift, which no budget covers); flat shift timing
+rests on two exceptions for the lane ports, each proven by the scan shift
+simulation (see `constraints/peq_slice_shift_flat.sdc`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records under `runs/`).
-Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated.
+Figures come from the runs of `runs/signed_off.rst` (sign-off's whole runs
+and `make targets` on the same layouts). Slack is at the slow corner (SS,
+0.63 V, 100 C) unless stated; TNS is 0 wherever slack is positive.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +71.4 ps | +34.8 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +6.4 ps (FF) | +6.5 ps (FF) | whole sign-off runs |
-| Setup slack, shift | >= 0 | +631.5 ps | +819.6 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | +38.3 ps SS, hold +6.4 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | -457.7 ps SS (open) | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 380.0 ps | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 37.9 ps | own clock report |
-| fwd_clk insertion to capture flops | <= 150 ps | | 134.9 ps | own clock report |
-| Lane data-to-clock mismatch spread | <= 60 ps | | 2.1 ps SS, 1.1 ps FF | lane skew report |
-| Partition utilization | 58 % | 58.0 % floorplan, 60.6 % routed (open) | | own layout targets |
-| Channels between partitions | <= 10 um | | 3.03 um | own layout targets |
-| SLVT share | <= 35 % | | 1.0 % of 74,728 cells | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.222 % | VSS 0.93 %, VDD not computed (open) | whole sign-off runs |
+| Setup slack, func | >= 0 | +84.7 ps | +50.9 ps | whole sign-off runs |
+| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +27.0 / +7.2 ps | whole sign-off runs |
+| Setup slack, shift | >= 0 | +630.2 ps | +823.1 ps | whole sign-off runs |
+| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +27.0 / +7.2 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func | >= 0 | | setup +50.9 ps SS, hold +7.2 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +823.1 ps SS, hold +7.2 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 395.2 ps (239.1 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 47.1 ps (28.3 ps FF) | own clock report |
+| fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.4 ps FF) | own clock report |
+| Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
+| Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
+| Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
+| SLVT share | <= 35 % | | 1.5 % of 74,765 cells | own layout targets |
+| Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.55 % VSS, 1.41 % VDD | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
+| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,341 flops | own scan shift check, routed netlists |
+| No control output unknown after reset | none | 0 of 3,288 samples | 0 of 5,566 samples | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
 | Fixed latency | <= 13 stages | 11 stages | | specification |
 | Size (planned) | 23,000 / 16,000 cells | 10,881 at T = 7 | 16,987 | first synthesis |
-| Coverage | 90 % lines and branches | | 99.4 % / 99.5 % | testbench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 26 of 30, 15 of 20 | testbench |
+| Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.4 % / 99.5 % | whole sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 26 of 30, 15 of 20 | whole sign-off runs |
 
 ## Using the repository
 
@@ -55,10 +74,11 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench of both levels, mutants, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check |
+| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check |
 | `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level |
-| `make backend-lane`, `make final-slice` | clock trees, routing, GDS and views |
-| `make targets` | the project's own checks across the hierarchy |
+| `make backend-lane`, `make backend-slice` | clock trees, routing, GDS, reports and the timing views and abstract of each level |
+| `make targets` | the project's own checks: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists |
+| `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then `make targets` |
 
 Documents: `doc/specification.rst` (the specification, floorplan, budgets and
