@@ -43,6 +43,7 @@ module peq_tb;
   localparam int SWAP_TO_FIRST_BEAT = 13;
   localparam int BOUNDARY_BEAT = (DROP_BEATS - SWAP_TO_FIRST_BEAT + BLOCK_PAIRS) % BLOCK_PAIRS;
   localparam int RESET_SETTLE = 12;
+  localparam int MIN_LATENCY_CYCLES = 23;
   localparam int MIX_BEATS = TAPS / 2;
   localparam int AXI_LIMIT = 600;
   localparam int CORE_RESET_CYCLES = 16;
@@ -308,12 +309,18 @@ module peq_tb;
     note($sformatf("data blocks from stream block %0d", first));
   endtask
 
+  // Keep lane edges off core_clk edges, where the pointer crossing would depend on event order
+  function automatic int off_core_edge(int offset_ps);
+    return offset_ps % period_ps == 0 ? offset_ps + 1 : offset_ps;
+  endfunction
+
   // One lane leads the others by about 4 UI
   function automatic void lead_lanes(int leader);
     string text;
     text = $sformatf("lane %0d leads; offsets (ps)", leader);
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_offset_ps[lane] = lane == leader ? rand_range(0, period_ps / 5) : 4 * period_ps - rand_range(0, period_ps / 5);
+      lane_offset_ps[lane] = off_core_edge(lane == leader ? rand_range(0, period_ps / 5)
+                                                          : 4 * period_ps - rand_range(0, period_ps / 5));
       lane_parity[lane] = rand32() % 2;
       text = {text, $sformatf(" %0d%s", lane_offset_ps[lane], lane_parity[lane] ? "f" : "r")};
     end
@@ -324,7 +331,7 @@ module peq_tb;
     string text;
     text = "lane offsets (ps)";
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_offset_ps[lane] = rand_range(0, spread_ps);
+      lane_offset_ps[lane] = off_core_edge(rand_range(0, spread_ps));
       lane_parity[lane] = rand32() % 2;
       text = {text, $sformatf(" %0d%s", lane_offset_ps[lane], lane_parity[lane] ? "f" : "r")};
     end
@@ -450,6 +457,16 @@ module peq_tb;
                     version_set[version].beat(block, mask, beat), version_set[version].name, mask));
   endfunction
 
+  // Offset of the latest lane
+  function automatic int last_offset_ps();
+    int latest;
+    latest = lane_offset_ps[0];
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_offset_ps[lane] > latest)
+        latest = lane_offset_ps[lane];
+    return latest;
+  endfunction
+
   function automatic void evaluate_block();
     longint candidates [$];
     longint latest;
@@ -465,6 +482,7 @@ module peq_tb;
     longint offset;
     int best_version;
     block_record record;
+    longint latency;
 
     blocks_checked++;
     epoch_blocks++;
@@ -594,6 +612,14 @@ module peq_tb;
         note($sformatf("latency from lane 0 pins to the first kept beat: %0d ps",
                        (block_first_cycle * period_ps)
                        - (longint'(block_start_cycle(found_block) + DROP_BEATS) * period_ps + lane_offset_ps[0])));
+
+        // Check the pointer crossing. Pair 4 of the last lane needs a UI into its entry, two synchronizer flops and
+        // the park register, then 8 cycles to the start, 2 to S1 and 10 to the output register.
+        latency = (block_first_cycle * period_ps)
+                  - (longint'(block_start_cycle(found_block) + DROP_BEATS) * period_ps + last_offset_ps());
+        if (latency < MIN_LATENCY_CYCLES * period_ps)
+          error($sformatf("latency from the last lane's pins to the first kept beat is %0d ps, under %0d cycles",
+                          latency, MIN_LATENCY_CYCLES));
       end else if (offset != epoch_offset) begin
         error($sformatf("latency changed by %0d cycles at stream block %0d", offset - epoch_offset, found_block));
         epoch_offset = offset;
@@ -1271,6 +1297,14 @@ module peq_tb;
     check_aligned('0);
   endtask
 
+  // Fill the weights with 0x66 and 0x99 in turn. One set of each phase gives every weight of every lane the
+  // Booth digits +2 and -2 at each digit that can hold them (0x66 has +2 at digits 1 and 3, 0x99 at digit 2).
+  function automatic void double_digit_weights(kernel_set set, bit phase);
+    set.name = $sformatf("double digits %0d", phase);
+    foreach (set.weight[lane, kernel, tap])
+      set.weight[lane][kernel][tap] = ((lane + kernel * TAPS + tap) % 2 == int'(phase)) ? 8'sh66 : -8'sh67;
+  endfunction
+
   // Runs
 
   task automatic test_workload();
@@ -1279,6 +1313,8 @@ module peq_tb;
     watchdog_cycles = 12000;
     for (int index = 0; index < 4; index++)
       sets[index] = random_set($sformatf("random %0d", index));
+    double_digit_weights(sets[1], 1'b0);
+    double_digit_weights(sets[2], 1'b1);
     randomize_lanes(4 * period_ps);
     power_on(24, 24);
 
@@ -1413,7 +1449,8 @@ module peq_tb;
   endtask
 
   task automatic realign_trial(int trial, int leader, int parity, int release_offset, int missing_lane, int second_missing,
-                               kernel_set set, int slot, output longint first_block);
+                               kernel_set set, int slot, output longint first_block,
+                               input logic [LANES-1:0][6:0] extra_positions = '0);
     longint target;
     longint leading_cycle;
     int leading_lane;
@@ -1451,6 +1488,12 @@ module peq_tb;
       missing_marker[target + 1][second_missing] = 1'b1;
       note($sformatf("trial %0d: lane %0d has no marker at stream block %0d", trial, second_missing, target + 1));
     end
+    for (int lane = 0; lane < LANES; lane++)
+      if (extra_positions[lane] != 0) begin
+        extra_marker[target][lane] = int'(extra_positions[lane]);
+        note($sformatf("trial %0d: lane %0d has an extra marker at pair %0d of stream block %0d", trial, lane,
+                       extra_positions[lane], target));
+      end
     wait_until_cycle(leading_cycle + release_offset);
     release_core_reset();
     note($sformatf("trial %0d: reset released %0d cycles from lane %0d's marker of stream block %0d",
@@ -1476,8 +1519,10 @@ module peq_tb;
     if (missing_lane >= 0 && epoch_first_block != target + 1 + (second_missing >= 0))
       error($sformatf("first block %0d, expected %0d after the missing markers", epoch_first_block,
                       target + 1 + (second_missing >= 0)));
-    if (release_offset <= -40 && missing_lane < 0 && epoch_first_block != target)
+    if (release_offset <= -40 && missing_lane < 0 && extra_positions == '0 && epoch_first_block != target)
       error($sformatf("first block %0d, expected %0d with the hunt started early", epoch_first_block, target));
+    if (extra_positions != '0 && epoch_first_block != target + 1)
+      error($sformatf("first block %0d, expected %0d after the extra marker", epoch_first_block, target + 1));
     first_block = epoch_first_block - target;
   endtask
 
@@ -1562,6 +1607,14 @@ module peq_tb;
     // Markers missing on one lane and then on another, so the second try is released as well
     realign_trial(trial++, -1, -1, -44, seed_lane, (seed_lane + 1) % LANES, set, 2, first_block);
     realign_trial(trial++, -1, -1, -44, (seed_lane + 2) % LANES, (seed_lane + 3) % LANES, set, 2, first_block);
+
+    // Lane 3 has no marker, so lanes 0 to 2 are released from a first-half marker. Lanes 1 and 2 park again on
+    // pair 1 and lane 3 on pair 14, but lane 0 must hunt on to the next block.
+    realign_trial(trial++, -2, 0, -44, 3, -1, set, 2, first_block, {7'd14, 7'd1, 7'd1, 7'd0});
+
+    // Lane 1 alone parks on pair 51 and is released shortly before the next markers. Lane 0 leads by 4 UI, and
+    // the window opened by its park must still hold the other three.
+    realign_trial(trial++, 0, -1, 12, -1, -1, set, 2, first_block, {7'd0, 7'd0, 7'd51, 7'd0});
     held_start_trial(trial++, set, 2);
     wait_blocks(4);
   endtask
@@ -2070,6 +2123,47 @@ module peq_tb;
     check_read(ADDR_STAGING, 32'h5A5A_0000 + offset, '1, OKAY, "first read after AXI reset");
   endtask
 
+  // A read answered before a core reset and taken only after it keeps its data and response
+  task automatic read_held_over_core_reset();
+    bit address_seen;
+    bit response_seen;
+    int waited;
+    at_drive();
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    response_seen = 1'b0;
+    waited = 0;
+    while (!response_seen) begin
+      at_sample();
+      address_seen = s_axi_arvalid && s_axi_arready;
+      response_seen = s_axi_rvalid;
+      at_drive();
+      if (address_seen)
+        s_axi_arvalid = 1'b0;
+      waited++;
+      if (waited > AXI_LIMIT) begin
+        error("ID read before the core reset hangs");
+        finish_bench();
+      end
+    end
+
+    // Reset the core side while the response waits for rready
+    assert_core_reset();
+    wait_cycles(CORE_RESET_CYCLES + 4);
+    release_core_reset();
+    wait_cycles(8);
+
+    at_drive();
+    s_axi_rready = 1'b1;
+    at_sample();
+    if (!s_axi_rvalid || s_axi_rresp != OKAY || s_axi_rdata != ID_VALUE)
+      error($sformatf("read response held over core reset: rvalid %0d, %h (%0d), expected %h (OKAY)",
+                      s_axi_rvalid, s_axi_rdata, s_axi_rresp, ID_VALUE));
+    at_drive();
+    s_axi_rready = 1'b0;
+  endtask
+
   task automatic restore_after_core_reset(int slot, kernel_set set);
     logic [1:0] response;
     select_set(slot, set, response);
@@ -2147,6 +2241,12 @@ module peq_tb;
     if (!write_completed || !read_completed || write_response != OKAY || read_response != OKAY || read_data != ID_VALUE)
       error($sformatf("accesses presented during core reset: write %0d, read %h (%0d)", write_response, read_data, read_response));
     check_read(ADDR_STAGING + 16'h4, 32'h1357_9BDF, '1, OKAY, "write presented during core reset");
+    restore_after_core_reset(3, set);
+    wait_blocks(2);
+
+    // A read response left waiting for rready over a core reset
+    note("read response held over core reset");
+    read_held_over_core_reset();
     restore_after_core_reset(3, set);
     wait_blocks(2);
 
@@ -2246,11 +2346,16 @@ module peq_tb;
 
   bit lane_parked_seen = 1'b0;
 
-  task automatic pulse_lane_reset(int lane, int hold_cycles, int later_ps);
+  task automatic pulse_lane_reset(int lane, int hold_cycles, int later_ps, longint release_cycle = -1);
     logic [31:0] status;
     longint limit;
     lane_mode[lane] = LANE_LEAVING;
     check_write(ADDR_CONTROL, 32'(1 << lane), 4'hF, OKAY, "LANE_RESET");
+    if (release_cycle >= 0) begin
+      if (cycle > release_cycle)
+        error($sformatf("lane %0d reset release planned for cycle %0d, already at %0d", lane, release_cycle, cycle));
+      wait_until_cycle(release_cycle);
+    end
     if (hold_cycles > 0) begin
       wait_cycles(hold_cycles);
       read_status(status);
@@ -2318,6 +2423,15 @@ module peq_tb;
     check_aligned(4'b0000);
     if (!lane_parked_seen)
       error("STATUS never showed a rejoining lane parked");
+
+    // Release lane 2 at several distances after its marker. A write side that kept running through the reset
+    // would still hold that marker, and the lane would rejoin on it.
+    for (int delay = 0; delay < 24; delay += 6) begin
+      index = block_at(cycle) + 2;
+      note($sformatf("lane 2 released %0d cycles after its marker of stream block %0d", delay, index));
+      pulse_lane_reset(2, 0, 0, block_start_cycle(index) + lane_offset_ps[2] / period_ps + delay);
+      check_aligned('0);
+    end
 
     // Every lane in reset; the alignment starts over
     note("every lane reset");
