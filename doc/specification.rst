@@ -892,12 +892,13 @@ both modes at the slow and fast corners with the port budgets above,
 placement, routing, the power grid, IR drop, DRC and LVS. It requires 90 % of
 the RTL's lines and branches to be covered, and the runs to catch 26 of 30
 mutants over all modules and 14 of 20 more in control logic. At the testbench
-commit 92b5fc0 the runs cover 99.4 % of the lines and 99.5 % of the branches,
-and catch the following mutants.
+commit 979c30f the runs cover 99.4 % of the lines and 99.5 % of the branches,
+and catch the following mutants. The five that survive are discussed in the
+record Resized partition and signed-off levels.
 
 ============ ====================== ======================
 Level        Over all modules       In control logic
 ============ ====================== ======================
-peq_slice    26 of 30               15 of 20
-peq_lane     28 of 30               19 of 20
+peq_slice    28 of 30               17 of 20
+peq_lane     30 of 30               19 of 20
 ============ ====================== ======================

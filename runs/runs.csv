@@ -13,3 +13,5 @@ signed_off,peq_lane,whole sign-off with --record,d0656d0,84.7,0,5.6,0,0,1902.7
 signed_off,peq_lane,whole sign-off (PASS),aa3ddab,84.7,0,5.6,0,0,1902.7
 signed_off,peq_slice,ir alone,aa3ddab,,,,,,
 signed_off,peq_slice,whole sign-off with --record (PASS),aa3ddab,50.9,0,7.15,0,0,3786.8
+signed_off,peq_lane,make signoff from a clean clone (PASS),2526b73,84.7,0,5.6,0,0,1902.7
+signed_off,peq_slice,make signoff from a clean clone (PASS),2526b73,50.9,0,7.15,0,0,3786.8

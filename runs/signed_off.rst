@@ -111,52 +111,44 @@ passes eight repair buffers before the core clock mux. No budget covers
 scan_clk's insertion, and shift timing passes with +823.1 ps; core_clk
 reaches the top's registers at 346.1 ps on average by sign-off's figure.
 
-The top's mutants sit exactly at the bar (26 of 30 with 26 required, 15 of
-20 with 14 required). The survivors are listed in the runs' reports: at the
-top an AXI front end whose link_up or request toggle sticks, a parked flag
-that ignores one release bit, reset-synchronizer outputs stuck inactive, a
-marker select and a constant bit of the kernel recoding; in the partition a
-recoding term, a write synchronizer's first stage and a reset term of the
-kernel enable. Each still wants a stronger test.
+The top's mutants sat exactly at the bar in these runs (26 of 30 with 26
+required, 15 of 20 with 14 required). The testbench was then strengthened
+(commit 979c30f, no RTL change) and sign-off's mutants check was run alone
+on each level:
 
-Own checks across the hierarchy
--------------------------------
+============ ==================== ==================== ====================
+Level        Draw                 Whole runs above     After 979c30f
+============ ==================== ==================== ====================
+peq_slice    all modules          26 of 30             28 of 30
+peq_slice    control logic        15 of 20             17 of 20
+peq_lane     all modules          28 of 30             30 of 30
+peq_lane     control logic        19 of 20             19 of 20
+============ ==================== ==================== ====================
 
-From ``make targets`` on the resized layouts (extracted afresh from each
-level's DEF and joined at the partition pins):
-
-============================================ ============ ================= ======
-Check                                        Limit        Figure            Result
-============================================ ============ ================= ======
-Flat timing, func SS (setup, hold)           >= 0         +50.9, +26.0 ps   pass
-Flat timing, func FF (setup, hold)           >= 0         +228.7, +7.2 ps   pass
-Flat timing, shift SS (setup, hold)          >= 0         +823.1, +26.0 ps  pass
-Flat timing, shift FF (setup, hold)          >= 0         +856.5, +7.2 ps   pass
-core_clk insertion SS / FF                   595 ps       395.2 / 239.1 ps  pass
-core_clk skew over all levels SS / FF        100 ps       47.1 / 28.3 ps    pass
-fwd_clk insertion to capture flops SS / FF   150 ps       135.1 / 69.4 ps   pass
-Lane mismatch spread, worst lane SS / FF     60 ps        1.0 / 0.8 ps      pass
-Partition utilization, routed                58 +- 2 %    58.3 %            pass
-Channels between partitions                  10 um        3.04 um           pass
-SLVT share over both levels                  35 %         1.5 % of 74,765   pass
-Scan shift, peq_lane (4 chains)              every chain  2,153 flops       pass
-Scan shift, peq_slice (24 chains)            every chain  12,341 flops      pass
-Four-state reset check, routed peq_lane      no X         0 of 3,288        pass
-Four-state reset check, routed peq_slice     no X         0 of 5,566        pass
-============================================ ============ ================= ======
-
-Flat timing lists two unconstrained endpoints in each session: the first
-stages of the two reset synchronizers, which only the reset's set_max_delay
-bounds (+856.5 ps at FF), as the constraints intend. Clock-path slew is not
-measured by a project script, since no constraint sets a clock-path slew
-limit; sign-off's clock slew figure is in the table above.
+Five mutants survive, each judged to change no behaviour that the
+specification or the interface defines. Two leave a lane's kernel digits
+unreset by core reset, but the layer-two gains reset to zero and the next
+switch replaces both together. One holds the AXI request toggle in an
+ACCEPT state that ends without a handshake, which only a master that drops
+valid before ready can cause. Two move the AXI front end's readiness after a
+reset by one axi_clk cycle, a latency that the interface leaves open. The
+last shortens a swap timer's reset, which shows only under a core reset
+shorter than its 16-cycle minimum. The new latency check of the testbench
+depends on lane offsets off core_clk edges, and one alignment trial on an
+extra marker at pair 51, inside a window of pairs 48 to 54 in which the
+mutant it aims at shows.
 
 What was not run
 ----------------
 
 The runs above were made in the working tree, stage by stage. ``make
-signoff`` from a clean clone of commit 2526b73 is recorded below once it
-has run. ``make ci`` on a clean clone of commit aa3ddab passed 6 of 6 steps
+signoff`` then ran from a clean clone of commit 2526b73 with an empty home
+folder and passed 5 of 5 steps in 97.5 minutes. Both levels rebuilt to the
+same DEF as above, byte for byte, and ended SIGNOFF PASS with the same
+figures (record passed at the top against the rows committed here). Its
+lock check had nothing to compare, since the clone has no copy of the
+locked limits beside it. ``make targets`` passed in it as well. ``make ci`` on a clean clone of commit aa3ddab passed 6 of 6 steps
 in 27 min 47 s, with a whole sign-off run of the top on the same machine;
-CI now includes sign-off's coverage check. The testbench was not extended
-for the surviving mutants.
+CI now includes sign-off's coverage check. The whole runs and the clean run
+used the testbench before commit 979c30f; on that commit bench, coverage and
+mutants were run alone, not as a whole run.
