@@ -149,6 +149,8 @@ figures (record passed at the top against the rows committed here). Its
 lock check had nothing to compare, since the clone has no copy of the
 locked limits beside it. ``make targets`` passed in it as well. ``make ci`` on a clean clone of commit aa3ddab passed 6 of 6 steps
 in 27 min 47 s, with a whole sign-off run of the top on the same machine;
-CI now includes sign-off's coverage check. The whole runs and the clean run
+CI now includes sign-off's coverage check. On commit 1205d79, with the
+stronger testbench and nothing else running, ``make ci`` on a clean clone
+passed 6 of 6 steps in 24 min 22 s, over the 20 minutes aimed at. The whole runs and the clean run
 used the testbench before commit 979c30f; on that commit bench, coverage and
 mutants were run alone, not as a whole run.
