@@ -1,7 +1,7 @@
 # Springhare-PEQ lane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 46000                      # twice the partition's estimate of 23,000
+cells = 22000                      # twice the partition's corrected estimate of 11,000 (first estimate 23,000)
 
 # Clocks by mode
 [[timing.clock]]
@@ -27,3 +27,9 @@ ir_drop_pct = 0.5                  # the partition's share of the 3 % per rail
 
 [routing]
 top_layer = "M5"
+
+# Outline: 58 % utilization after routing (80.568 x 40.500 um)
+[[goal]]
+figure = "die_area_um2"
+value = "die_width_um * die_height_um"
+max = 3264

@@ -80,3 +80,10 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 1.0 }
 [[goal]]
 figure = "bench_block_cycles"
 max = 68
+
+# Outline: the die that 58 % partition utilization and the floorplan give
+# (175.50 x 207.36 um)
+[[goal]]
+figure = "die_area_um2"
+value = "die_width_um * die_height_um"
+max = 36392
