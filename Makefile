@@ -193,6 +193,8 @@ FORCE:
 
 -include flow/backend_lane.mk
 -include flow/checks.mk
+-include flow/cells.mk
+-include flow/handoff.mk
 
 # Every level from a clean checkout to GDS, the whole sign-off run of the
 # partition and then of the top, and the project's own checks; every step
