@@ -175,15 +175,51 @@ signoff-design-slice:
 	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/peq_slice/design
 	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/peq_slice/mutants
 
-# What CI runs: every step, even after one fails, two jobs at a time, then a count
-CI_STEPS = place-lane timing-lane equivalence-lane check-lane early signoff-design
+# What CI runs. Steps that share no build folder run side by side, the lane's
+# one after another, and every step runs even after one fails; the count decides
+CI_DIR = build/ci
+CI_STEPS = place-lane timing-lane equivalence-lane check-lane early-lane early-slice \
+  design-lane design-slice mutants-lane mutants-slice
+# With more than four cores a design run builds its bench and its coverage
+# bench at once, and a mutant run tries more mutants at a time
+CI_SIGNOFF_CORES = 6
+CI_SUMMARY = ^(== |PASS |FAIL |SIGNOFF |setup:|hold:|Verdict|self-test:|check: .* meets)
 
+.PHONY: design-lane design-slice mutants-lane mutants-slice $(CI_STEPS:%=ci-%)
+
+# Design and mutant runs of each level, apart so that they can run side by side
+design-lane design-slice: design-%:
+	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage --out build/peq_$*/design
+
+mutants-lane mutants-slice: mutants-%:
+	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only mutants --out build/peq_$*/mutants
+
+# Lane steps in order
+ci-timing-lane: | ci-place-lane
+ci-equivalence-lane: | ci-timing-lane
+ci-check-lane: | ci-equivalence-lane
+ci-early-lane: | ci-check-lane
+
+# One step, logged apart; its summary is printed, or its whole log if it failed
+$(CI_STEPS:%=ci-%): ci-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	echo "$$result $$seconds" > $(CI_DIR)/$*.result; \
+	echo "ci: $* $$result after $$seconds s, log in $(CI_DIR)/$*.log"; \
+	if test $$result = passed; then grep -E '$(CI_SUMMARY)' $(CI_DIR)/$*.log; else cat $(CI_DIR)/$*.log; fi
+
+# A step without a result counts as failed
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@echo "ci: $(words $(CI_STEPS)) steps, design and mutant runs on $(CI_SIGNOFF_CORES) cores each"
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) --output-sync=line $(CI_STEPS:%=ci-%) || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) -j 2 --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  if ! read result seconds 2>/dev/null < $(CI_DIR)/$$step.result; then result="no result"; seconds="-"; fi; \
+	  printf 'ci: %-18s %-10s %6s s\n' $$step "$$result" "$$seconds"; \
+	  if test "$$result" = passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
