@@ -1,0 +1,58 @@
+# Placed cells of each level by class
+
+CELLS_DIR ?= build/checks
+CELLS = $(PYTHON) scripts/cell_classes.py
+CELLS_LANE_DEF ?= $(LANE_DIR)/final.def
+CELLS_SLICE_DEF ?= $(SLICE_DIR)/final.def
+CELLS_LANE_NETLIST ?= $(LANE_NETLIST)
+CELLS_SLICE_NETLIST ?= $(SLICE_NETLIST)
+CELLS_LANE_LEFS = $(CELL_LEFS)
+CELLS_SLICE_LEFS = $(SLICE_LEFS)
+
+# The inputs are named by absolute path, which no stage rule makes, so the
+# layouts are read as they stand and never rebuilt from here
+cells_inputs = $(abspath $(1) $(2) $(3))
+
+.PHONY: cell-classes cell-classes-self-test
+
+cell-classes: $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
+
+$(CELLS_DIR)/cells_peq_lane.txt: scripts/cell_classes.py \
+  $(call cells_inputs,$(CELLS_LANE_DEF),$(CELLS_LANE_NETLIST),$(CELLS_LANE_LEFS))
+	@echo "== cell classes of peq_lane"
+	@mkdir -p $(@D)
+	@$(CELLS) $(CELLS_LANE_DEF) --netlist $(CELLS_LANE_NETLIST) --lef $(CELLS_LANE_LEFS) \
+	  --csv $(@:.txt=.csv) > $@
+	@sed -n '/^Components by class/,/^total/p' $@
+
+$(CELLS_DIR)/cells_peq_slice.txt: scripts/cell_classes.py \
+  $(call cells_inputs,$(CELLS_SLICE_DEF),$(CELLS_SLICE_NETLIST),$(CELLS_SLICE_LEFS))
+	@echo "== cell classes of peq_slice"
+	@mkdir -p $(@D)
+	@$(CELLS) $(CELLS_SLICE_DEF) --netlist $(CELLS_SLICE_NETLIST) --lef $(CELLS_SLICE_LEFS) \
+	  --partition peq_lane --csv $(@:.txt=.csv) > $@
+	@sed -n '/^Components by class/,/^total/p' $@
+
+# The script on a whole layout, which must pass, and on two bad ones, which
+# must fail for the reason given
+CELLS_CASE = tests/cases/cell_classes_bad_def
+CELLS_SELF_TEST_LOG = $(CELLS_DIR)/cells_self_test.log
+
+# (layout, expected message)
+define cells_expect_failure
+	@echo "== self-test: cell classes on $(notdir $(1))"
+	@$(CELLS) $(1) --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) > $(CELLS_SELF_TEST_LOG) 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "self-test: cell classes passed $(notdir $(1))"; exit 1; fi; \
+	  if ! grep -E '$(2)' $(CELLS_SELF_TEST_LOG); then \
+	    tail -5 $(CELLS_SELF_TEST_LOG); echo "self-test: cell classes failed $(notdir $(1)) for another reason"; exit 1; fi
+endef
+
+cell-classes-self-test: scripts/cell_classes.py
+	@mkdir -p $(CELLS_DIR)
+	@echo "== self-test: cell classes on good.def"
+	@$(CELLS) $(CELLS_CASE)/good.def --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) > $(CELLS_SELF_TEST_LOG) 2>&1 \
+	  || { tail -5 $(CELLS_SELF_TEST_LOG); echo "self-test: cell classes failed good.def"; exit 1; }
+	@grep -E '^total +5 ' $(CELLS_SELF_TEST_LOG)
+	$(call cells_expect_failure,$(CELLS_CASE)/count.def,COMPONENTS declares 6 components. 5 were read$$)
+	$(call cells_expect_failure,$(CELLS_CASE)/unparsed.def,:10: unparsed line in COMPONENTS: hold1 )
+	@echo "self-test: cell classes passed"
