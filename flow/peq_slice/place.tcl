@@ -36,6 +36,11 @@ proc report_row_use {stage} {
 }
 report_row_use floorplan
 
+# Keep scan_clk as it is until its trunk is built with the clock trees.
+# In the functional mode it is plain data into the clock muxes, which
+# repair would otherwise buffer for slew.
+set_dont_touch [get_nets [[[$block findBTerm scan_clk] getNet] getName]]
+
 # Place globally, driven by timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 report_row_use "global placement"

@@ -166,3 +166,16 @@ proc report_core_clock {stage scene} {
   lassign [flop_latency_range axi_clk $scene] count axi_low axi_high
   puts [format "clock: %s, %s axi_clk at %d flops %.1f to %.1f ps" $stage $scene $count $axi_low $axi_high]
 }
+
+# Print scan_clk's arrival at the clock muxes, the top's flops and the
+# partition pins in a shift scene
+proc report_scan_clock {stage scene} {
+  set_mode [lindex [split $scene _] 0]
+  set mux_pins [lmap inst [instances_of AO22*] {expr {[string match *_clock_mux.u_mux [$inst getName]] ? "[$inst getName]/B1" : [continue]}}]
+  lassign [arrival_range scan_clk $mux_pins $scene] mux_low mux_high
+  lassign [flop_latency_range scan_clk $scene] count flop_low flop_high
+  lassign [arrival_range scan_clk [partition_clock_pins] $scene] pin_low pin_high
+  puts [format "clock: %s, %s scan_clk at the clock muxes %.1f to %.1f ps, at %d top flops %.1f to %.1f ps, at the partition pins %.1f to %.1f ps" \
+    $stage $scene $mux_low $mux_high $count $flop_low $flop_high $pin_low $pin_high]
+  set_mode [lindex [mode_names] 0]
+}

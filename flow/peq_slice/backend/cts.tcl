@@ -123,6 +123,65 @@ proc port_buffered {bterm} {
   return [expr {$driver != "NULL" && [is_buffer [$driver getInst]] && [llength [net_loads $net]] == 0}]
 }
 
+# Build scan_clk's trunk from its south pin to the two clock muxes
+# Placement leaves the net untouched. Here it gets a planned chain of clock
+# buffers at even steps, which nothing later may change.
+set scan_clock_port [$block findBTerm scan_clk]
+set scan_clock_net [$scan_clock_port getNet]
+unset_dont_touch [get_nets [$scan_clock_net getName]]
+set scan_clock_buffers {}
+set scan_clock_loads {}
+set pending [list $scan_clock_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend scan_clock_buffers [$inst getName]
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_clock_loads $iterm
+    }
+  }
+}
+set mux_pins [lmap iterm $scan_clock_loads {expr {[string match *_clock_mux.u_mux/B1 [pin_name $iterm]] ? $iterm : [continue]}}]
+if {[llength $scan_clock_loads] != 2 || [llength $mux_pins] != 2} {
+  error "cts: scan_clk reaches [join [lmap iterm $scan_clock_loads {pin_name $iterm}] {, }], not the two clock muxes"
+}
+if {[llength $scan_clock_buffers] > 0} {
+  remove_buffers {*}$scan_clock_buffers
+}
+
+# Space the trunk's buffers from the pin to just short of the muxes
+lassign [port_xy $scan_clock_port] start_x start_y
+set end_x [expr {([lindex [pin_xy [lindex $mux_pins 0]] 0] + [lindex [pin_xy [lindex $mux_pins 1]] 0]) / 2.0}]
+set end_y [expr {min([lindex [pin_xy [lindex $mux_pins 0]] 1], [lindex [pin_xy [lindex $mux_pins 1]] 1]) - 2.0}]
+set start_y [expr {$start_y + 2.0}]
+set count $::env(SCAN_CLOCK_BUFFERS)
+set trunk_cells {}
+set trunk_nets [list [$scan_clock_net getName]]
+for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
+  set share [expr {double($step) / ($count - 1)}]
+  set location [list [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]]
+  if {$step == $count - 1} {
+    set cell [insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins [lmap iterm $mux_pins {pin_name $iterm}] \
+      -location $location -buffer_name scan_clk_trunk -net_name scan_clk_trunk]
+  } else {
+    set cell [insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -net [$scan_clock_net getName] \
+      -location $location -buffer_name scan_clk_trunk -net_name scan_clk_trunk]
+  }
+  set inst [db_inst $cell]
+  lappend trunk_cells [$inst getName]
+  lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+}
+foreach name $trunk_nets {
+  [$block findNet $name] setSigType CLOCK
+}
+detailed_placement
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+puts "cts: scan_clk trunk of $count $::env(SCAN_CLOCK_BUFFER) to the clock muxes, [llength $scan_clock_buffers] repair buffers removed"
+
 # Buffer every other port that meets logic
 # Ports that already meet buffers alone are held out, and so are the
 # clocks and the scan ports under case analysis, which buffer_ports skips.
@@ -308,9 +367,11 @@ proc tree_leaves {root} {
 }
 
 # Hang each SRAM on a leaf buffer of its own
-# The buffer is fed from the same net as the ungated leaf nearest to the
-# SRAM's clock pin and placed beside the pin, so that the SRAM is clocked
-# with the flops around it.
+# The buffer is fed from a net some levels above the ungated leaf nearest
+# to the SRAM's clock pin and placed beside the pin. Clocked level with the
+# flops around it, the SRAMs' 50 ps of hold on their write data took chains
+# of hold buffers, so they are clocked a level early. The read side gains
+# the same time.
 set core_root [[[lindex $clock_muxes 0] findITerm Y] getNet]
 set leaves [tree_leaves $core_root]
 foreach iterm $sram_clocks {
@@ -327,6 +388,13 @@ foreach iterm $sram_clocks {
   }
   set leaf_buffer [[net_driver $best] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
+    set parent [net_driver $feed]
+    if {$parent == "NULL" || ![string match clkbuf* [[$parent getInst] getName]]} {
+      error "cts: no tree buffer [expr {$level + 1}] levels above [$leaf_buffer getName]"
+    }
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
   $iterm connect $feed
   set name [string map {\\ {} [ _ ] {} . _} [regsub {\.u_macro$} [[$iterm getInst] getName] {}]]
   set buffer [db_inst [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list [pin_name $iterm]] \
@@ -397,5 +465,8 @@ foreach corner {slow fast} {
   report_core_clock "repaired" ${func_mode}_$corner
 }
 report_scene_slack "repaired"
+foreach corner {slow fast} {
+  report_scan_clock "repaired" shift_$corner
+}
 
 write_db $::env(LEVEL_DIR)/cts.odb
