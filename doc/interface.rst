@@ -183,9 +183,29 @@ elsewhere, sets its marker-error bit, which core reset and that lane's reset
 clear. A lane reset alone parks again and is started so that its pair 0 is
 read together with block position 0 of the running lanes.
 
-The first out_valid of a run comes with beat 4 of the first block. The
-latency from a pair's read out of its elastic buffer to the output register is
-10 cycles (11 register stages).
+The first out_valid of a run comes with beat 4 of the first block.
+
+Latency
+~~~~~~~
+
+A pair that is read out of its elastic buffer in cycle t is in S1 in cycle
+t+1, and the beat made from it is in the east output register in cycle t+11.
+The latency is therefore 11 cycles, one for each of the register stages S1 to
+S11, against the limit of 13 in the specification (Pipeline). It is the same
+for every block of a run, after core reset and after a lane rejoins.
+
+The testbench measures it on the RTL. For every kept block, its latency
+monitor takes the cycle in which a running lane reads pair 0 out of its
+buffer and the cycle in which beat 0 of that block is in the output register.
+It prints ``FIGURE latency_cycles`` with the largest value, and the run fails
+if a value exceeds 13 or differs from the first. The monitor reads the lanes'
+read side and the output register inside the design, so it is built only
+where ``PEQ_TB_PROBES`` is defined on the RTL. Builds without it print that
+the latency was not measured. This applies to sign-off's bench, whose rules
+don't allow a bench to reach inside the design, and to every netlist run. The
+nine runs of ``design.json`` on the RTL with the probes all gave 11 cycles.
+Because the lane partition is tested inside the same testbench, the figure is
+the same for ``peq_lane``.
 
 Kernel switch
 ~~~~~~~~~~~~~
@@ -253,3 +273,43 @@ access already accepted is answered with SLVERR. After axi_rst_n alone, the
 front end keeps its ready signals low until the core side has dropped any
 access and response left from before the reset, so no old response is
 returned.
+
+Readiness after reset
+~~~~~~~~~~~~~~~~~~~~~
+
+After a reset is released, s_axi_awready, s_axi_wready and s_axi_arready stay
+low up to a fixed rising edge of axi_clk. Edge 1 is the first rising edge of
+axi_clk after the release.
+
+================== ==================== ============================
+Reset released     Ready may rise at    First transfer accepted at
+================== ==================== ============================
+axi_rst_n alone    edge 6               edge 7
+core_rst_n alone   edge 2               edge 3
+both together      edge 6               edge 7
+================== ==================== ============================
+
+If the two resets are released apart, the later of the two edges applies. No
+ready is high before that edge, so no transfer is accepted before the edge
+after it. A request that is waiting at that edge (s_axi_awvalid with
+s_axi_wvalid, or s_axi_arvalid), with no earlier access still open, is made
+ready at exactly that edge. The ready is then high for one axi_clk cycle and
+the transfer is accepted at the next edge. s_axi_awready and s_axi_wready
+always rise together. An access that is still open at a core reset alone is
+answered first, and the next access is made ready only after that response
+has been taken.
+
+axi_rst_n passes the front end's two-flop synchronizer and its two fan-out
+registers, so the front end leaves reset at edge 4. At edge 5 it opens the
+link to the core side, which has dropped whatever it held, and at edge 6 it
+raises the ready. core_rst_n passes the two-flop synchronizer in core_clk,
+and the front end samples its output at the next axi_clk edge. Since axi_clk
+rises on every second core_clk edge, this is edge 2 whatever the phase. The
+edges hold for a release that the first synchronizer flop takes at its first
+clock edge. A release inside that flop's setup window can be taken one edge of
+its clock later, which moves the ready by at most one axi_clk edge.
+
+The testbench checks both bounds after every reset release in its runs: no
+ready is high before the edge, and a request waiting at the edge is made
+ready there. In the runs of ``design.json`` on the RTL, the resets run
+found a request waiting at 49 of these edges.

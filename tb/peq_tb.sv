@@ -162,6 +162,7 @@ module peq_tb;
   endfunction
 
   task automatic finish_bench();
+    finish_latency();
     if (max_interval > 0)
       $display("FIGURE block_cycles %0d", max_interval);
     note($sformatf("%0d output blocks checked, %0d errors", blocks_checked, errors));
@@ -724,6 +725,100 @@ module peq_tb;
     end
   endfunction
 
+  // Latency monitor
+
+  // The probes reach inside the design, which sign-off's bench rules and the netlist runs don't allow, so they
+  // are built only where PEQ_TB_PROBES is defined on the RTL. Every other build says that it did not measure.
+`ifdef PEQ_TB_PROBES
+  localparam int MAX_LATENCY_CYCLES = 13;
+  longint latency_reads [$];
+  longint latency_beat_cycle = -1;
+  longint latency_beat_read = -1;
+  int latency_first = -1;
+  int latency_max = -1;
+  int latency_blocks = 0;
+
+  // Some running lane reads pair 0 of a block out of its elastic buffer in this cycle, into S1 at the next edge
+  function automatic bit pair_zero_read();
+    return (dut.u_lane0.u_align.al_running && dut.u_lane0.u_align.block_position == 0)
+        || (dut.u_lane1.u_align.al_running && dut.u_lane1.u_align.block_position == 0)
+        || (dut.u_lane2.u_align.al_running && dut.u_lane2.u_align.block_position == 0)
+        || (dut.u_lane3.u_align.al_running && dut.u_lane3.u_align.block_position == 0);
+  endfunction
+
+  // Beat 0 of a block is in the east output register in this cycle
+  function automatic bit beat_zero_out();
+    return dut.u_datapath.u_output.out_run && dut.u_datapath.u_output.out_pos == 0;
+  endfunction
+
+  function automatic void latency_error(string text);
+    error(text);
+    $error("%s", text);
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (monitor_on)
+      watch_latency();
+  end
+
+  function automatic void watch_latency();
+    int latency;
+    if (core_in_reset) begin
+      latency_reads.delete();
+      latency_beat_cycle = -1;
+      return;
+    end
+
+    // Count a block once its first kept beat (beat 4) leaves with out_valid
+    if (latency_beat_cycle >= 0 && cycle == latency_beat_cycle + DROP_BEATS) begin
+      if (out_valid && latency_beat_read < 0) begin
+        latency_error($sformatf("kept block with beat 0 in the output register in cycle %0d has no pair 0 read before it",
+                                latency_beat_cycle));
+      end else if (out_valid) begin
+        latency = int'(latency_beat_cycle - latency_beat_read);
+        latency_blocks++;
+        if (latency_first < 0) begin
+          latency_first = latency;
+          note($sformatf("latency from the elastic-buffer read to the output register: %0d cycles", latency));
+        end
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > MAX_LATENCY_CYCLES)
+          latency_error($sformatf("latency of %0d cycles from the elastic-buffer read to the output register, over %0d",
+                                  latency, MAX_LATENCY_CYCLES));
+        if (latency != latency_first)
+          latency_error($sformatf("latency changed from %0d to %0d cycles at the block read in cycle %0d",
+                                  latency_first, latency, latency_beat_read));
+      end
+      latency_beat_cycle = -1;
+    end
+
+    // Drop reads whose blocks never reach the output register, since every lane stopped
+    while (latency_reads.size() > 0 && cycle - latency_reads[0] > 2 * MAX_LATENCY_CYCLES)
+      void'(latency_reads.pop_front());
+
+    if (beat_zero_out()) begin
+      latency_beat_cycle = cycle;
+      latency_beat_read = latency_reads.size() > 0 ? latency_reads.pop_front() : -1;
+    end
+    if (pair_zero_read())
+      latency_reads.push_back(cycle);
+  endfunction
+`endif
+
+  function automatic void finish_latency();
+`ifdef PEQ_TB_PROBES
+    note($sformatf("latency monitor: %0d kept blocks measured", latency_blocks));
+    if (latency_blocks == 0)
+      latency_error("latency monitor: no kept block was measured");
+    else
+      $display("FIGURE latency_cycles %0d", latency_max);
+`else
+    note("latency monitor not run: this build has no probes inside the design (define PEQ_TB_PROBES on the RTL)");
+`endif
+    note($sformatf("readiness after reset checked at %0d edges", ready_edges_checked));
+  endfunction
+
   task automatic wait_blocks(int count);
     int target;
     longint limit;
@@ -754,6 +849,7 @@ module peq_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    ready_edge_cycle = -1;
     core_reset_cycle = cycle;
     end_epoch();
     kernels_reset();
@@ -762,14 +858,21 @@ module peq_tb;
   task automatic release_core_reset();
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
+    core_release_cycle = cycle;
+    if (axi_rst_n)
+      set_ready_edge();
   endtask
 
   task automatic assert_axi_reset();
     axi_rst_n = 1'b0;
+    ready_edge_cycle = -1;
   endtask
 
   task automatic release_axi_reset();
     axi_rst_n = 1'b1;
+    axi_release_cycle = cycle;
+    if (!core_in_reset)
+      set_ready_edge();
   endtask
 
   // Hold both resets from power-on and release each between edges
@@ -1033,10 +1136,67 @@ module peq_tb;
   logic [31:0] held_rdata = '0;
   bit axi_monitor_on = 1'b0;
 
+  // Readiness after reset, in axi_clk rising edges after the release
+  localparam int AXI_RELEASE_READY_EDGE = 6;
+  localparam int CORE_RELEASE_READY_EDGE = 2;
+  longint axi_release_cycle = -1;
+  longint core_release_cycle = -1;
+  longint ready_window_start = -1;
+  longint ready_edge_cycle = -1;
+  bit write_at_ready_edge = 1'b0;
+  bit read_at_ready_edge = 1'b0;
+  int ready_edges_checked = 0;
+
+  // Core cycle of the nth axi_clk rising edge after a release in a given cycle; axi_clk rises in even cycles
+  function automatic longint axi_edge_after(longint release_cycle, int count);
+    return release_cycle + 1 + (release_cycle + 1) % 2 + 2 * longint'(count - 1);
+  endfunction
+
+  // Take the later of the two resets' readiness edges, once both are released
+  function automatic void set_ready_edge();
+    longint axi_edge;
+    longint core_edge;
+    axi_edge = axi_release_cycle < 0 ? -1 : axi_edge_after(axi_release_cycle, AXI_RELEASE_READY_EDGE);
+    core_edge = core_release_cycle < 0 ? -1 : axi_edge_after(core_release_cycle, CORE_RELEASE_READY_EDGE);
+    ready_edge_cycle = axi_edge > core_edge ? axi_edge : core_edge;
+    ready_window_start = cycle;
+    write_at_ready_edge = 1'b0;
+    read_at_ready_edge = 1'b0;
+  endfunction
+
   always @(negedge core_clk) begin
     if (axi_monitor_on && axi_clk == 1'b0)
       watch_axi();
   end
+
+  // Sampled before the axi_clk edge of cycle + 1, after the one of cycle - 1
+  function automatic void watch_readiness(int writes_open, int reads_open);
+    longint last_edge;
+    last_edge = cycle - 1;
+    if (ready_edge_cycle < 0)
+      return;
+
+    // No ready and no handshake before the readiness edge
+    if (last_edge > ready_window_start && last_edge < ready_edge_cycle
+        && (s_axi_awready || s_axi_wready || s_axi_arready))
+      error($sformatf("an AXI ready is high %0d axi_clk edges before the readiness edge after reset (cycle %0d)",
+                      (ready_edge_cycle - last_edge) / 2, ready_edge_cycle));
+
+    // A request waiting at the readiness edge, with nothing open, is made ready at that edge
+    if (cycle + 1 == ready_edge_cycle && writes_open <= 0 && reads_open <= 0) begin
+      write_at_ready_edge = s_axi_awvalid && s_axi_wvalid;
+      read_at_ready_edge = s_axi_arvalid;
+    end
+    if (last_edge == ready_edge_cycle && (write_at_ready_edge || read_at_ready_edge)) begin
+      ready_edges_checked++;
+      if (write_at_ready_edge && !read_at_ready_edge && !(s_axi_awready && s_axi_wready))
+        error($sformatf("awready and wready not high at the readiness edge after reset (cycle %0d)", ready_edge_cycle));
+      else if (read_at_ready_edge && !write_at_ready_edge && !s_axi_arready)
+        error($sformatf("arready not high at the readiness edge after reset (cycle %0d)", ready_edge_cycle));
+      else if (!(s_axi_awready && s_axi_wready) && !s_axi_arready)
+        error($sformatf("no ready high at the readiness edge after reset (cycle %0d)", ready_edge_cycle));
+    end
+  endfunction
 
   function automatic void watch_axi();
     int writes_open;
@@ -1057,6 +1217,7 @@ module peq_tb;
 
     // Responses need an open request
     writes_open = (write_addresses < write_data ? write_addresses : write_data) - write_responses;
+    watch_readiness(writes_open, read_addresses - read_responses);
     if (s_axi_bvalid && writes_open <= 0)
       error("write response with no write open (an old response?)");
     if (s_axi_rvalid && read_addresses - read_responses <= 0)
