@@ -2,6 +2,9 @@
 
 `XCHECK_KNOWN(out_valid)
 
+// Zero while out_valid is low, so an unknown comes from an unreset datapath or kernel-set register
+`XCHECK_KNOWN(out_data)
+
 `XCHECK_KNOWN(s_axi_awready)
 `XCHECK_KNOWN(s_axi_wready)
 `XCHECK_KNOWN(s_axi_arready)
