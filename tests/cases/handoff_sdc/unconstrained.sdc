@@ -1,0 +1,104 @@
+# Lane partition, functional mode, slow corner, without the output budgets
+#
+# The partition's port budgets are derived from the top's and are given as
+# shares of the clock period, counted from the mean clock arrival at the
+# partition's registers, as the top counts its own.
+#
+# Every east-edge port joins a partition register to a top register within one
+# core_clk cycle. The inputs (rst_n, al_*, kw_*) leave top registers in the
+# logic column and reach the farthest partition over about 100 um of buffered
+# top wiring. The top keeps 40 % of the period for its clock-to-output and that
+# wire, and the partition has 60 % for its own buffering and logic. The outputs
+# (ps_data, smp_pair and the al_ status bits) leave partition registers, and
+# ps_data is captured by the top's flight registers. The top keeps 55 % for its
+# wire to them and their setup, so the partition's clock-to-output must fit in
+# the remaining 45 % less uncertainty.
+#
+# The lanes are timed against the fwd_clk pin, as at the top. The top's lane
+# port buffers and its fwd_clk wiring may add up to 30 ps of data-to-clock
+# mismatch, half of the lane's 60 ps, so the top's 300 ps valid window either
+# side of each edge narrows to 270 ps at the partition's pins.
+#
+# The scan pins connect to top ports on the south edge. In functional mode
+# those ports have half the period, and the top's wiring to the partition
+# takes up to 20 % more, so the scan pins get 70 % here.
+#
+# Minimum delays are 0 at every core_clk port, because the top's own
+# registers and wires only add to them.
+
+# Core clock
+set core_period 888.889
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Forwarded lane clock
+set fwd_period 1777.778
+create_clock -name fwd_clk -period $fwd_period [get_ports fwd_clk]
+set_clock_uncertainty -setup 25 [get_clocks fwd_clk]
+set_clock_uncertainty -hold 10 [get_clocks fwd_clk]
+
+# Hold the fwd_clk mux on the forwarded clock
+set_case_analysis 0 [get_ports test_mode]
+# Keep every clock gate and scan flop in functional use
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Clock arrivals at the slow (SS) corner, as the hand-off measured them
+# A port budget counts from the register nearest the clock's mean arrival.
+# Inputs take its late arrival for -max and its early one for -min, as the
+# signed-off constraints do through a reference pin. Outputs take its early
+# arrival for -max and its late one for -min, without the credit for the
+# clock path that the register shares with the launching one, so they are
+# stricter than at sign-off by up to the clock tree's early-late spread.
+# core_clk: mean 171.6 ps over the registers, reference u_conv.gen_kernel[2].gen_sample[1].u_tap_sum.gen_level[2].gen_stage3.u_stage3.gen_row[5].gen_bit[8].gen_stored.stored$_DFF_P_/CLK
+set core_clk_early 157.57
+set core_clk_late 185.63
+
+# Lane, against the pins on both edges
+set lane_window [expr {300 - 30}]
+set lane_min $lane_window
+# Round the late edge of the window up to 0.1 ps, so the budget is never
+# easier than the one written in the sign-off configuration
+set lane_max [expr {ceil(10 * ($fwd_period / 2 - $lane_window)) / 10.0}]
+set lane_inputs [get_ports {lane_data* lane_frame}]
+set_input_delay -clock fwd_clk -min $lane_min $lane_inputs
+set_input_delay -clock fwd_clk -max $lane_max $lane_inputs
+set_input_delay -clock fwd_clk -clock_fall -min $lane_min -add_delay $lane_inputs
+set_input_delay -clock fwd_clk -clock_fall -max $lane_max -add_delay $lane_inputs
+
+# Top registers to the partition
+set top_inputs [get_ports {rst_n al_lane_rst al_start al_release kw_we kw_addr* kw_data* kw_swap}]
+set_input_delay -clock core_clk -max [expr {0.40 * $core_period + $core_clk_late}] $top_inputs
+set_input_delay -clock core_clk -min $core_clk_early $top_inputs
+
+# Scan pins, idle in this mode
+set scan_budget [expr {0.70 * $core_period}]
+set_input_delay -clock core_clk -max [expr {$scan_budget + $core_clk_late}] [get_ports scan_in*]
+set_input_delay -clock core_clk -min $core_clk_early [get_ports scan_in*]
+set_output_delay -clock core_clk -max [expr {$scan_budget - $core_clk_early}] [get_ports scan_out*]
+set_output_delay -clock core_clk -min [expr {-$core_clk_late}] [get_ports scan_out*]
+
+# Clock-domain crossings
+set crossing_bound $core_period
+# fwd_clk is asynchronous to core_clk. The Gray write pointer crosses through
+# two-flop synchronizers, and the buffer entries are read only once the
+# synchronized pointer shows them, so bound these paths to one core_clk period,
+# well inside one write period, instead of timing them against an edge.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks fwd_clk] -to [get_clocks core_clk]
+# The synchronizers take the arrival at any phase, so no hold check applies
+set_false_path -hold -from [get_clocks fwd_clk] -to [get_clocks core_clk]
+# The write side's reset request comes from a core_clk register through its
+# own reset synchronizer, and is bounded the same way.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks fwd_clk]
+# No hold check on the request either
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk]
