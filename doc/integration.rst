@@ -8,136 +8,203 @@ the output stream leaves on the east edge, and AXI4-Lite and the core clock
 come from the north. The ports and registers are specified in Springhare-PEQ
 interface, and the design in Springhare-PEQ specification.
 
-Deliverables
-------------
+Hand-off
+--------
 
-You build every view from a clean checkout with the project's Makefile. The
-layout stages of the top read the partition's views, so the partition is
-built first. Check the README for the sign-off status of the release that you
-take.
+You build the hand-off with ``make handoff``. It reads the final routed
+layouts of both levels (``build/peq_slice`` and ``build/peq_lane``) and
+writes every view into ``build/handoff``. It never builds a layout: if a
+final file is missing, it stops and names the file. Set
+``HANDOFF_SLICE_DIR``, ``HANDOFF_LANE_DIR`` and ``HANDOFF_DIR`` to take the
+layouts from, and write the hand-off to, other folders. The tools that run
+each step are listed in ``tools/README.rst``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 52 30
+=============== ================================================ ============================================
+Folder          Files                                            Contents
+=============== ================================================ ============================================
+``gds``         ``peq_slice.gds``, ``peq_lane.gds``              the top with the partitions merged in, and
+                                                                 the partition alone
+``lef``         ``peq_slice.lef``, ``peq_lane.lef``              abstracts
+``lib``         ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``     timing views
+``netlist``     ``<level>.v``, ``<level>_pg.v``                  netlists without fill and taps, and with
+                                                                 every cell and its supply pins (for LVS)
+``spef``        ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``  parasitics
+``sdc``         ``<level>_<mode>_<corner>.sdc``,                 constraints of func and shift, and the
+                ``peq_slice_shift_flat.sdc``,                    additions for timing the partitions flat
+                ``peq_slice_func_flat.sdc``
+``pins``        ``pins.csv``, ``pins.rst``                       every pin of both levels
+``reports``     ``lane_skew.txt``, ``clocks_slow.txt``,          the lane skew report and the clock report
+                ``clocks_fast.txt``
+(top)           ``MANIFEST.txt``                                 each file with its size, digest and the
+                                                                 command that made it, and the commit
+=============== ================================================ ============================================
 
-   * - Item
-     - File
-     - Made by
-   * - Layout
-     - ``build/peq_slice/final.gds``
-     - ``make final-slice``
-   * - Routed design
-     - ``build/peq_slice/final.def``
-     - ``make final-slice``
-   * - Netlist
-     - ``build/peq_slice/final.v``
-     - ``make final-slice``
-   * - Parasitics
-     - ``SS.spef``, ``TT.spef`` and ``FF.spef`` in
-       ``build/signoff_slice_full/parasitics``
-     - ``make signoff-full-slice``
-   * - Abstract
-     - ``build/peq_slice/views/peq_slice.lef``
-     - ``make views-slice``
-   * - Timing
-     - ``build/peq_slice/views/peq_slice_slow.lib``, ``peq_slice_typical.lib``
-       and ``peq_slice_fast.lib``
-     - ``make views-slice``
-   * - Constraints
-     - ``constraints/peq_slice_func.sdc`` and
-       ``constraints/peq_slice_shift.sdc``
-     - committed
-   * - Flat shift additions
-     - ``constraints/peq_slice_shift_flat.sdc``
-     - committed
-   * - Pin order
-     - ``flow/peq_slice/pins.tcl``
-     - committed
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). Each timing view was written in a session with its own
+corner's libraries alone, because with several corners loaded every view
+takes the slow corner's clock-to-output. The hand-off checks this from the
+session's log. The three SPEF files of a level carry the same wire RC,
+because the kit has one set of extraction rules and no RC corners, so the
+corners differ only in the cells' timing.
 
-The GDS holds the routed top with the partitions' layout merged in. The kit has
-no layout of the SRAMs, so they are streamed as their LEF draws them. The
-netlist instantiates ``peq_lane`` four times, and the partition's own netlist
-is ``build/peq_lane/final.v``. The top's timing views are written the same
-way as the partition's (below): one corner a session, from the functional
-constraints without ``set_driving_cell``, with the partition's view of the
-same corner inside. The SRAMs have a typical view only, which serves every
-corner, so the top's views are estimates where an SRAM path binds.
+The constraints read no other file. The signed-off constraints count every
+port budget from the mean clock arrival at the level's registers, which a
+sign-off helper measures in each session. In the hand-off those arrivals are
+numbers, measured on the final layout at each corner, so there is one file
+per level, mode and corner. Each file names the run and the reference
+register in a comment. Inputs are timed exactly as at sign-off. Outputs are
+stricter by up to the early-late spread at the reference register, because
+a number can't take the credit for the clock path that the launching
+register shares with it.
 
 Where you time the block flat, with the partitions as netlists, read
-``constraints/peq_slice_shift_flat.sdc`` after the shift constraints. In
-shift the lane ports reach only the capture flops' functional inputs, which
-scan_en deselects. The top's 50 % shift budget on those ports fills the
-whole half period to the flops that sample on the falling edge, and its zero
-hold delay counts from an earlier clock arrival than the capture flops see.
-The file declares those two checks false, with the reasons in it.
+``peq_slice_func_flat.sdc`` after the functional constraints and
+``peq_slice_shift_flat.sdc`` after the shift constraints. The first repeats
+the partitions' own bounds on their fwd_clk to core_clk crossings. The
+second declares two checks of the lane ports false in shift: setup to the
+falling-edge capture flops, which the 50 % port budget fills, and hold, whose
+zero delay counts from an earlier clock arrival than the capture flops see.
+In shift, scan_en deselects those flops' functional inputs, and the scan
+shift simulation drives the lane ports at random while every chain still
+delivers its pattern.
 
-Partition views
-~~~~~~~~~~~~~~~
+Read-back checks
+~~~~~~~~~~~~~~~~
 
-The top is built on these views of the hardened partition. They are written
-by ``make backend-lane``, the parasitics by ``make signoff-full-lane``.
+``make handoff-check`` reads the hand-off back in fresh sessions that see
+only the hand-off folder and the kit. Each level is timed in both modes at
+all three corners: the top from its netlist, with the partition as its
+abstract and timing view and the SRAMs as the kit's views. Each session
+fails on a view whose pins differ from its abstract, on a loaded net without
+parasitics, on a constraint that matches no object, on an unconstrained
+endpoint or unclocked register, and on negative slack. It also checks every
+stream, abstract and timing view against the final DEF, and that no
+constraint file reads another. ``make handoff-self-test`` runs each check on
+a broken view from ``tests/cases/handoff_*`` and requires it to fail for the
+stated reason.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 46 38
+Two groups of endpoints are accepted as unconstrained. The synchronizers'
+first stages behind core_rst_n and axi_rst_n are bounded by set_max_delay
+alone. In shift, the partitions' lane pins are checked by their functional
+timing views against fwd_clk only, which the shift constraints hold at 0.
 
-   * - View
-     - File
-     - Use
-   * - Abstract
-     - ``build/peq_lane/views/peq_lane.lef``
-     - the top's floorplan, placement and routing
-   * - Timing
-     - ``build/peq_lane/views/peq_lane_slow.lib``, ``peq_lane_typical.lib``
-       and ``peq_lane_fast.lib``
-     - the top's timing and sign-off at each corner
-   * - Layout
-     - ``build/peq_lane/final.gds``
-     - merged into the top's GDS
-   * - Routed design
-     - ``build/peq_lane/final.def``
-     - sign-off and the flat checks
-   * - Netlist
-     - ``build/peq_lane/final.v``
-     - the flat checks
-   * - Parasitics
-     - ``SS.spef``, ``TT.spef`` and ``FF.spef`` in
-       ``build/signoff_lane_full/parasitics``
-     - the partition's own timing at each corner, as sign-off extracts it
-   * - Constraints
-     - ``constraints/peq_lane_func.sdc`` and ``constraints/peq_lane_shift.sdc``
-     - the partition's port budgets, derived in the specification
+Note that OpenSTA passes no rising edge through a clock gate whose SE is held
+at 1, so every gated register is unclocked in shift mode. The read-back
+reads run-time copies of the kit's sequential libraries without the gate
+arc's ``when`` condition. Do the same in your own OpenSTA sessions of shift
+mode.
 
-Each timing view is written in a session with its corner alone, because with
-several corners loaded every view takes the slow corner's clock-to-output. The
-views are written from a copy of the functional constraints without
-``set_driving_cell``, since the top drives the partition's ports itself and a
-driving cell would be counted into every arc.
+Outline and abutment
+--------------------
 
-Pin order
----------
+============ ============================ =========================================
+Level        Outline                      Core
+============ ============================ =========================================
+peq_slice    175.50 x 207.36 um           (1.08, 2.16) to (173.34, 205.20)
+peq_lane     80.568 x 40.500 um           the whole outline
+============ ============================ =========================================
 
-Two scripts place the pins, and the top's script checks that the partition's
-pins are where it expects them.
+The block's pins are on M4 on the west and east edges and on M5 on the
+north and south edges. Its abstract blocks M1 to M9 over the whole outline,
+so the chip's wires can't cross it below the pad layer. The partition's
+abstract blocks M1 to M5, and the top routes over the partitions on M6 and
+M7. The four partitions form a column at x = 4.32 um, XI at the north and YQ
+at the south, with channels of 3.04 um between them.
 
-=============================== ===========================================================
-Script                          Order
-=============================== ===========================================================
-``flow/peq_lane/pins.tcl``      West edge: lane_frame, lane_data[11:6], fwd_clk and
-                                lane_data[5:0] on M4 at a 0.48 um pitch, centred on the
-                                edge. East edge: the kernel writes and alignment ports,
-                                the partial-sum bus across the middle, then smp_pair,
-                                core_clk, rst_n, test_mode, scan_en, scan_in and scan_out.
-``flow/peq_slice/pins.tcl``     West edge: each lane's pins level with the partition pins
-                                that they feed. North edge: AXI, clocks and resets over
-                                the logic column. East edge: fec_trigger, out_valid and
-                                out_data in the middle band. South edge: scan under the
-                                logic column.
-=============================== ===========================================================
+Pins
+----
 
-The top's pins are on M4 on the west and east edges and on M5 on the north and
-south edges. The top's script stops if fwd_clk is not in the middle of a
-partition's 13 lane pins.
+The pin table below is generated. The table of every pin of both levels,
+with the centre of each, is ``pins/pins.rst`` and ``pins/pins.csv`` in the
+hand-off. Each lane's pins sit level with the partition pins that they feed,
+at a 0.48 um pitch, with fwd_clk in the middle of its 13 data pins.
+
+.. generated: pins (scripts/handoff_doc.py, make handoff-doc)
+
+================== ====== ================== ===== ==================== =================================
+Pins               Dir    Edge               Layer Centres (um)         Clock or reset
+================== ====== ================== ===== ==================== =================================
+lane0_frame        input  west               M4    y 172.092            fwd_clk0, both edges
+lane0_data[11:6]   input  west               M4    y 171.612 to 169.212 fwd_clk0, both edges
+fwd_clk0           input  west               M4    y 168.732            clock fwd_clk0
+lane0_data[5:0]    input  west               M4    y 168.252 to 165.852 fwd_clk0, both edges
+lane1_frame        input  west               M4    y 128.556            fwd_clk1, both edges
+lane1_data[11:6]   input  west               M4    y 128.076 to 125.676 fwd_clk1, both edges
+fwd_clk1           input  west               M4    y 125.196            clock fwd_clk1
+lane1_data[5:0]    input  west               M4    y 124.716 to 122.316 fwd_clk1, both edges
+lane2_frame        input  west               M4    y 85.020             fwd_clk2, both edges
+lane2_data[11:6]   input  west               M4    y 84.540 to 82.140   fwd_clk2, both edges
+fwd_clk2           input  west               M4    y 81.660             clock fwd_clk2
+lane2_data[5:0]    input  west               M4    y 81.180 to 78.780   fwd_clk2, both edges
+lane3_frame        input  west               M4    y 41.484             fwd_clk3, both edges
+lane3_data[11:6]   input  west               M4    y 41.004 to 38.604   fwd_clk3, both edges
+fwd_clk3           input  west               M4    y 38.124             clock fwd_clk3
+lane3_data[5:0]    input  west               M4    y 37.644 to 35.244   fwd_clk3, both edges
+s_axi_awaddr[0:15] input  north              M5    x 84.972 to 86.412   axi_clk
+s_axi_awready      output north              M5    x 86.508             axi_clk
+s_axi_awvalid      input  north              M5    x 86.604             axi_clk
+s_axi_wdata[0:31]  input  north              M5    x 86.700 to 89.676   axi_clk
+s_axi_wready       output north              M5    x 89.772             axi_clk
+s_axi_wstrb[0:3]   input  north              M5    x 89.868 to 90.156   axi_clk
+s_axi_wvalid       input  north              M5    x 90.252             axi_clk
+s_axi_bready       input  north              M5    x 90.348             axi_clk
+s_axi_bresp[0:1]   output north              M5    x 90.444 to 90.540   axi_clk
+s_axi_bvalid       output north              M5    x 90.636             axi_clk
+axi_clk            input  north              M5    x 90.732             clock axi_clk
+axi_rst_n          input  north              M5    x 90.828             reset, asynchronous to axi_clk
+core_clk           input  north              M5    x 90.924             clock core_clk
+core_rst_n         input  north              M5    x 91.020             reset, asynchronous to core_clk
+s_axi_araddr[0:15] input  north              M5    x 91.116 to 92.556   axi_clk
+s_axi_arready      output north              M5    x 92.652             axi_clk
+s_axi_arvalid      input  north              M5    x 92.748             axi_clk
+s_axi_rdata[0:31]  output north              M5    x 92.844 to 95.820   axi_clk
+s_axi_rready       input  north              M5    x 95.916             axi_clk
+s_axi_rresp[0:1]   output north              M5    x 96.012 to 96.108   axi_clk
+s_axi_rvalid       output north              M5    x 96.204             axi_clk
+out_data[79:0]     output east               M4    y 108.396 to 100.812 core_clk
+out_valid          output east               M4    y 100.716            core_clk
+fec_trigger        input  east               M4    y 100.620            core_clk
+scan_clk           input  south              M5    x 84.972             clock scan_clk (shift)
+test_mode          input  south              M5    x 85.068             static in each mode
+scan_en            input  south              M5    x 85.164             static in each mode
+scan_in[0:23]      input  south              M5    x 85.260 to 87.468   scan_clk (shift), core_clk (func)
+scan_out[0:23]     output south              M5    x 87.564 to 89.772   scan_clk (shift), core_clk (func)
+VDD                inout  straps (32 shapes) M9                         supply
+VSS                inout  straps (32 shapes) M9                         supply
+================== ====== ================== ===== ==================== =================================
+
+Written by ``scripts/handoff_pins.py`` from the layouts whose final DEF
+digests begin 0118b9824355 (peq_slice) and 97267c6f0234 (peq_lane).
+
+.. end of generated: pins
+
+Supply
+------
+
+The block takes VDD and VSS from its M9 straps, 1.6 um wide at a 5.4 um pitch,
+32 for each supply over the height of the core. The partitions take
+theirs from M5 straps that the top reaches through stacked vias. Sign-off
+feeds the M9 straps at 16 points on each rail, about 50 um apart, which
+stands in for the chip's grid, so the block's drop figures hold for feed
+points at least that dense.
+
+The static IR drop of the block is held to 3 % per rail, of which the top
+takes 2.5 % and each partition 0.5 %. The drop in the chip's grid above comes
+on top of that.
+
+============ ============ ============================ ==============================================
+Level        Budget       Measured                     Run
+============ ============ ============================ ==============================================
+peq_lane     0.5 %        0.243 %                      whole sign-off run of the partition (05:19)
+peq_slice    2.5 %        1.55 % VSS, 1.41 % VDD       sign-off's ir check of the top (05:35)
+============ ============ ============================ ==============================================
+
+Both runs are in the record Resized partition and signed-off levels, on the
+signed-off layouts. Fill the drop of the final top from its sign-off run,
+since the top's layout is being rebuilt. For the IR analysis, each history
+SRAM draws 3 mW and the kernel bank 1 mW. The cells' power comes from the
+sustained-workload simulation: sign-off's figures in the same record are
+76.4 mW for the top and 7.39 mW for the partition.
 
 Clocks
 ------
@@ -158,20 +225,58 @@ You must deliver axi_clk edge-aligned with core_clk, because the paths between
 them are timed as synchronous and have no synchronizer. Inside the block,
 axi_clk is delayed to core_clk's mean arrival at the registers. The forwarded
 clocks may take any phase, and the lanes may arrive up to 4 UI apart. The
-core_clk insertion inside the block is at most 595 ps from the pin, and the
-skew over all its registers at most 100 ps. The routed figures are given in
-the specification (Clock trees).
+core_clk insertion inside the block must stay within 595 ps of the pin, the
+skew over all registers of all levels within 100 ps, the forwarded clocks'
+insertion to the capture flops within 150 ps, and the spread of a lane's
+data-to-clock arrival over its 13 bits within 60 ps.
+
+The figures of the final layouts are generated below. The lane skew report
+(``reports/lane_skew.txt``) gives each bit at both corners.
+
+.. generated: clocks (scripts/handoff_doc.py, make handoff-doc)
+
+=========== ======================================================================== ======== ======== ========
+Clock       Figure (ps, from the block's pin)                                        SS       TT       FF
+=========== ======================================================================== ======== ======== ========
+core_clk    mean arrival at the top's registers, which the port budgets count from   340.1    253.0    203.9
+core_clk    insertion to the latest register of any level                            395.2    not run  239.1
+core_clk    skew over the registers of all levels                                    47.1     not run  28.3
+axi_clk     mean arrival at its registers                                            360.4    264.6    208.3
+fwd_clk0..3 insertion to the capture flops, worst lane                               135.1    not run  69.4
+fwd_clk0..3 lane data-to-clock spread over the 13 bits, worst lane                   1.0      not run  0.8
+scan_clk    mean arrival at the top's registers in shift                             665.4    466.1    355.0
+core_clk    mean arrival at a partition's registers from its own pin                 171.6    126.9    101.7
+=========== ======================================================================== ======== ======== ========
+
+Measured on the layouts whose final DEF digests begin 0118b9824355 (peq_slice)
+and 97267c6f0234 (peq_lane) by ``make handoff``: the mean arrivals by
+``scripts/handoff_arrivals.tcl``, the rest by the clock and lane skew reports
+of ``make targets`` (``scripts/clock_report.tcl`` and
+``scripts/lane_skew.tcl``), which are not run at TT.
+
+.. end of generated: clocks
 
 Resets
 ------
 
 core_rst_n and axi_rst_n are active low and can be asserted and released at
-any time relative to their clocks. Their minimum lengths and what each one
-clears are given in the interface document (Resets). Note that core_rst_n
-must be held with the four forwarded clocks running, because it also resets
-the lanes' write sides through synchronizers in fwd_clk.
+any time relative to their clocks. Each enters through a two-flop
+synchronizer, and its wire to the first stage is bounded to one core_clk
+period.
 
-A normal start-up goes as follows:
+============ ============================================= ============================================
+Reset        Minimum length                                What it resets
+============ ============================================= ============================================
+core_rst_n   16 core_clk cycles, with fwd_clk0..3 running  every core_clk register, the lanes' write
+                                                           sides, the AXI slave's core side
+axi_rst_n    8 axi_clk cycles                              the AXI front end in axi_clk
+============ ============================================= ============================================
+
+What each reset does to a running block is given in Springhare-PEQ
+interface (Resets). core_rst_n must be held with the four forwarded clocks
+running, because it
+also resets the lanes' write sides through synchronizers in fwd_clk. A
+normal start-up goes as follows:
 
 1. Start core_clk, axi_clk and the four forwarded clocks.
 2. Hold core_rst_n and axi_rst_n low for at least their minimum lengths, then
@@ -182,46 +287,44 @@ A normal start-up goes as follows:
    one with KERNEL_SELECT. Until then every weight is 0, so out_data carries
    zeros in the valid beats.
 
-Each reset can also be applied alone in mid-traffic, with the outcome given in
-the interface document. A lane that must be restarted (after its deserializer
-has been reset, say) is reset with its CONTROL.LANE_RESET bit. It rejoins the
-running lanes without changing their latency.
+A lane that must be restarted (after its deserializer has been reset, say) is
+reset with its CONTROL.LANE_RESET bit. It rejoins the running lanes without
+changing their latency.
 
-Port budgets at the top's pins
-------------------------------
+Port budgets
+------------
 
-The budgets count from the mean clock arrival at the block's registers,
-except the lane inputs, which are timed against the forwarded clock at the
-pin.
+Each budget is the delay outside the block. It counts from the mean clock
+arrival at the block's registers, except on the lane inputs, which are timed
+against the forwarded clock at the pin. Inputs are timed with a BUFx4 driver
+and outputs with a 5 fF load.
 
 ================================== ====== ============= ======================================
-Ports                              Dir    Clock         Budget outside the block
+Ports (func)                       Dir    Clock         Budget outside the block
 ================================== ====== ============= ======================================
 laneN_data, laneN_frame            in     fwd_clkN      valid from 300 ps before to 300 ps
                                                         after each edge, both edges, at the pin
-out_valid, out_data                out    core_clk      400 ps output delay
-fec_trigger                        in     core_clk      400 ps input delay
-s_axi_*                            both   axi_clk       710 ps input and output delay
-core_rst_n, axi_rst_n              in     none          asynchronous, synchronized inside
-scan_in, scan_out                  both   scan_clk      40 % of the period in shift mode
-test_mode, scan_en                 in     none          static in each mode
+out_valid, out_data                out    core_clk      400 ps
+fec_trigger                        in     core_clk      400 ps
+s_axi_*                            both   axi_clk       710 ps
+scan_in, scan_out                  both   core_clk      444.4 ps (50 %), idle
+core_rst_n, axi_rst_n              in     none          asynchronous, 888.9 ps to the first
+                                                        synchronizer stage
+test_mode, scan_en                 in     none          0
 ================================== ====== ============= ======================================
 
-Inputs are timed with a BUFx4 driver and outputs with a 5 fF load. The
-400 ps budgets assume that carrier recovery, which receives out_data and
-drives fec_trigger, sits close to the east edge. In shift mode every
-functional port has 50 % of the scan_clk period.
+================================== ====== ============= ======================================
+Ports (shift)                      Dir    Clock         Budget outside the block
+================================== ====== ============= ======================================
+scan_in, scan_out                  both   scan_clk      4000 ps (40 %)
+every other data port              both   scan_clk      5000 ps (50 %)
+core_rst_n, axi_rst_n              in     none          as in func
+test_mode, scan_en                 in     none          1
+fwd_clk0..3                        in     none          held at 0
+================================== ====== ============= ======================================
 
-Lane skew report
-----------------
-
-The lane skew report gives, for each lane and each of its 13 bits, the data
-arrival at the capture flop less the clock arrival, both counted from the
-top's pins, at the slow and fast corners. The spread over the 13 bits must
-stay within 60 ps. ``make targets`` writes it to
-``build/checks/targets/lane_skew.txt`` from both levels' routed netlists and
-parasitics, and it fails if any lane is over the limit. Its figures go into
-the run record of the routed layout.
+The 400 ps budgets assume that carrier recovery, which receives out_data and
+drives fec_trigger, sits close to the east edge.
 
 Scan
 ----
@@ -235,22 +338,45 @@ shift      1         1       scan_clk at every clock root
 
 The block has full scan in 24 chains. Chains 4N to 4N+3 run through lane
 partition N, with 538 or 539 flops each, and chains 16 to 23 through the top,
-with 466 or 467 flops each. The scan flops are SDFH and SDFL cells, which have
-only an inverted output, so a chain may invert the data that you shift through
-it. Lockup latches join chains where they pass from one functional clock's
-flops to another's, and every chain starts and ends on a core_clk flop.
-Capture runs on scan_clk with scan_en 0 and is not timed at speed.
+with 466 or 467 flops each. Every chain starts and ends on a core_clk flop.
+To shift, set test_mode and scan_en to 1, run scan_clk at up to 100 MHz, and
+drive scan_in and sample scan_out within the shift budgets above. The scan
+flops are SDFH and SDFL cells, which have only an inverted output, so a chain
+may invert the data that you shift through it. Lockup latches join chains
+where they pass from one functional clock's flops to another's. The lane
+ports may carry any value while the chains shift. Capture runs on
+scan_clk with scan_en 0 and is not timed at speed.
 
-Power
------
+SRAM views
+----------
 
-The block takes its supply from M9 straps. Sign-off feeds them at 16 points on
-each rail, about 50 um apart, which stands in for the chip's grid, so the
-block's drop figures hold for feed points at least that dense. The static IR
-drop is held to 2.5 % per rail in the top and 0.5 % in each partition, 3 % in
-all, and the drop in the chip's grid above comes on top of that. The
-measured drops are given in the specification (Budgets).
+The kit has a typical timing view of each SRAM only (fakeram7_64x256 for the
+kernel bank, fakeram_256x128 for the four history macros), which serves all
+three corners. The constraints derate the SRAMs' cell delays by 0.90 early
+and 1.10 late, but every path into or out of an SRAM remains an estimate. The
+kit has no layout of the SRAMs either, so the stream holds each as the
+outline and pins that its LEF draws. Replace them with the memories' real
+layout before you stream the chip.
 
-For the IR analysis, each of the four history macros draws 3 mW and the
-kernel bank 1 mW. The cells' power comes from the sustained-workload
-simulation (``+test=workload``).
+Known weaknesses
+----------------
+
+=============================================================== ==================================================
+Weakness                                                        Figure and run
+=============================================================== ==================================================
+The SRAMs have typical views only, so their paths are           see SRAM views
+estimates, and the stream holds them as abstracts
+scan_clk passes eight repair buffers ahead of the core clock    676.8 ps of insertion in shift, which no budget
+mux                                                             covers (top's whole sign-off run, 06:49). The top
+                                                                is being rebuilt with a planned scan_clk trunk:
+                                                                fill the figure from its final run
+Flat shift timing rests on two exceptions for the lane ports,   ``peq_slice_shift_flat.sdc``, proven by the scan
+which no timing check covers                                    shift simulation of both routed netlists
+The hand-off's output budgets are stricter than sign-off's      up to the early-late spread at the reference
+                                                                register, given in each constraint file
+All corners carry the same wire RC                              one set of extraction rules in the kit
+Five mutants survive the testbench, each judged to change no    mutants runs on commit 979c30f
+defined behaviour
+The top's own abstract and timing views are checked against     ``make handoff-check``
+the layout's pins and corners, but not timed in a session
+=============================================================== ==================================================
