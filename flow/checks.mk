@@ -45,7 +45,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_REPORT=$(4) FLAT
 define flat_session
 	@echo "== $(notdir $(basename $(2)))"
 	@$(3) $(STA) scripts/$(1) > $(2) 2>&1; status=$$?; \
-	  grep -E '^(flat|clock|lane)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
+	  grep -E '^(flat|clock|lane|worst)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
 	  if [ $$status -ne 0 ]; then grep -E '^Error' $(2); fi; exit $$status
 endef
 
@@ -107,6 +107,36 @@ $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_clock_rule,$(corner))))
 $(CHECK_DIR)/lane_skew.txt: $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/lane_skew_$(corner).passed)
 	@cat $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/lane_skew_$(corner).txt) > $@
 
+# Worst paths by class: the partition alone with its own constraints, and
+# the top flat with its partitions, each mode at each corner
+WORST_SEARCH_COUNT = 200
+LANE_SDC_func = constraints/peq_lane_func.sdc
+LANE_SDC_shift = constraints/peq_lane_shift.sdc
+
+# Settings of a session on the partition alone (mode, corner, SDC, report)
+lane_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_REPORT=$(4) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+  FLAT_NETLISTS=$(LANE_DIR)/final.v FLAT_TOP=peq_lane FLAT_PARTITION= FLAT_SPEF=$(CHECK_DIR)/peq_lane.spef
+
+define worst_rule
+$(CHECK_DIR)/worst_lane_$(1)_$(2).passed: $(CHECK_DIR)/peq_lane.spef $(CHECK_KEYS)/netlists.key $(FLAT_SEQ_LIBS_$(2)) \
+  $(LANE_SDC_$(1)) scripts/worst_paths.tcl
+	$$(call flat_session,worst_paths.tcl,$(CHECK_DIR)/worst_lane_$(1)_$(2).log,$$(call lane_env,$(1),$(2),$(LANE_SDC_$(1)),$(CHECK_DIR)/worst_lane_$(1)_$(2).txt) WORST_SEARCH_COUNT=$(WORST_SEARCH_COUNT))
+	@touch $$@
+
+$(CHECK_DIR)/worst_slice_$(1)_$(2).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(2)) $(FLAT_SDC_$(1)) scripts/worst_paths.tcl
+	$$(call flat_session,worst_paths.tcl,$(CHECK_DIR)/worst_slice_$(1)_$(2).log,$$(call flat_env,$(1),$(2),$(FLAT_SDC_$(1)),$(CHECK_DIR)/worst_slice_$(1)_$(2).txt) WORST_SEARCH_COUNT=$(WORST_SEARCH_COUNT))
+	@touch $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call worst_rule,$(mode),$(corner)))))
+
+WORST_SESSIONS = $(foreach level,lane slice,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(CHECK_DIR)/worst_$(level)_$(mode)_$(corner))))
+
+# Every session's table in one plain file and in RST for a run record
+$(CHECK_DIR)/worst_paths.txt: $(WORST_SESSIONS:=.passed) scripts/worst_table.py
+	@echo "== worst paths"
+	@$(PYTHON) scripts/worst_table.py --text $@ --rst $(CHECK_DIR)/worst_paths.rst $(WORST_SESSIONS:=.txt)
+
 # Utilization, channels, threshold mix and clock slew
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(TECH_LEF) $(CELL_LEFS) \
   --utilization $(UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
@@ -155,19 +185,24 @@ $(CHECK_DIR)/xcheck_slice.passed: $(LANE_DIR)/final.v $(SLICE_DIR)/final.v $(SIM
 
 TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/timing_$(mode)_$(corner).passed)) \
   $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/clocks_$(corner).passed) $(CHECK_DIR)/lane_skew.txt \
+  $(CHECK_DIR)/worst_paths.txt \
   $(CHECK_DIR)/layout.passed $(foreach check,scan xcheck,$(foreach level,lane slice,$(CHECK_DIR)/$(check)_$(level).passed))
 
-.PHONY: targets target-results targets-self-test
+.PHONY: targets target-results targets-self-test worst-paths
 
 # Every target, each check run even after another fails, then every figure
 targets:
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
-	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout)[a-z ]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
-	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in)'; \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|worst)[a-z ]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
+	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in|worst: .* loaded)'; \
 	  exit $$status
 
 target-results: $(TARGET_RESULTS)
+
+# Only the worst-path tables
+worst-paths:
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(CHECK_DIR)/worst_paths.txt
 
 # Each check on a bad input, which it must fail for the reason given
 SELF_TEST_DIR = $(CHECK_DIR)/self_test
@@ -197,6 +232,16 @@ $(SELF_TEST_DIR)/lane_skew.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/
 	$(call expect_failure,lane_skew,$(call flat_env,func,slow,$(SELF_TEST_CASES)/targets_lane_skew/slow_bit.sdc,$(SELF_TEST_DIR)/lane_skew.txt) \
 	  $(STA) scripts/lane_skew.tcl,^lane skew slow: FAIL .fwd_clk0 spread [0-9.]+ ps.$$)
 
+WORST_CASE = $(SELF_TEST_CASES)/targets_worst_paths
+$(SELF_TEST_DIR)/worst_paths.failed: $(CHECK_DIR)/peq_lane.spef $(CHECK_KEYS)/netlists.key $(FLAT_SEQ_LIBS_slow) \
+  scripts/worst_paths.tcl $(WORST_CASE)/no_clocks.sdc
+	$(call expect_failure,worst_paths,$(call lane_env,func,slow,$(WORST_CASE)/no_clocks.sdc,$(SELF_TEST_DIR)/worst_paths.txt) \
+	  WORST_SEARCH_COUNT=$(WORST_SEARCH_COUNT) $(STA) scripts/worst_paths.tcl,^worst paths peq_lane func slow: FAIL .no setup paths. no hold paths.$$)
+
+$(SELF_TEST_DIR)/worst_table.failed: scripts/worst_table.py $(WORST_CASE)/unparsed.txt
+	$(call expect_failure,worst_table,$(PYTHON) scripts/worst_table.py --text $(SELF_TEST_DIR)/worst_table.txt \
+	  --rst $(SELF_TEST_DIR)/worst_table.rst $(WORST_CASE)/unparsed.txt,^worst paths: FAIL: .*:7 can.t be parsed)
+
 LAYOUT_CASE = $(SELF_TEST_CASES)/targets_layout
 $(SELF_TEST_DIR)/layout.failed: scripts/check_targets.py $(wildcard $(LAYOUT_CASE)/*)
 	$(call expect_failure,layout,$(CHECK_TARGETS) --partition-def $(LAYOUT_CASE)/partition.def \
@@ -223,7 +268,8 @@ $(SELF_TEST_DIR)/xcheck.failed: $(XCHECK_FILES) $(wildcard tests/cases/xcheck_*/
 	  grep -E '^(self-test|XCHECK)' $(SELF_TEST_DIR)/xcheck.log; exit $$status
 	@touch $@
 
-SELF_TESTS = $(foreach check,timing clocks lane_skew layout stitch scan xcheck,$(SELF_TEST_DIR)/$(check).failed)
+SELF_TESTS = $(foreach check,timing clocks lane_skew worst_paths worst_table layout stitch scan xcheck,\
+  $(SELF_TEST_DIR)/$(check).failed)
 
 targets-self-test:
 	@rm -f $(SELF_TESTS)
