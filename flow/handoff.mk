@@ -3,6 +3,8 @@
 # Final layouts that the hand-off reads, and where it writes
 HANDOFF_SLICE_DIR ?= build/peq_slice
 HANDOFF_LANE_DIR ?= build/peq_lane
+HANDOFF_SLICE_KEYS ?= $(HANDOFF_SLICE_DIR)/keys
+HANDOFF_LANE_KEYS ?= $(HANDOFF_LANE_DIR)/keys
 HANDOFF_CHECK_RESULTS ?= build/checks/targets
 HANDOFF_DIR ?= build/handoff
 HANDOFF_JOBS ?= 4
@@ -41,6 +43,8 @@ MODES = func shift
 CORNERS = ss tt ff
 DIR_peq_slice = $(HANDOFF_SLICE_DIR)
 DIR_peq_lane = $(HANDOFF_LANE_DIR)
+KEYS_peq_slice = $(HANDOFF_SLICE_KEYS)
+KEYS_peq_lane = $(HANDOFF_LANE_KEYS)
 
 # Corners: the views' names and the kit's libraries
 VIEW_ss = slow
@@ -81,14 +85,17 @@ HANDOFF_LAYOUTS = the layouts whose final DEF digests begin $(call layout_digest
 
 # Stream, abstract, netlists and parasitics of each level
 define level_rules
-$(H)/gds/$(1).gds: $(DIR_$(1))/final.gds scripts/handoff_views.py
+$(H)/gds/$(1).gds: $(DIR_$(1))/final.gds $(DIR_$(1))/final.def scripts/handoff_views.py
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/handoff_views.py gds --gds $$< --top $(1) --instances $(GDS_BLOCKS_$(1))
+	@$(PYTHON) scripts/handoff_views.py gds --gds $$< --top $(1) --instances $(GDS_BLOCKS_$(1)) \
+	  --made-from $(DIR_$(1))/final.def $(if $(filter peq_slice,$(1)),$(HANDOFF_LANE_DIR)/final.gds) \
+	  --key $(KEYS_$(1))/gds.key
 	@cp $$< $$@
 
-$(H)/lef/$(1).lef: $(DIR_$(1))/views/$(1).lef $(DIR_$(1))/final.def scripts/handoff_views.py
+$(H)/lef/$(1).lef: $(DIR_$(1))/views/$(1).lef $(DIR_$(1))/final.def $(DIR_$(1))/final.odb scripts/handoff_views.py
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/handoff_views.py lef --lef $$< --def $(DIR_$(1))/final.def --cell $(1)
+	@$(PYTHON) scripts/handoff_views.py lef --lef $$< --def $(DIR_$(1))/final.def --cell $(1) \
+	  --made-from $(DIR_$(1))/final.odb --key $(KEYS_$(1))/views_slow.key
 	@cp $$< $$@
 
 $(H)/netlist/$(1).v $(H)/netlist/$(1)_pg.v &: $(DIR_$(1))/final.odb scripts/handoff_layout.tcl
@@ -108,11 +115,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Timing views, each checked against its corner and the session that wrote it
 define corner_rules
 $(H)/lib/$(1)_$(2).lib: $(DIR_$(1))/views/$(1)_$(VIEW_$(2)).lib $(DIR_$(1))/views/views_$(VIEW_$(2)).log \
-  $(DIR_$(1))/final.def scripts/handoff_views.py
+  $(DIR_$(1))/final.def $(DIR_$(1))/final.odb scripts/handoff_views.py
 	@mkdir -p $$(@D) $(WORK)
 	@$(SESSION_READS) $(DIR_$(1))/views/views_$(VIEW_$(2)).log > $(WORK)/reads_$(1)_$(2).txt
 	@$(PYTHON) scripts/handoff_views.py liberty --lib $$< --def $(DIR_$(1))/final.def --cell $(1) \
-	  --corner $(VIEW_$(2)) --reads $(WORK)/reads_$(1)_$(2).txt
+	  --corner $(VIEW_$(2)) --reads $(WORK)/reads_$(1)_$(2).txt \
+	  --made-from $(DIR_$(1))/final.odb --key $(KEYS_$(1))/views_$(VIEW_$(2)).key
 	@cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call corner_rules,$(level),$(corner)))))
@@ -121,7 +129,7 @@ $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call corner_rules
 # from, measured on the final layout, then written in as numbers
 define sdc_rules
 $(WORK)/arrivals_$(1)_$(2)_$(VIEW_$(3)).txt: $(DIR_$(1))/final.odb $(DIR_$(1))/final.spef constraints/$(1)_$(2).sdc \
-  scripts/handoff_arrivals.tcl
+  $(filter $(HANDOFF_LANE_DIR)/%,$(LAYOUT_LEFS_$(1)) $(call layout_libs,$(1),$(3))) scripts/handoff_arrivals.tcl
 	@mkdir -p $$(@D)
 	@HANDOFF_CORNER=$(VIEW_$(3)) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_LEFS="$(LAYOUT_LEFS_$(1))" \
 	  HANDOFF_LIBS="$(call layout_libs,$(1),$(3))" HANDOFF_ODB=$(DIR_$(1))/final.odb \
@@ -162,9 +170,11 @@ REPORTS = $(addprefix $(H)/reports/,lane_skew.txt clocks_slow.txt clocks_fast.tx
 REPORT_CHECKS = $(addprefix $(H)/checks/,lane_skew_slow.passed lane_skew_fast.passed clocks_slow.passed clocks_fast.passed)
 REPORT_INPUTS = extract_lane.key=$(HANDOFF_LANE_DIR)/final.def extract_slice.key=$(HANDOFF_SLICE_DIR)/final.def \
   netlists.key=$(HANDOFF_LANE_DIR)/final.v netlists.key=$(HANDOFF_SLICE_DIR)/final.v
-copy_reports = $(PYTHON) scripts/handoff_reports.py --results $(1) --inputs $(REPORT_INPUTS) --out $(H)/reports
+copy_reports = $(PYTHON) scripts/handoff_reports.py --results $(1) --inputs $(REPORT_INPUTS) --out $(H)/reports \
+  --record $(WORK)/reports_from.txt
 
 $(REPORTS) &: $(HANDOFF_SLICE_DIR)/final.def $(HANDOFF_LANE_DIR)/final.def scripts/handoff_reports.py
+	@mkdir -p $(WORK)
 	@$(call copy_reports,$(HANDOFF_CHECK_RESULTS)); status=$$?; \
 	  if [ $$status -eq 3 ]; then \
 	    echo "== clock and lane skew checks on these layouts"; \
@@ -183,7 +193,7 @@ HANDOFF_FILES = $(foreach level,$(LEVELS),$(H)/gds/$(level).gds $(H)/lef/$(level
 # The manifest is written again on every run, so that it gives the commit
 handoff-files: $(HANDOFF_FILES)
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(H) --slice-dir $(HANDOFF_SLICE_DIR) --lane-dir $(HANDOFF_LANE_DIR) \
-	  --checks $(HANDOFF_CHECK_RESULTS) --out $(H)/MANIFEST.txt
+	  --checks $$(cat $(WORK)/reports_from.txt) --out $(H)/MANIFEST.txt
 
 # Tables of the integration notes, written from this hand-off
 DOC_TABLES = --doc doc/integration.rst --pins $(WORK)/pins_summary.rst --work $(WORK) --reports $(H)/reports \
@@ -293,6 +303,15 @@ $(SELF_DIR)/liberty_corner.failed: scripts/handoff_views.py $(CASES)/handoff_lib
 	$(call expect_failure,liberty_corner,$(PYTHON) scripts/handoff_views.py liberty --lib $(H)/lib/peq_lane_ss.lib \
 	  --def $(HANDOFF_LANE_DIR)/final.def --cell peq_lane --corner slow --reads $(CASES)/handoff_lib/mixed_reads.txt,^handoff liberty: FAIL .*of another corner)
 
+$(SELF_DIR)/liberty_origin.failed: scripts/handoff_views.py $(CASES)/handoff_lib/views_slow.key
+	$(call expect_failure,liberty_origin,$(PYTHON) scripts/handoff_views.py liberty --lib $(H)/lib/peq_lane_ss.lib \
+	  --def $(HANDOFF_LANE_DIR)/final.def --cell peq_lane --corner slow --reads $(WORK)/reads_peq_lane_ss.txt \
+	  --made-from $(HANDOFF_LANE_DIR)/final.odb --key $(CASES)/handoff_lib/views_slow.key,^handoff liberty: FAIL .*made from another final.odb)
+
+$(SELF_DIR)/doc.failed: scripts/handoff_doc.py $(CASES)/handoff_doc/integration.rst
+	$(call expect_failure,doc,$(PYTHON) scripts/handoff_doc.py $(subst doc/integration.rst,$(CASES)/handoff_doc/integration.rst,$(DOC_TABLES)) \
+	  --check,^handoff doc: FAIL .*not those of this hand-off)
+
 $(SELF_DIR)/spef.failed: $(HANDOFF_FILES) $(CHECK_SEQ_LIBS) scripts/handoff_check.tcl $(CASES)/handoff_spef/peq_lane.spef
 	$(call expect_failure,spef,$(call check_env,peq_lane,func,ss,spef self-test,,,$(CASES)/handoff_spef/peq_lane.spef) \
 	  CHECK_REPORT=$(SELF_DIR)/spef.txt $(OPENROAD) scripts/handoff_check.tcl,^handoff check spef self-test: FAIL .*unannotated nets with loads)
@@ -324,8 +343,8 @@ $(SELF_DIR)/pins.failed: scripts/handoff_pins.py $(CASES)/handoff_pins/peq_lane.
 	$(call expect_failure,pins,$(PYTHON) scripts/handoff_pins.py --def peq_lane=$(CASES)/handoff_pins/peq_lane.def \
 	  --csv $(SELF_DIR)/pins.csv --rst $(SELF_DIR)/pins.rst --summary $(SELF_DIR)/pins_summary.rst --run self-test,^handoff pins: FAIL .*no clock or reset rule)
 
-SELF_TESTS = $(foreach test,lef_timing lef_outline liberty_timing liberty_corner spef spef_missing sdc_unmatched \
-  sdc_unconstrained sdc_sourcing sdc_unresolved gds pins,$(SELF_DIR)/$(test).failed)
+SELF_TESTS = $(foreach test,lef_timing lef_outline liberty_timing liberty_corner liberty_origin spef spef_missing \
+  sdc_unmatched sdc_unconstrained sdc_sourcing sdc_unresolved gds pins doc,$(SELF_DIR)/$(test).failed)
 
 handoff-self-test-run:
 	@rm -f $(SELF_TESTS)

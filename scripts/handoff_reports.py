@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--inputs", nargs="+", required=True, metavar="KEY=FILE",
                         help="stage keys of the checks and the final files that they must list")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--record", required=True, help="file that names the folder the reports came from")
     args = parser.parse_args()
 
     # The reports count only if the checks' stage keys list the final files as they are now
@@ -73,6 +74,7 @@ def main():
         (results / "lane_skew_slow.txt").read_text() + "\n" + (results / "lane_skew_fast.txt").read_text())
     for corner in ("slow", "fast"):
         shutil.copyfile(results / f"clocks_{corner}.txt", out / f"clocks_{corner}.txt")
+    pathlib.Path(args.record).write_text(f"{results}\n")
     print(f"handoff reports: copied {', '.join(verdicts)} from {results}, made on these layouts")
 
 

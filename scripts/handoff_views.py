@@ -2,6 +2,7 @@
 """Checks of the hand-off's abstracts, timing views and layout"""
 
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
@@ -17,6 +18,36 @@ CORNERS = {
 def fail(kind, message):
     print(f"handoff {kind}: FAIL ({message})")
     sys.exit(1)
+
+
+def digest(path):
+    value = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            value.update(block)
+    return value.hexdigest()
+
+
+def check_origin(kind, path, sources, key):
+    """Fail on a view that was made from another layout than the given files.
+    The flow's stage key of the view lists the digest of each input it was
+    made from, and is rewritten only when an input's content changes. Where
+    no key lists an input, the view must at least be newer than it."""
+    listed = {}
+    if key and pathlib.Path(key).is_file():
+        for line in pathlib.Path(key).read_text().splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "file":
+                listed[pathlib.Path(words[1]).name] = words[2]
+    for source in sources:
+        if not pathlib.Path(source).is_file():
+            fail(kind, f"missing {source}")
+        name = pathlib.Path(source).name
+        if name in listed:
+            if listed[name] != digest(source):
+                fail(kind, f"{path} was made from another {name} than {source}, by its stage key")
+        elif pathlib.Path(path).stat().st_mtime < pathlib.Path(source).stat().st_mtime:
+            fail(kind, f"{path} is older than {source}, and no stage key shows that it was made from it")
 
 
 def read_text(kind, path):
@@ -44,6 +75,7 @@ def def_outline_and_pins(kind, path):
 
 def check_lef(args):
     text = read_text("lef", args.lef)
+    check_origin("lef", args.lef, args.made_from, args.key)
     macro = re.search(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S)
     if not macro:
         fail("lef", f"{args.lef} has no complete MACRO")
@@ -76,6 +108,7 @@ def check_lef(args):
 
 def check_liberty(args):
     text = read_text("liberty", args.lib)
+    check_origin("liberty", args.lib, args.made_from, args.key)
     corner = CORNERS[args.corner]
     problems = []
     library = re.search(r"^library \((\S+)\)", text, re.M)
@@ -123,6 +156,7 @@ def check_gds(args):
     path = pathlib.Path(args.gds)
     if not path.is_file():
         fail("gds", f"missing {path}")
+    check_origin("gds", path, args.made_from, args.key)
     try:
         import klayout.db as kdb
     except ImportError as error:
@@ -172,6 +206,10 @@ def main():
     gds.add_argument("--gds", required=True)
     gds.add_argument("--top", required=True)
     gds.add_argument("--instances", nargs="*", default=[], metavar="CELL=COUNT")
+    for command in (lef, liberty, gds):
+        command.add_argument("--made-from", nargs="*", default=[], metavar="FILE",
+                             help="layout files that the view must be made from")
+        command.add_argument("--key", help="the flow's stage key of the view")
     args = parser.parse_args()
     {"lef": check_lef, "liberty": check_liberty, "gds": check_gds}[args.command](args)
 
