@@ -45,7 +45,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_REPORT=$(4) FLAT
 define flat_session
 	@echo "== $(notdir $(basename $(2)))"
 	@$(3) $(STA) scripts/$(1) > $(2) 2>&1; status=$$?; \
-	  grep -E '^(flat|clock|lane|worst)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
+	  grep -E '^(flat|clock|lane|scan_en|worst)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
 	  if [ $$status -ne 0 ]; then grep -E '^Error' $(2); fi; exit $$status
 endef
 
@@ -91,10 +91,15 @@ $(CHECK_DIR)/timing_$(1)_$(2).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(2)) $(FLA
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_rule,$(mode),$(corner)))))
 
-# Clock latency and lane skew, in functional mode at each corner
+# Clock latency and lane skew in functional mode, and scan_clk with the
+# scan_en tree in shift, at each corner
 define flat_clock_rule
 $(CHECK_DIR)/clocks_$(1).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(1)) $(FLAT_SDC_func) scripts/clock_report.tcl
 	$$(call flat_session,clock_report.tcl,$(CHECK_DIR)/clocks_$(1).log,$$(call flat_env,func,$(1),$(FLAT_SDC_func),$(CHECK_DIR)/clocks_$(1).txt))
+	@touch $$@
+
+$(CHECK_DIR)/clocks_shift_$(1).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(1)) $(FLAT_SDC_shift) scripts/clock_report.tcl
+	$$(call flat_session,clock_report.tcl,$(CHECK_DIR)/clocks_shift_$(1).log,$$(call flat_env,shift,$(1),$(FLAT_SDC_shift),$(CHECK_DIR)/clocks_shift_$(1).txt))
 	@touch $$@
 
 $(CHECK_DIR)/lane_skew_$(1).passed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_$(1)) $(FLAT_SDC_func) scripts/lane_skew.tcl
@@ -183,26 +188,31 @@ $(CHECK_DIR)/xcheck_slice.passed: $(LANE_DIR)/final.v $(SLICE_DIR)/final.v $(SIM
 	$(call sim_check,xcheck_slice,tools/xcheck.sh slice $(SLICE_DIR)/final.v $(LANE_DIR)/final.v $(SIM_MODELS) \
 	  --out $(CHECK_DIR)/xcheck_slice)
 
+SCAN_CLOCK_RESULTS = $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/clocks_shift_$(corner).passed)
+
 TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/timing_$(mode)_$(corner).passed)) \
   $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/clocks_$(corner).passed) $(CHECK_DIR)/lane_skew.txt \
-  $(CHECK_DIR)/worst_paths.txt \
+  $(SCAN_CLOCK_RESULTS) $(CHECK_DIR)/worst_paths.txt \
   $(CHECK_DIR)/layout.passed $(foreach check,scan xcheck,$(foreach level,lane slice,$(CHECK_DIR)/$(check)_$(level).passed))
 
-.PHONY: targets target-results targets-self-test worst-paths
+.PHONY: targets target-results targets-self-test worst-paths scan-clocks
 
 # Every target, each check run even after another fails, then every figure
 targets:
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
-	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|worst)[a-z ]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
 	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in|worst: .* loaded)'; \
 	  exit $$status
 
 target-results: $(TARGET_RESULTS)
 
-# Only the worst-path tables
+# Only the worst-path tables, or only the shift clock report
 worst-paths:
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(CHECK_DIR)/worst_paths.txt
+
+scan-clocks:
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(SCAN_CLOCK_RESULTS)
 
 # Each check on a bad input, which it must fail for the reason given
 SELF_TEST_DIR = $(CHECK_DIR)/self_test
@@ -231,6 +241,10 @@ $(SELF_TEST_DIR)/clocks.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/clo
 $(SELF_TEST_DIR)/lane_skew.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/lane_skew.tcl
 	$(call expect_failure,lane_skew,$(call flat_env,func,slow,$(SELF_TEST_CASES)/targets_lane_skew/slow_bit.sdc,$(SELF_TEST_DIR)/lane_skew.txt) \
 	  $(STA) scripts/lane_skew.tcl,^lane skew slow: FAIL .fwd_clk0 spread [0-9.]+ ps.$$)
+
+$(SELF_TEST_DIR)/scan_clocks.failed: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) scripts/clock_report.tcl
+	$(call expect_failure,scan_clocks,$(call flat_env,shift,slow,$(FLAT_SDC_shift) $(SELF_TEST_CASES)/targets_clock/shift_lane3_mux_cut.sdc,$(SELF_TEST_DIR)/scan_clocks.txt) \
+	  $(STA) scripts/clock_report.tcl,^clock report slow: FAIL .[0-9]+ register clock pins without scan_clk.$$)
 
 WORST_CASE = $(SELF_TEST_CASES)/targets_worst_paths
 $(SELF_TEST_DIR)/worst_paths.failed: $(CHECK_DIR)/peq_lane.spef $(CHECK_KEYS)/netlists.key $(FLAT_SEQ_LIBS_slow) \
@@ -268,7 +282,7 @@ $(SELF_TEST_DIR)/xcheck.failed: $(XCHECK_FILES) $(wildcard tests/cases/xcheck_*/
 	  grep -E '^(self-test|XCHECK)' $(SELF_TEST_DIR)/xcheck.log; exit $$status
 	@touch $@
 
-SELF_TESTS = $(foreach check,timing clocks lane_skew worst_paths worst_table layout stitch scan xcheck,\
+SELF_TESTS = $(foreach check,timing clocks scan_clocks lane_skew worst_paths worst_table layout stitch scan xcheck,\
   $(SELF_TEST_DIR)/$(check).failed)
 
 targets-self-test:
