@@ -730,7 +730,11 @@ module peq_tb;
   // The probes reach inside the design, which sign-off's bench rules and the netlist runs don't allow, so they
   // are built only where PEQ_TB_PROBES is defined on the RTL. Every other build says that it did not measure.
 `ifdef PEQ_TB_PROBES
-  localparam int MAX_LATENCY_CYCLES = 13;
+  // Limit, lowered by the latency check's self-test
+`ifndef PEQ_TB_LATENCY_LIMIT
+`define PEQ_TB_LATENCY_LIMIT 13
+`endif
+  localparam int MAX_LATENCY_CYCLES = `PEQ_TB_LATENCY_LIMIT;
   longint latency_reads [$];
   longint latency_beat_cycle = -1;
   longint latency_beat_read = -1;
