@@ -289,3 +289,33 @@ targets-self-test:
 	@rm -f $(SELF_TESTS)
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SELF_TESTS)
 	@echo "self-test: every check failed its bad input"
+
+# Latency of the RTL with the testbench's probes, in every run of the bench,
+# and the same check failing under a lowered limit
+LATENCY_DIR = build/checks/latency
+LATENCY_FILES = tools/latency.sh tests/scan/cell_models.py design.json $(SLICE_RTL_FILES) $(SIM_MODELS) \
+  $(wildcard tb/*.sv) $(wildcard tests/cases/golden/*)
+
+$(CHECK_DIR)/latency.passed: $(LATENCY_FILES)
+	@mkdir -p $(@D)
+	@echo "== latency"
+	@BUILD_DIR=$(LATENCY_DIR) tools/latency.sh > $(CHECK_DIR)/latency.log 2>&1; status=$$?; \
+	  grep -E '^(latency: |LATENCY )' $(CHECK_DIR)/latency.log; exit $$status
+	@touch $@
+
+$(SELF_TEST_DIR)/latency.failed: $(LATENCY_FILES)
+	$(call expect_failure,latency,PEQ_TB_LATENCY_LIMIT=10 BUILD_DIR=$(SELF_TEST_DIR)/latency \
+	  tools/latency.sh,^latency: .*latency of [0-9]+ cycles from the elastic-buffer read to the output register. over 10$$)
+
+target-results: $(CHECK_DIR)/latency.passed
+SELF_TESTS += $(SELF_TEST_DIR)/latency.failed
+
+.PHONY: latency latency-self-test
+
+latency:
+	@rm -f $(CHECK_DIR)/latency.passed
+	@$(MAKE) --no-print-directory $(CHECK_DIR)/latency.passed
+
+latency-self-test:
+	@rm -f $(SELF_TEST_DIR)/latency.failed
+	@$(MAKE) --no-print-directory $(SELF_TEST_DIR)/latency.failed
