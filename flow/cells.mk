@@ -86,3 +86,27 @@ die-area-self-test: scripts/die_area.py
 	$(call die_area_expect_failure,$(DIE_AREA_CASE)/over.def,= 3267.4 um2. goal at most 3264)
 	$(call die_area_expect_failure,$(DIE_AREA_CASE)/unparsed.def,unparsed DIEAREA)
 	@echo "self-test: die area passed"
+
+# Both with the other targets and their self-tests
+$(CHECK_DIR)/die_area.passed: scripts/die_area.py $(LANE_DIR)/final.def $(SLICE_DIR)/final.def
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory die-area > $(CHECK_DIR)/die_area.log 2>&1; status=$$?; \
+	  grep -E '^(die_area: |DIE AREA )' $(CHECK_DIR)/die_area.log; exit $$status
+	@touch $@
+
+$(SELF_TEST_DIR)/die_area.failed: scripts/die_area.py $(wildcard $(DIE_AREA_CASE)/*)
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory die-area-self-test > $(SELF_TEST_DIR)/die_area.log 2>&1 \
+	  || { tail -5 $(SELF_TEST_DIR)/die_area.log; exit 1; }
+	@grep '^self-test: die area passed' $(SELF_TEST_DIR)/die_area.log
+	@touch $@
+
+$(SELF_TEST_DIR)/cell_classes.failed: scripts/cell_classes.py $(wildcard $(CELLS_CASE)/*)
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory cell-classes-self-test > $(SELF_TEST_DIR)/cell_classes.log 2>&1 \
+	  || { tail -5 $(SELF_TEST_DIR)/cell_classes.log; exit 1; }
+	@grep '^self-test: cell classes passed' $(SELF_TEST_DIR)/cell_classes.log
+	@touch $@
+
+target-results: $(CHECK_DIR)/die_area.passed $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
+SELF_TESTS += $(SELF_TEST_DIR)/die_area.failed $(SELF_TEST_DIR)/cell_classes.failed
