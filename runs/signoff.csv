@@ -8,7 +8,7 @@ peq_lane,exceptions,8
 peq_lane,hold_slack_ns,0.005608
 peq_lane,max_delays_ns,0.888889
 peq_lane,period_ns,0.888889
-peq_lane,power_mw,7.38728
+peq_lane,power_mw,7.40691
 peq_lane,setup_slack_ns,0.084689
 peq_lane,synth_cells,10881
 peq_lane,timed_endpoints,8894
