@@ -14,16 +14,16 @@ peq_lane,synth_cells,10881
 peq_lane,timed_endpoints,8894
 peq_lane,wire_length_um,64661.8
 peq_slice,bench_block_cycles,68
-peq_slice,cell_area_um2,3786.81
+peq_slice,cell_area_um2,3719.27
 peq_slice,core_area_um2,34975.7
 peq_slice,die_area_um2,36391.7
 peq_slice,excepted_endpoints,8
 peq_slice,exceptions,13
-peq_slice,hold_slack_ns,0.007151
+peq_slice,hold_slack_ns,0.007544
 peq_slice,max_delays_ns,0.888889
 peq_slice,period_ns,0.888889
-peq_slice,power_mw,76.4257
-peq_slice,setup_slack_ns,0.050861
+peq_slice,power_mw,75.8441
+peq_slice,setup_slack_ns,0.035204
 peq_slice,synth_cells,16987
 peq_slice,timed_endpoints,17288
-peq_slice,wire_length_um,195561
+peq_slice,wire_length_um,190691
