@@ -15,3 +15,8 @@ signed_off,peq_slice,ir alone,aa3ddab,,,,,,
 signed_off,peq_slice,whole sign-off with --record (PASS),aa3ddab,50.9,0,7.15,0,0,3786.8
 signed_off,peq_lane,make signoff from a clean clone (PASS),2526b73,84.7,0,5.6,0,0,1902.7
 signed_off,peq_slice,make signoff from a clean clone (PASS),2526b73,50.9,0,7.15,0,0,3786.8
+closure,peq_lane,whole sign-off with --record (FAIL on the goal),930fdf4 and the new limits,84.7,0,5.6,0,0,1902.7
+closure,peq_lane,whole sign-off (OPEN on the goal),work after ddadad5,84.7,0,5.6,0,0,1902.7
+closure,peq_slice,trial: placer's repair passes off (global route),work,23.7,0,7.1,0,,
+closure,peq_slice,trial: SRAM clocks two levels up (global route),work,27.1,0,7.2,0,,
+closure,peq_slice,whole sign-off with --record (OPEN on the goal),03e9421,35.2,0,7.54,0,0,3719.3

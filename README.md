@@ -11,60 +11,93 @@ the last 15 blocks of input and output can be frozen for retraining.
 
 ![The routed top with its four partitions](runs/pictures/peq_slice_routed.png)
 
-**Status: both levels sign off.** The whole sign-off runs of `peq_lane`
-(05:19, commit aa3ddab) and `peq_slice` (06:49, commit aa3ddab with an
-empty pending list, committed in be1d9f0) ended SIGNOFF PASS, and
-`signoff/pending` is empty. The project's own checks across the hierarchy
-pass on the same layouts, and `make signoff` from a clean clone of commit
-2526b73 rebuilt both levels to the same layouts and passed every step. The
-record is `runs/signed_off.rst`.
+**Status: both levels end SIGNOFF OPEN, on one open item.** Every check of
+sign-off's whole runs passes at both levels except the die_area_um2 goal of
+the locked limits. Sign-off 1.6d stops on that goal, because it names its
+formula after a figure that sign-off already has ("die_area_um2 is already a
+figure; give the formula another name"). The item stands in
+`signoff/pending` at each level with a reason that starts with 'tool:', and
+`make die-area` stands in for it: 3,263.0 um2 of 3,264 for the partition and
+36,391.7 um2 of 36,392 for the top. At the top, sign-off's levels check is
+open for the same reason, since it takes the partition's verdict. With the
+item open, no run can end SIGNOFF PASS, and `signoff run --release` can't
+pass. The record of this pass is `runs/closure.rst`; the earlier ones are
+listed in `runs/index.rst`.
 
 **RTL freeze** is declared on the RTL under `rtl/` as of commit ec3b2df,
-its last change, which every commit since, and the signed-off layouts, carry
-unchanged. From here an RTL change needs a reason from a
-report, a review or a failing test. The outlines that 58 % partition
-utilization gives are 80.568 x 40.500 um (3,263.0 um2) for the partition and
-175.50 x 207.36 um (36,391.7 um2) for the die; the limits hold no
-die_area_um2 goal yet.
+its last change, which every commit since carries unchanged. An RTL change
+needs a reason from a report, a review or a failing test. The outlines are
+80.568 x 40.500 um for the partition and 175.50 x 207.36 um for the die.
 
-Known weaknesses, each listed in the record: five mutants survive the
-strengthened testbench, each judged to change no defined behaviour; the SRAMs have typical views only, so their paths are
-estimates; scan_clk passes eight repair buffers ahead of the core clock mux
-(676.8 ps of insertion in shift, which no budget covers); flat shift timing
-rests on two exceptions for the lane ports, each proven by the scan shift
-simulation (see `constraints/peq_slice_shift_flat.sdc`).
+## Release 1.0
+
+Release 1.0 is the hand-off of both levels: `make handoff` writes the GDS,
+LEF, Liberty and SPEF at SS, TT and FF, the netlists with and without supply
+pins, self-contained constraints for both modes, the pin table and the
+clock and lane skew reports into `build/handoff`, with a manifest, and
+`make handoff-check` reads every view back (see `doc/integration.rst`).
+Release 1.0 is not signed off: `signoff run --release` allows nothing open,
+and the goal row above stays open until sign-off can read the locked goal.
+The release run from a clean clone is not recorded yet.
+
+Known weaknesses, each with its figure in `runs/closure.rst`:
+
+- The SRAMs have a typical view only, so every SRAM path is an estimate
+  (worst SRAM setup +182.7 ps at SS and hold +12.7 ps at FF, flat top).
+- Four mutants survive, each judged to change no behaviour that the
+  specification or the interface defines: three at the top (28 of 30, 19 of
+  20 in control logic) and one in the partition (30 of 30, 19 of 20).
+- Flat shift timing keeps its two exceptions for the lane ports, each
+  proven by the scan shift simulation with the lane ports driven at random
+  (see `constraints/peq_slice_shift_flat.sdc`). The catch-all port budget
+  of the locked limits gives the lane ports 50 % of the shift period; that
+  limit stands, and the exceptions are not a misstatement of it.
+- The latency monitor reaches inside the design, so it runs only in the
+  simulator's probe build of `make latency`; sign-off's bench records no
+  latency figure.
+- Clock-path slew is not measured by the own layout check, since no SDC
+  sets a clock-path transition limit; sign-off's clock_slew_ps is 38.5 ps at
+  the top.
+- scan_en reaches the partitions' flops through their own trees, 263 ps
+  after the top's first flop at SS. It is held through each shift of 10 ns.
 
 ## Targets and results
 
-Figures come from the runs of `runs/signed_off.rst` (sign-off's whole runs
-and `make targets` on the same layouts). Slack is at the slow corner (SS,
-0.63 V, 100 C) unless stated; TNS is 0 wherever slack is positive.
+Figures come from the runs of `runs/closure.rst`: the partition's whole
+sign-off run on its layout of commit aa3ddab, the top's whole run with
+`--record` on commit 03e9421 (layout of commit ddadad5), and `make targets`
+on the same layouts (working tree of commit e31c336). Slack is at the slow
+corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack is
+positive.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +84.7 ps | +50.9 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +27.0 / +7.2 ps | whole sign-off runs |
-| Setup slack, shift | >= 0 | +630.2 ps | +823.1 ps | whole sign-off runs |
-| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +27.0 / +7.2 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | setup +50.9 ps SS, hold +7.2 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | setup +823.1 ps SS, hold +7.2 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 395.2 ps (239.1 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 47.1 ps (28.3 ps FF) | own clock report |
-| fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.4 ps FF) | own clock report |
+| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +35.2 / +227.1 ps | whole sign-off runs |
+| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +21.5 / +7.5 ps | whole sign-off runs |
+| Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +821.3 / +856.3 ps | whole sign-off runs |
+| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +21.5 / +7.5 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func | >= 0 | | setup +35.2 ps SS, hold +7.4 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +821.3 ps SS, hold +7.4 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 383.4 ps (227.0 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 56.8 ps (33.8 ps FF) | own clock report |
+| fwd_clk insertion to capture flops | <= 150 ps | | 135.2 ps (69.5 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
+| scan_clk insertion and skew in shift, all levels | no budget | | 501.4 ps, 73.0 ps (304.0 ps, 44.2 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 148.3 ps, 263.1 ps (89.2 ps, 179.2 ps FF) | own clock report |
+| Die area (outline goal) | 3,264 / 36,392 um2 | 3,263.0 um2 | 36,391.7 um2 | own die-area check (sign-off: tool row) |
 | Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % | | 1.5 % of 74,765 cells | own layout targets |
+| SLVT share | <= 35 % | | 1.5 % of 73,983 cells | own layout targets |
 | Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.55 % VSS, 1.41 % VDD | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
 | Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,341 flops | own scan shift check, routed netlists |
-| No control output unknown after reset | none | 0 of 3,288 samples | 0 of 5,566 samples | own four-state check, routed netlists |
+| No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
-| Fixed latency | <= 13 stages | 11 stages | | specification |
-| Size (planned) | 23,000 / 16,000 cells | 10,881 at T = 7 | 16,987 | first synthesis |
+| Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 16 runs |
+| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 16,987 synthesized, 26,515 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.4 % / 99.5 % | whole sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 17 of 20 | mutants runs on commit 979c30f |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
 ## Using the repository
 
@@ -75,13 +108,19 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check |
+| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
 | `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level |
 | `make backend-lane`, `make backend-slice` | clock trees, routing, GDS, reports and the timing views and abstract of each level |
 | `make targets` | the project's own checks: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
+| `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
+| `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
+| `make cell-classes`, `make die-area` | the placed cells of each level by class, and each outline against its goal (both part of `make targets`) |
+| `make handoff` | every hand-off view of both levels from the final layouts into `build/handoff`, with a manifest |
+| `make handoff-check`, `make handoff-self-test` | the read-back of every view, and each read-back on a broken view |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then `make targets` |
 
 Documents: `doc/specification.rst` (the specification, floorplan, budgets and
-verification plan), `doc/interface.rst` (ports, registers and where requests
-meet), `doc/design_review.rst`, `doc/integration.rst`.
+verification plan), `doc/interface.rst` (ports, registers, readiness after
+reset and latency), `doc/design_review.rst`, `doc/integration.rst` (the
+hand-off for chip integration).
