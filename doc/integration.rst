@@ -192,19 +192,17 @@ The static IR drop of the block is held to 3 % per rail, of which the top
 takes 2.5 % and each partition 0.5 %. The drop in the chip's grid above comes
 on top of that.
 
-============ ============ ============================ ==============================================
-Level        Budget       Measured                     Run
-============ ============ ============================ ==============================================
-peq_lane     0.5 %        0.243 %                      whole sign-off run of the partition (05:19)
-peq_slice    2.5 %        1.55 % VSS, 1.41 % VDD       sign-off's ir check of the top (05:35)
-============ ============ ============================ ==============================================
+========= ====== ====================== ===========================================================================
+Level     Budget Measured               Run
+========= ====== ====================== ===========================================================================
+peq_lane  0.5 %  0.243 %                whole sign-off run of the partition, record Closure under the outline goals
+peq_slice 2.5 %  1.55 % VSS, 1.41 % VDD whole sign-off run of the top on commit 03e9421, same record
+========= ====== ====================== ===========================================================================
 
-Both runs are in the record Resized partition and signed-off levels, on the
-signed-off layouts. Fill the drop of the final top from its sign-off run,
-since the top's layout is being rebuilt. For the IR analysis, each history
-SRAM draws 3 mW and the kernel bank 1 mW. The cells' power comes from the
-sustained-workload simulation: sign-off's figures in the same record are
-76.4 mW for the top and 7.39 mW for the partition.
+For the IR analysis, each history SRAM draws 3 mW and the kernel bank 1 mW.
+The cells' power comes from the sustained-workload simulation: sign-off's
+figures in the same runs are 75.8 mW for the top and 7.41 mW for the
+partition.
 
 Clocks
 ------
@@ -361,22 +359,28 @@ layout before you stream the chip.
 Known weaknesses
 ----------------
 
-=============================================================== ==================================================
-Weakness                                                        Figure and run
-=============================================================== ==================================================
-The SRAMs have typical views only, so their paths are           see SRAM views
-estimates, and the stream holds them as abstracts
-scan_clk passes eight repair buffers ahead of the core clock    676.8 ps of insertion in shift, which no budget
-mux                                                             covers (top's whole sign-off run, 06:49). The top
-                                                                is being rebuilt with a planned scan_clk trunk:
-                                                                fill the figure from its final run
-Flat shift timing rests on two exceptions for the lane ports,   ``peq_slice_shift_flat.sdc``, proven by the scan
-which no timing check covers                                    shift simulation of both routed netlists
-The hand-off's output budgets are stricter than sign-off's      up to the early-late spread at the reference
-                                                                register, given in each constraint file
-All corners carry the same wire RC                              one set of extraction rules in the kit
-Five mutants survive the testbench, each judged to change no    mutants runs on commit 979c30f
-defined behaviour
-The top's own abstract and timing views are checked against     ``make handoff-check``
-the layout's pins and corners, but not timed in a session
-=============================================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Weakness
+     - Figure and run
+   * - The SRAMs have typical views only, so their paths are estimates, and the stream holds them as abstracts
+     - see SRAM views
+   * - scan_clk has no insertion budget
+     - 501.4 ps insertion and 73.0 ps skew over all registers in shift at SS (own clock report of make targets on the final layouts)
+   * - scan_en reaches the partitions' flops through their own trees
+     - 263.1 ps arrival spread at SS, held through each 10 ns shift
+   * - Flat shift timing rests on two exceptions for the lane ports, which no timing check covers
+     - ``peq_slice_shift_flat.sdc``, proven by the scan shift simulation of both routed netlists
+   * - The hand-off's output budgets are stricter than sign-off's
+     - up to the early-late spread at the reference register, given in each constraint file
+   * - All corners carry the same wire RC
+     - one set of extraction rules in the kit
+   * - Four mutants survive the testbench, each judged to change no defined behaviour
+     - whole sign-off runs of the record Closure under the outline goals
+   * - The die-area goal can't be judged by the sign-off command
+     - a row starting 'tool:' in the pending list; the own die-area check stands in
+   * - The top's own abstract and timing views are checked against the layout's pins and corners, but not timed in a session
+     - ``make handoff-check``
+
