@@ -277,12 +277,13 @@ CI
 build folder. The design and mutant runs of each level are separate steps
 on six cores each. No step was dropped.
 
-====== ======= ======== =========== =========================
-Run    Commit  Steps    Time        Machine
-====== ======= ======== =========== =========================
-Before 1205d79 6 of 6   24 min 22 s nothing else running
-After  2ea02f7 10 of 10 12 min 17 s a placement run beside it
-====== ======= ======== =========== =========================
+============ ======= ======== =========== =========================
+Run          Commit  Steps    Time        Machine
+============ ======= ======== =========== =========================
+Before       1205d79 6 of 6   24 min 22 s nothing else running
+After        2ea02f7 10 of 10 12 min 17 s a placement run beside it
+After, final db4b11b 10 of 10 12 min 52 s the release run beside it
+============ ======= ======== =========== =========================
 
 Sign-off runs
 -------------
@@ -312,6 +313,33 @@ peq_slice func  +35.2    +21.5   +227.1   +7.5    +50.9            +7.2
 peq_slice shift +821.3   +21.5   +856.3   +7.5    +823.1           +7.2
 =============== ======== ======= ======== ======= ================ ===============
 
+Release run
+-----------
+
+``make signoff`` then ran in a clean clone of the repository beside a copy of
+the locked limits, so that the lock check was judged, with an empty home
+folder and its build folder empty. The clone began on commit 4be9379; once
+the top's record run above had ended, it was fast-forwarded to commit
+e31c336, which adds only the top's recorded rows, before the partition's
+record check and before any step of the top. Every step passed (5 of 5 in
+100.5 minutes), and both levels rebuilt to the same DEF, byte for byte, as
+the layouts above:
+
+========= =========================== ================================= =========================
+Level     Verdict                     Open                              Excerpt
+========= =========================== ================================= =========================
+peq_lane  SIGNOFF OPEN, 27 passed     goals (the tool row)              peq_lane_signoff.txt
+peq_slice SIGNOFF OPEN, 28 passed     goals (the tool row), levels      peq_slice_signoff.txt
+========= =========================== ================================= =========================
+
+The figures equal those of the runs above, and the record check passed at
+both levels. ``make targets`` passed in the same run. ``make handoff`` and
+``make handoff-check`` then ran in the clone, on a clean tree of commit
+e31c336: every view was written, and every read-back passed
+(``runs/excerpts/handoff_release.txt``). ``signoff run --release`` was not
+run: it refuses ``--only`` and allows nothing open, so with the goal rows
+it can't pass, and release 1.0 is not signed off.
+
 The top lost 15.7 ps of setup at SS. Its worst path is still in the
 combiner (flight[294] to activation[86], 25 cells deep); the cause of the
 loss was not traced further. Other
@@ -323,12 +351,11 @@ marker beyond a stock block's, LVS clean.
 What was not run
 ----------------
 
-- ``make signoff`` and ``make handoff`` from a clean clone are not
-  recorded yet, so no single commit has a whole run of both levels.
-- The top's whole run and ``make targets`` used the partition's run on the
-  working tree, whose testbench was then being changed; the partition's
-  layout and every file that its layout checks read were those of commit
-  aa3ddab.
+- ``signoff run --release`` at either level, for the reason above.
+- The partition's second whole run in the working tree used a testbench
+  that was then being changed; the release run above used the committed
+  one.
 - The loss of 15.7 ps of setup at the top was not traced to its cause.
-- ``signoff run --release`` was not run: with the goal rows open it can't
-  pass.
+- ``make ci`` ran on commit db4b11b in a clean clone beside the release run
+  and passed 10 of 10 steps in 12 min 52 s; it was not timed on an idle
+  machine after commit 2ea02f7.

@@ -20,3 +20,5 @@ closure,peq_lane,whole sign-off (OPEN on the goal),work after ddadad5,84.7,0,5.6
 closure,peq_slice,trial: placer's repair passes off (global route),work,23.7,0,7.1,0,,
 closure,peq_slice,trial: SRAM clocks two levels up (global route),work,27.1,0,7.2,0,,
 closure,peq_slice,whole sign-off with --record (OPEN on the goal),03e9421,35.2,0,7.54,0,0,3719.3
+closure,peq_lane,make signoff from a clean clone (OPEN on the goal),e31c336,84.7,0,5.6,0,0,1902.7
+closure,peq_slice,make signoff from a clean clone (OPEN on the goal),e31c336,35.2,0,7.54,0,0,3719.3

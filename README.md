@@ -38,7 +38,14 @@ clock and lane skew reports into `build/handoff`, with a manifest, and
 `make handoff-check` reads every view back (see `doc/integration.rst`).
 Release 1.0 is not signed off: `signoff run --release` allows nothing open,
 and the goal row above stays open until sign-off can read the locked goal.
-The release run from a clean clone is not recorded yet.
+The release run is commit e31c336: `make signoff` from a clean clone beside
+a copy of the locked limits rebuilt both levels to the same layouts byte for
+byte, ended SIGNOFF OPEN at both levels on the goal row alone, and passed
+`make targets`; `make handoff` and `make handoff-check` then passed in the
+same clone on a clean tree. Signed off by the command: nothing, since
+every run ends OPEN. Passed: every other check of sign-off at both levels,
+and every own check. Open: the goal row, and at the top the levels check
+that follows it. The release note is `doc/release_notes.rst`.
 
 Known weaknesses, each with its figure in `runs/closure.rst`:
 
@@ -63,10 +70,10 @@ Known weaknesses, each with its figure in `runs/closure.rst`:
 
 ## Targets and results
 
-Figures come from the runs of `runs/closure.rst`: the partition's whole
-sign-off run on its layout of commit aa3ddab, the top's whole run with
-`--record` on commit 03e9421 (layout of commit ddadad5), and `make targets`
-on the same layouts (working tree of commit e31c336). Slack is at the slow
+Figures come from the runs of `runs/closure.rst`: the whole sign-off runs
+and `make targets` of the release run on commit e31c336 (the partition's
+layout of commit aa3ddab, the top's of commit ddadad5), which repeat the
+top's record run on commit 03e9421 figure for figure. Slack is at the slow
 corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack is
 positive.
 
