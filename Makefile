@@ -237,13 +237,18 @@ FORCE:
 # runs even after one fails, and the count decides
 SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice signoff-full-slice targets
 
-.PHONY: signoff
-signoff:
+# A release: the same steps with the whole runs under --release, where
+# nothing may stay open, then the hand-off written and read back
+RELEASE_STEPS = $(SIGNOFF_STEPS) handoff handoff-check
+
+.PHONY: signoff release
+signoff release:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	for step in $(if $(filter release,$@),$(RELEASE_STEPS),$(SIGNOFF_STEPS)); do \
+	  echo "$@: $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(if $(filter release,$@),SIGNOFF_FLAGS=--release); then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$@: $$step failed"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "$@: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

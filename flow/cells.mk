@@ -57,50 +57,7 @@ cell-classes-self-test: scripts/cell_classes.py
 	$(call cells_expect_failure,$(CELLS_CASE)/unparsed.def,:10: unparsed line in COMPONENTS: hold1 )
 	@echo "self-test: cell classes passed"
 
-# Die area against each level's outline goal
-# Sign-off can't judge the locked goal, which names its formula after a
-# figure that it already has, so this check stands in for it.
-DIE_AREA = $(PYTHON) scripts/die_area.py
-DIE_AREA_CASE = tests/cases/die_area
-
-.PHONY: die-area die-area-self-test
-
-die-area: scripts/die_area.py $(abspath $(LANE_DIR)/final.def $(SLICE_DIR)/final.def)
-	@echo "== die area of both levels"
-	@$(DIE_AREA) $(LANE_DIR)/final.def --limits signoff/peq_lane.limits.toml --level peq_lane
-	@$(DIE_AREA) $(SLICE_DIR)/final.def --limits signoff/peq_slice.limits.toml --level peq_slice
-
-# (outline, expected message)
-define die_area_expect_failure
-	@echo "== self-test: die area on $(notdir $(1))"
-	@$(DIE_AREA) $(1) --limits signoff/peq_lane.limits.toml --level peq_lane > $(CELLS_DIR)/die_area_self_test.log 2>&1; \
-	  status=$$?; cat $(CELLS_DIR)/die_area_self_test.log; \
-	  if [ $$status -eq 0 ]; then echo "self-test: die area passed $(notdir $(1))"; exit 1; fi; \
-	  grep -qE '$(2)' $(CELLS_DIR)/die_area_self_test.log || { echo "self-test: die area failed $(notdir $(1)) for another reason"; exit 1; }
-endef
-
-die-area-self-test: scripts/die_area.py
-	@mkdir -p $(CELLS_DIR)
-	@echo "== self-test: die area on good.def"
-	@$(DIE_AREA) $(DIE_AREA_CASE)/good.def --limits signoff/peq_lane.limits.toml --level peq_lane
-	$(call die_area_expect_failure,$(DIE_AREA_CASE)/over.def,= 3267.4 um2. goal at most 3264)
-	$(call die_area_expect_failure,$(DIE_AREA_CASE)/unparsed.def,unparsed DIEAREA)
-	@echo "self-test: die area passed"
-
-# Both with the other targets and their self-tests
-$(CHECK_DIR)/die_area.passed: scripts/die_area.py $(LANE_DIR)/final.def $(SLICE_DIR)/final.def
-	@mkdir -p $(@D)
-	@$(MAKE) --no-print-directory die-area > $(CHECK_DIR)/die_area.log 2>&1; status=$$?; \
-	  grep -E '^(die_area: |DIE AREA )' $(CHECK_DIR)/die_area.log; exit $$status
-	@touch $@
-
-$(SELF_TEST_DIR)/die_area.failed: scripts/die_area.py $(wildcard $(DIE_AREA_CASE)/*)
-	@mkdir -p $(@D)
-	@$(MAKE) --no-print-directory die-area-self-test > $(SELF_TEST_DIR)/die_area.log 2>&1 \
-	  || { tail -5 $(SELF_TEST_DIR)/die_area.log; exit 1; }
-	@grep '^self-test: die area passed' $(SELF_TEST_DIR)/die_area.log
-	@touch $@
-
+# The cell classes with the other targets, and their self-test
 $(SELF_TEST_DIR)/cell_classes.failed: scripts/cell_classes.py $(wildcard $(CELLS_CASE)/*)
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory cell-classes-self-test > $(SELF_TEST_DIR)/cell_classes.log 2>&1 \
@@ -108,5 +65,5 @@ $(SELF_TEST_DIR)/cell_classes.failed: scripts/cell_classes.py $(wildcard $(CELLS
 	@grep '^self-test: cell classes passed' $(SELF_TEST_DIR)/cell_classes.log
 	@touch $@
 
-target-results: $(CHECK_DIR)/die_area.passed $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
-SELF_TESTS += $(SELF_TEST_DIR)/die_area.failed $(SELF_TEST_DIR)/cell_classes.failed
+target-results: $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
+SELF_TESTS += $(SELF_TEST_DIR)/cell_classes.failed

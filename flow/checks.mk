@@ -201,7 +201,7 @@ TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 targets:
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
-	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency|die_area)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
 	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in|worst: .* loaded)'; \
 	  exit $$status
 

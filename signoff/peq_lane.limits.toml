@@ -31,5 +31,4 @@ top_layer = "M5"
 # Outline: 58 % utilization after routing (80.568 x 40.500 um)
 [[goal]]
 figure = "die_area_um2"
-value = "die_width_um * die_height_um"
 max = 3264

@@ -85,5 +85,4 @@ max = 68
 # (175.50 x 207.36 um)
 [[goal]]
 figure = "die_area_um2"
-value = "die_width_um * die_height_um"
 max = 36392

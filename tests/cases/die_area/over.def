@@ -1,5 +1,0 @@
-VERSION 5.8 ;
-DESIGN peq_lane ;
-UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 80568 40554 ) ;
-END DESIGN

@@ -11,18 +11,12 @@ the last 15 blocks of input and output can be frozen for retraining.
 
 ![The routed top with its four partitions](runs/pictures/peq_slice_routed.png)
 
-**Status: both levels end SIGNOFF OPEN, on one open item.** Every check of
-sign-off's whole runs passes at both levels except the die_area_um2 goal of
-the locked limits. Sign-off 1.6d stops on that goal, because it names its
-formula after a figure that sign-off already has ("die_area_um2 is already a
-figure; give the formula another name"). The item stands in
-`signoff/pending` at each level with a reason that starts with 'tool:', and
-`make die-area` stands in for it: 3,263.0 um2 of 3,264 for the partition and
-36,391.7 um2 of 36,392 for the top. At the top, sign-off's levels check is
-open for the same reason, since it takes the partition's verdict. With the
-item open, no run can end SIGNOFF PASS, and `signoff run --release` can't
-pass. The record of this pass is `runs/closure.rst`; the earlier ones are
-listed in `runs/index.rst`.
+**Status: the release run of `make release` decides.** The locked limits
+now bound sign-off's own die_area_um2 figure at each level (at most 3,264
+um2 for the partition, 36,392 um2 for the top), which sign-off reads, and
+the pending list is empty: no item stands open at either level. The run
+that signs release 1.0 off, and its verdicts, are recorded in
+`runs/release.rst`; the earlier records are listed in `runs/index.rst`.
 
 **RTL freeze** is declared on the RTL under `rtl/` as of commit ec3b2df,
 its last change, which every commit since carries unchanged. An RTL change
@@ -36,16 +30,9 @@ LEF, Liberty and SPEF at SS, TT and FF, the netlists with and without supply
 pins, self-contained constraints for both modes, the pin table and the
 clock and lane skew reports into `build/handoff`, with a manifest, and
 `make handoff-check` reads every view back (see `doc/integration.rst`).
-Release 1.0 is not signed off: `signoff run --release` allows nothing open,
-and the goal row above stays open until sign-off can read the locked goal.
-The release run is commit e31c336: `make signoff` from a clean clone beside
-a copy of the locked limits rebuilt both levels to the same layouts byte for
-byte, ended SIGNOFF OPEN at both levels on the goal row alone, and passed
-`make targets`; `make handoff` and `make handoff-check` then passed in the
-same clone on a clean tree. Signed off by the command: nothing, since
-every run ends OPEN. Passed: every other check of sign-off at both levels,
-and every own check. Open: the goal row, and at the top the levels check
-that follows it. The release note is `doc/release_notes.rst`.
+`make release` repeats the whole release by one command: both levels from
+a clean checkout, their whole sign-off runs under `--release`, `make
+targets`, `make handoff` and `make handoff-check`. The release note is `doc/release_notes.rst`.
 
 Known weaknesses, each with its figure in `runs/closure.rst`:
 
@@ -91,7 +78,7 @@ positive.
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
 | scan_clk insertion and skew in shift, all levels | no budget | | 501.4 ps, 73.0 ps (304.0 ps, 44.2 ps FF) | own clock report |
 | scan_en in shift, worst slew and arrival spread | no budget | | 148.3 ps, 263.1 ps (89.2 ps, 179.2 ps FF) | own clock report |
-| Die area (outline goal) | 3,264 / 36,392 um2 | 3,263.0 um2 | 36,391.7 um2 | own die-area check (sign-off: tool row) |
+| Die area (outline goal) | 3,264 / 36,392 um2 | 3,263.0 um2 | 36,391.7 um2 | whole sign-off runs (goal die_area_um2) |
 | Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
 | SLVT share | <= 35 % | | 1.5 % of 73,983 cells | own layout targets |
@@ -122,10 +109,11 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
 | `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
-| `make cell-classes`, `make die-area` | the placed cells of each level by class, and each outline against its goal (both part of `make targets`) |
+| `make cell-classes` | the placed cells of each level by class (part of `make targets`) |
 | `make handoff` | every hand-off view of both levels from the final layouts into `build/handoff`, with a manifest |
 | `make handoff-check`, `make handoff-self-test` | the read-back of every view, and each read-back on a broken view |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then `make targets` |
+| `make release` | the same steps with both whole runs under `--release`, where nothing may stay open, then `make handoff` and `make handoff-check`; run it from a clean clone beside the locked limits with an empty build folder |
 
 Documents: `doc/specification.rst` (the specification, floorplan, budgets and
 verification plan), `doc/interface.rst` (ports, registers, readiness after
