@@ -45,7 +45,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_REPORT=$(4) FLAT
 define flat_session
 	@echo "== $(notdir $(basename $(2)))"
 	@$(3) $(STA) scripts/$(1) > $(2) 2>&1; status=$$?; \
-	  grep -E '^(flat|clock|lane|scan_en|worst)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
+	  grep -E '^(flat|clock|lane|scan_en|worst|trace)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
 	  if [ $$status -ne 0 ]; then grep -E '^Error' $(2); fi; exit $$status
 endef
 
@@ -141,6 +141,17 @@ WORST_SESSIONS = $(foreach level,lane slice,$(foreach mode,$(FLAT_MODES),$(forea
 $(CHECK_DIR)/worst_paths.txt: $(WORST_SESSIONS:=.passed) scripts/worst_table.py
 	@echo "== worst paths"
 	@$(PYTHON) scripts/worst_table.py --text $@ --rst $(CHECK_DIR)/worst_paths.rst $(WORST_SESSIONS:=.txt)
+
+# Setup paths stage by stage in func at SS, for comparing layouts: the worst
+# path, and each {from to} pin pair of TRACE_PAIRS ('-' for any). Another
+# layout is read by pointing LANE_DIR, SLICE_DIR, SLICE_LANE_LEF and
+# CHECK_DIR at it; scripts/trace_table.py then sets the reports side by side.
+TRACE_PAIRS = {u_datapath.u_combiner.flight[294]$$_DFF_P_/CLK u_datapath.u_combiner.activation[86]$$_DFF_P_/D} \
+  {- u_datapath.u_combiner.activation[5]$$_DFF_P_/D} {- u_datapath.u_output.rounded[76]$$_DFF_P_/D}
+
+.PHONY: trace-setup
+trace-setup: $(FLAT_INPUTS) $(FLAT_SEQ_LIBS_slow) $(FLAT_SDC_func) scripts/trace_path.tcl
+	$(call flat_session,trace_path.tcl,$(CHECK_DIR)/trace_func_slow.log,$(call flat_env,func,slow,$(FLAT_SDC_func),$(CHECK_DIR)/trace_func_slow.txt) TRACE_PAIRS='$(TRACE_PAIRS)')
 
 # Utilization, channels, threshold mix and clock slew
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(TECH_LEF) $(CELL_LEFS) \
@@ -256,6 +267,11 @@ $(SELF_TEST_DIR)/worst_table.failed: scripts/worst_table.py $(WORST_CASE)/unpars
 	$(call expect_failure,worst_table,$(PYTHON) scripts/worst_table.py --text $(SELF_TEST_DIR)/worst_table.txt \
 	  --rst $(SELF_TEST_DIR)/worst_table.rst $(WORST_CASE)/unparsed.txt,^worst paths: FAIL: .*:7 can.t be parsed)
 
+TRACE_CASE = $(SELF_TEST_CASES)/trace_table
+$(SELF_TEST_DIR)/trace_table.failed: scripts/trace_table.py $(TRACE_CASE)/no_summary.txt
+	$(call expect_failure,trace_table,$(PYTHON) scripts/trace_table.py --layout bad $(TRACE_CASE)/no_summary.txt \
+	  $(TRACE_CASE)/no_summary.txt --lef $(CELL_LEFS) --title 'worst core_clk setup path',^trace: FAIL: .*no .data arrival time. line)
+
 LAYOUT_CASE = $(SELF_TEST_CASES)/targets_layout
 $(SELF_TEST_DIR)/layout.failed: scripts/check_targets.py $(wildcard $(LAYOUT_CASE)/*)
 	$(call expect_failure,layout,$(CHECK_TARGETS) --partition-def $(LAYOUT_CASE)/partition.def \
@@ -282,7 +298,7 @@ $(SELF_TEST_DIR)/xcheck.failed: $(XCHECK_FILES) $(wildcard tests/cases/xcheck_*/
 	  grep -E '^(self-test|XCHECK)' $(SELF_TEST_DIR)/xcheck.log; exit $$status
 	@touch $@
 
-SELF_TESTS = $(foreach check,timing clocks scan_clocks lane_skew worst_paths worst_table layout stitch scan xcheck,\
+SELF_TESTS = $(foreach check,timing clocks scan_clocks lane_skew worst_paths worst_table trace_table layout stitch scan xcheck,\
   $(SELF_TEST_DIR)/$(check).failed)
 
 targets-self-test:
