@@ -8,6 +8,14 @@ the output stream leaves on the east edge, and AXI4-Lite and the core clock
 come from the north. The ports and registers are specified in Springhare-PEQ
 interface, and the design in Springhare-PEQ specification.
 
+Status
+------
+
+Release 1.0 is signed off: on commit 8820f89 the sign-off command's whole
+runs under ``--release`` ended SIGNOFF PASS at both levels, with nothing
+open, and the hand-off below was written and read back in the same run
+(record Release 1.0).
+
 Hand-off
 --------
 
@@ -379,8 +387,8 @@ Known weaknesses
      - one set of extraction rules in the kit
    * - Four mutants survive the testbench, each judged to change no defined behaviour
      - whole sign-off runs of the record Closure under the outline goals
-   * - The die-area goal can't be judged by the sign-off command
-     - a row starting 'tool:' in the pending list; the own die-area check stands in
+   * - The top's setup slack above the flow's 10 ps repair margin is not held: the route stage's repair gives it back for area and leakage
+     - +35.2 ps at SS on the worst combiner path (whole sign-off run of release 1.0); traced in the record Release 1.0, section The top's setup loss
    * - The top's own abstract and timing views are checked against the layout's pins and corners, but not timed in a session
      - ``make handoff-check``
 

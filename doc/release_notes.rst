@@ -34,20 +34,23 @@ Reports             lane skew at SS and FF, and the clock report
 Status
 ------
 
-Every check of the sign-off command passes at both levels except one. The
-locked die_area_um2 goal names its formula after a figure that the command
-already measures, and the command stops on it, so both levels end SIGNOFF
-OPEN with a row starting 'tool:' in the pending list, and ``signoff run
---release`` can't pass. The project's die-area check stands in: 3,263.0 um2
-of 3,264 for the partition and 36,391.7 um2 of 36,392 for the top. Release
-1.0 is therefore handed off unsigned, with that row as its only open item.
+Release 1.0 is signed off. On commit 8820f89, ``make release`` ran in a
+clean clone of the repository beside a copy of the locked limits, with an
+empty home folder and an empty build folder. It rebuilt both levels to the
+same layouts as the record runs, and the sign-off command's whole runs under
+``--release``, where nothing may stay open, ended SIGNOFF PASS for
+``peq_lane`` (28 checks passed, none open) and for ``peq_slice`` (30
+passed, none open, its levels check on the partition's PASS). The project's
+own checks (``make targets``) passed, and ``make handoff`` and ``make
+handoff-check`` wrote and read back every view in the same run: 7 of 7
+steps in 97.8 minutes. The pending list is empty. Later commits add only the
+records of that run, a trace of the top's setup slack and these documents.
 
-The release run is commit e31c336. ``make signoff`` from a clean clone beside
-a copy of the locked limits rebuilt both levels to the same layouts byte for
-byte and ended SIGNOFF OPEN at both levels on that row alone, and the
-project's own checks passed. ``make handoff`` and ``make handoff-check``
-then passed in the same clone. The figures are in the record Closure under
-the outline goals and in the README's table of targets.
+The locked outline goals bound the command's own die_area_um2 figure:
+3,263.0 um2 of at most 3,264 for the partition and 36,391.7 um2 of at most
+36,392 for the top. Every figure of the release run equals that of the
+record runs; they are in the record Release 1.0 and in the README's table
+of targets.
 
 Known weaknesses
 ----------------
@@ -55,5 +58,6 @@ Known weaknesses
 You will find each weakness with its figure in Springhare-PEQ integration,
 section Known weaknesses. The main ones are the SRAMs' typical-only views,
 which make every SRAM path an estimate, the flat shift timing's two
-exceptions for the lane ports, and four surviving mutants, each judged to
-change no defined behaviour.
+exceptions for the lane ports, four surviving mutants, each judged to
+change no defined behaviour, and the top's setup slack at SS (+35.2 ps),
+which the flow holds only down to its 10 ps repair margin.

@@ -22,3 +22,7 @@ closure,peq_slice,trial: SRAM clocks two levels up (global route),work,27.1,0,7.
 closure,peq_slice,whole sign-off with --record (OPEN on the goal),03e9421,35.2,0,7.54,0,0,3719.3
 closure,peq_lane,make signoff from a clean clone (OPEN on the goal),e31c336,84.7,0,5.6,0,0,1902.7
 closure,peq_slice,make signoff from a clean clone (OPEN on the goal),e31c336,35.2,0,7.54,0,0,3719.3
+release,peq_slice,trace: the kept top of aa3ddab (flat timing),aa3ddab,50.9,0,,,,
+release,peq_slice,trial: scan_clk trunk without the earlier SRAM clocks (final; flat timing),work,25.3,0,,,,
+release,peq_lane,make release from a clean clone (PASS under --release),8820f89,84.7,0,5.6,0,0,1902.7
+release,peq_slice,make release from a clean clone (PASS under --release),8820f89,35.2,0,7.54,0,0,3719.3

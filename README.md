@@ -11,12 +11,16 @@ the last 15 blocks of input and output can be frozen for retraining.
 
 ![The routed top with its four partitions](runs/pictures/peq_slice_routed.png)
 
-**Status: the release run of `make release` decides.** The locked limits
-now bound sign-off's own die_area_um2 figure at each level (at most 3,264
-um2 for the partition, 36,392 um2 for the top), which sign-off reads, and
-the pending list is empty: no item stands open at either level. The run
-that signs release 1.0 off, and its verdicts, are recorded in
-`runs/release.rst`; the earlier records are listed in `runs/index.rst`.
+**Status: SIGNOFF PASS at both levels, under `--release`.** Release 1.0 is
+signed off on commit 8820f89: `make release` in a clean clone beside a copy
+of the locked limits, with an empty home and build folder, ended SIGNOFF
+PASS for `peq_lane` (28 passed, none open) and for `peq_slice` (30 passed,
+none open), passed `make targets`, and wrote and read back the hand-off
+(7 of 7 steps in 97.8 minutes). Later commits add only the records of that
+run, the trace of the top's setup loss with its table script, and the
+documents; none changes a layout, a constraint or a check of the release.
+The pending list is empty. The record is `runs/release.rst`; the earlier
+ones are listed in `runs/index.rst`.
 
 **RTL freeze** is declared on the RTL under `rtl/` as of commit ec3b2df,
 its last change, which every commit since carries unchanged. An RTL change
@@ -32,9 +36,10 @@ clock and lane skew reports into `build/handoff`, with a manifest, and
 `make handoff-check` reads every view back (see `doc/integration.rst`).
 `make release` repeats the whole release by one command: both levels from
 a clean checkout, their whole sign-off runs under `--release`, `make
-targets`, `make handoff` and `make handoff-check`. The release note is `doc/release_notes.rst`.
+targets`, `make handoff` and `make handoff-check`. Release 1.0 was signed
+off by it on commit 8820f89 (see the status above). The release note is `doc/release_notes.rst`.
 
-Known weaknesses, each with its figure in `runs/closure.rst`:
+Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rst`:
 
 - The SRAMs have a typical view only, so every SRAM path is an estimate
   (worst SRAM setup +182.7 ps at SS and hold +12.7 ps at FF, flat top).
@@ -54,15 +59,20 @@ Known weaknesses, each with its figure in `runs/closure.rst`:
   the top.
 - scan_en reaches the partitions' flops through their own trees, 263 ps
   after the top's first flop at SS. It is held through each shift of 10 ns.
+- The top's setup slack above the flow's 10 ps repair margin is not held:
+  the route stage's repair gives it back for area and leakage. The scan_clk
+  trunk's change to placement let it slow the worst combiner path's last
+  stages, from +50.9 ps at SS (commit aa3ddab) to +35.2 ps; the trace is in
+  `runs/release.rst`.
 
 ## Targets and results
 
-Figures come from the runs of `runs/closure.rst`: the whole sign-off runs
-and `make targets` of the release run on commit e31c336 (the partition's
-layout of commit aa3ddab, the top's of commit ddadad5), which repeat the
-top's record run on commit 03e9421 figure for figure. Slack is at the slow
-corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack is
-positive.
+Figures come from the release run of `runs/release.rst`: the whole
+sign-off runs under `--release` and `make targets` of `make release` on
+commit 8820f89 (the partition's layout of commit aa3ddab, the top's of
+commit ddadad5), which repeat the record runs of `runs/closure.rst` figure
+for figure. Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated;
+TNS is 0 wherever slack is positive.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
@@ -110,6 +120,7 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
 | `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
 | `make cell-classes` | the placed cells of each level by class (part of `make targets`) |
+| `make trace-setup` | the worst core_clk setup path and the paths named in `TRACE_PAIRS`, launch and capture clocks expanded, flat at SS; `scripts/trace_table.py` sets two layouts side by side |
 | `make handoff` | every hand-off view of both levels from the final layouts into `build/handoff`, with a manifest |
 | `make handoff-check`, `make handoff-self-test` | the read-back of every view, and each read-back on a broken view |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then `make targets` |
