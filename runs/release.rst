@@ -50,6 +50,10 @@ partition and 36,391.68 um2 of at most 36,392 for the top (sign-off prints
 both rounded, 3263 and 36392), and at the top bench_block_cycles is 68 of
 at most 68. The record check passed at both levels (16 of 16).
 
+Continuous integration (``.ci/run`` in a clean clone with an empty home
+folder) passed on commit f62ac09, which adds the records of this run to
+the release commit: 10 of 10 steps in 740 s (12.3 minutes).
+
 Same layouts, same figures
 --------------------------
 
