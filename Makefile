@@ -176,22 +176,25 @@ signoff-design-slice:
 	signoff run signoff/peq_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/peq_slice/mutants
 
 # What CI runs. Steps that share no build folder run side by side, the lane's
-# one after another, and every step runs even after one fails; the count decides
+# one after another, and every step runs even after one fails; the count decides.
+# The released top's RTL is frozen, so its mutant run is not repeated; that of
+# the ECO's top, whose RTL holds all of it, runs in its place.
 CI_DIR = build/ci
 CI_STEPS = place-lane timing-lane equivalence-lane check-lane early-lane early-slice \
-  design-lane design-slice mutants-lane mutants-slice
+  design-lane design-slice design-slice_eco mutants-lane mutants-slice_eco
 # With more than four cores a design run builds its bench and its coverage
 # bench at once, and a mutant run tries more mutants at a time
 CI_SIGNOFF_CORES = 6
 CI_SUMMARY = ^(== |PASS |FAIL |SIGNOFF |setup:|hold:|Verdict|self-test:|check: .* meets)
 
-.PHONY: design-lane design-slice mutants-lane mutants-slice $(CI_STEPS:%=ci-%)
+.PHONY: design-lane design-slice design-slice_eco mutants-lane mutants-slice mutants-slice_eco $(CI_STEPS:%=ci-%)
 
-# Design and mutant runs of each level, apart so that they can run side by side
-design-lane design-slice: design-%:
+# Design and mutant runs of each level, apart so that they can run side by side.
+# The ECO's top runs on the patched copy of the sources (flow/eco.mk).
+design-lane design-slice design-slice_eco: design-%:
 	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage --out build/peq_$*/design
 
-mutants-lane mutants-slice: mutants-%:
+mutants-lane mutants-slice mutants-slice_eco: mutants-%:
 	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only mutants --out build/peq_$*/mutants
 
 # Lane steps in order
@@ -231,11 +234,17 @@ FORCE:
 -include flow/checks.mk
 -include flow/cells.mk
 -include flow/handoff.mk
+-include flow/eco.mk
+-include flow/eco_views.mk
 
 # Every level from a clean checkout to GDS, the whole sign-off run of the
-# partition and then of the top, and the project's own checks; every step
-# runs even after one fails, and the count decides
-SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice signoff-full-slice targets
+# partition, the released top checked against release 1.0, the ECO of
+# release 1.1 on it and the ECO's whole sign-off run, and the project's own
+# checks on the delivered top, which is the ECO's; every step runs even after
+# one fails, and the count decides. The released top keeps the whole run of
+# release 1.0, since its database rebuilds byte for byte (make
+# signoff-full-slice repeats it).
+SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice released-top eco signoff-full-eco targets
 
 # A release: the same steps with the whole runs under --release, where
 # nothing may stay open, then the hand-off written and read back
