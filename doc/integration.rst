@@ -16,6 +16,17 @@ runs under ``--release`` ended SIGNOFF PASS at both levels, with nothing
 open, and the hand-off below was written and read back in the same run
 (record Release 1.0).
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, CLIP, which flags output samples and
+layer-one activations that reach full scale. It is a functional change made
+on the routed top of release 1.0 and changes no pin. The ports, their order
+along the edges, the outline and the port budgets stay as in release 1.0.
+You find the register in Springhare-PEQ interface, section CLIP register,
+and where its flags are taken in Springhare-PEQ specification, section
+Pipeline.
+
 Hand-off
 --------
 

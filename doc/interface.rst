@@ -100,8 +100,8 @@ Every register is 32 bits wide and is accessed with full words. The address is
 decoded first: an address that no row below covers gets DECERR, whatever the
 strobes. A write with ``s_axi_wstrb`` other than ``4'hF`` to a covered address
 changes nothing and gets SLVERR. Reserved bits read as 0 and are ignored on
-writes. Every register resets to 0 (CONTROL, STAGING, KERNEL_SELECT, LAST_SLOT
-and the status bits), except ID.
+writes. Every register resets to 0 (CONTROL, STAGING, KERNEL_SELECT, LAST_SLOT,
+CLIP and the status bits), except ID.
 
 ======= ================ ==== ===========================================================
 Offset  Name             Type Fields
@@ -117,6 +117,8 @@ Offset  Name             Type Fields
                               [7:4] LAST_SLOT, the ring slot (0 to 14) of the last block kept
 0x0014  BANK_COMMIT      WO   write [5:0]: writes the staging row to that kernel-bank row;
                               reads return 0
+0x0018  CLIP             RW1C [3:0] OUTPUT_CLIP, [7:4] ACTIVATION_CLIP, each bit cleared
+                              by writing 1 (new in release 1.1, see CLIP register)
 0x0020  STAGING0..7      RW   the 256-bit staging row, word w at 0x0020 + 4w
 0x1000  KERNEL_BANK      RO   row r (0 to 63), word w (0 to 7) at 0x1000 + 32r + 4w
 0x4000  HISTORY          RO   ring position p (0 to 1019), word w (0 to 3) at
@@ -127,7 +129,7 @@ Word w of a 256-bit or 128-bit row is bits ``[32w+31:32w]``. A write to a
 read-only window gets SLVERR and changes nothing, and so does a write to ID or
 STATUS. A read of BANK_COMMIT returns 0 with OKAY. KERNEL_BANK covers 0x1000 to
 0x17FF; HISTORY covers 0x4000 to 0x7FFF, and a read at a position of 1020 to
-1023 gets SLVERR.
+1023 gets SLVERR. The word after CLIP (0x001C) is not mapped and gets DECERR.
 
 Kernel sets
 ~~~~~~~~~~~
@@ -162,6 +164,55 @@ Bits        Contents
 [47:0]      input pair of lane l at ``[12l+11:12l]``, as read from its buffer
 [127:48]    the out_data value for that pair's beat (zero for beats 0 to 3)
 =========== ====================================================================
+
+CLIP register
+~~~~~~~~~~~~~
+
+CLIP is new in release 1.1. It records which components have reached full
+scale (+511 or -512) since you last cleared them. You can use it to tune a
+kernel set's requantizing and output shifts (qsh and osh) while traffic runs,
+without freezing the history.
+
+======= ================ =======================================================
+Bits    Name             Description
+======= ================ =======================================================
+[3:0]   OUTPUT_CLIP      Bit c is set when out_valid is high and either sample
+                         of component c on out_data is +511 or -512.
+[7:4]   ACTIVATION_CLIP  Bit 4 + k is set when either sample of a beat that is
+                         sent (beats 4 to 67) has its requantized activation
+                         q_k at +511 or -512.
+[31:8]  reserved         Read as 0.
+======= ================ =======================================================
+
+Components and activations are numbered as on out_data (0 X real, 1 X
+imaginary, 2 Y real, 3 Y imaginary). q_k is the 10-bit layer-one output that
+feeds layer two, as defined in the specification (Datapath arithmetic, step
+5). Beats 0 to 3, and every cycle with out_valid low, set no flag.
+
+A flag stays set until you write a 1 to it. Writing 0 leaves a flag as it is,
+bits [31:8] are ignored on writes, and a read changes nothing. If a beat sets
+a flag at the same core_clk edge at which your write clears it, the flag
+stays set. Core reset clears every flag, and axi_rst_n alone leaves them as
+they are. A write with ``s_axi_wstrb`` other than ``4'hF`` gets SLVERR and
+clears nothing.
+
+To relate a CLIP access to the output stream, number the core_clk rising
+edges from the one at which the access is accepted (edge 0). This is the
+axi_clk edge at which s_axi_arready and s_axi_arvalid are high for a read,
+or s_axi_awready, s_axi_awvalid and s_axi_wvalid for a write. A beat sets its
+flags at the edge that loads it into the output register, so they are
+visible from the cycle in which the beat is on out_data.
+
+============================ ==================================================
+Access                       Relation to the beats on out_data
+============================ ==================================================
+Read                         Returns the flags of every beat loaded up to and
+                             including edge 1. A beat loaded at edge 2 or later
+                             shows in the next read.
+Write                        Clears at edge 2, so it clears the flags of beats
+                             loaded up to and including edge 1. The beat loaded
+                             at edge 2 keeps its flags.
+============================ ==================================================
 
 Operation
 ---------
@@ -253,6 +304,12 @@ RELEASE while not FROZEN                        Ignored (OKAY).
 Lane reset while the other lanes run            The other lanes run on with unchanged latency.
                                                 The reset lane contributes zero samples until it
                                                 rejoins at pair 0 of a later block.
+CLIP flag set at the edge that clears it        The flag stays set.
+CLIP write during traffic                       Clears the flags of the beats loaded up to edge 1
+                                                after the write is accepted. Later beats set
+                                                their flags as usual (CLIP register).
+CLIP read during traffic                        Returns the flags of the beats loaded up to edge 1
+                                                after the read is accepted (CLIP register).
 =============================================== ================================================
 
 Resets

@@ -1,5 +1,27 @@
-Springhare-PEQ release 1.0
-==========================
+Springhare-PEQ release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register to release 1.0. CLIP, at offset 0x0018, flags
+each output component that reaches full scale on out_data, and each
+requantized layer-one activation that reaches full scale, in the beats that
+are sent. The flags stay set until firmware clears them by writing ones, so
+a kernel set's requantizing and output shifts can be tuned during traffic
+without freezing the history. Springhare-PEQ interface, section CLIP
+register, defines it. Everything else behaves as in release 1.0, and the
+ports, pin order, outline and port budgets are unchanged.
+
+The change is a functional ECO on the routed top of release 1.0, and the
+partitions are those of release 1.0. The released RTL under ``rtl/`` stays
+frozen. The change is kept as patches in ``eco/``, which the build applies
+to a copy of the released RTL, testbench and model. The patched top has
+its own sign-off configuration, ``peq_slice_eco``, beside the top's
+configuration of release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 hands off the routed equalizer slice: the top level
 ``peq_slice`` with its four ``peq_lane`` partitions, one kernel-bank SRAM and
@@ -8,7 +30,7 @@ ec3b2df, unchanged since RTL freeze. The layouts are the partition's of
 commit aa3ddab and the top's of commit ddadad5.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` builds every view of both levels into ``build/handoff``
 from the final layouts, and ``make handoff-check`` reads each view back in a
@@ -32,7 +54,7 @@ Reports             lane skew at SS and FF, and the clock report
 =================== =========================================================
 
 Status
-------
+~~~~~~
 
 Release 1.0 is signed off. On commit 8820f89, ``make release`` ran in a
 clean clone of the repository beside a copy of the locked limits, with an
@@ -53,7 +75,7 @@ record runs; they are in the record Release 1.0 and in the README's table
 of targets.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 You will find each weakness with its figure in Springhare-PEQ integration,
 section Known weaknesses. The main ones are the SRAMs' typical-only views,

@@ -94,12 +94,13 @@ Alignment control     top   park window, common start, 68-cycle block counter, l
                             rejoin, lane status
 Combiner and layer    top   flight registers, four-lane sums, leaky ReLU,
 two                         requantization, 2 x 2 complex layer, overlap drop, output
-                            register, staged swap of the top's kernel-set fields
+                            register, staged swap of the top's kernel-set fields,
+                            clip detection (from release 1.1)
 Kernel bank           top   64 x 256 SRAM, 256-bit staging row, loader
 Block history         top   four 256 x 128 SRAMs as a ring of 1,020 rows, 10-stage delay
                             of the 48-bit input record, freeze, read-out
 AXI4-Lite slave       top   axi_clk front end, register file and memory windows
-                            executed in core_clk
+                            executed in core_clk, CLIP flags (from release 1.1)
 Clocking and reset    both  clock muxes for scan, reset synchronizers, registered reset
                             fan-out, clock-gate and synchronizer wrappers
 ===================== ===== ===========================================================
@@ -177,6 +178,30 @@ register stages are allowed from the elastic-buffer read to the east output
 register. The design uses 11 and keeps 2 in reserve for timing or a second
 flight stage. If a stage is added, the swap offsets above move with it and
 the latency stays fixed.
+
+Clip flags
+~~~~~~~~~~
+
+Release 1.1 adds the CLIP register, whose flags are taken from S8 and S10.
+The interface document (CLIP register) defines the bits and their access.
+
+Each activation flag compares the requantized values q_k of both samples
+with +511 and -512. It is registered in S8 with the layer-two partial
+products made from the same q_k, and is carried with its beat through S9 and
+S10. Each output flag compares the rounded outputs of both samples in S10
+with the same two values. Both kinds are masked with the beat's out_valid
+decision, the value that S11 loads into out_valid, and CLIP takes them at the
+edge that loads the beat into S11. A flag is therefore visible in the cycle
+in which its beat is on out_data.
+
+The output flags are taken from S10, not from out_data, to avoid loading the
+output registers, which drive the east ports against the 400 ps output
+budget. The change adds 21 flops to the top's RTL: 12 that carry the
+activation flags from S8 to S10, the 8 of CLIP, and one bit of the register
+file's decoded target, which answers a CLIP access in the cycle after the
+request is taken, ahead of every other target. CLIP is clocked in every
+cycle, outside the register file's clock gate, because a beat can set a flag
+in any cycle.
 
 Lane alignment
 --------------

@@ -82,3 +82,18 @@ keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regfile.clip*", "u_regfile.target_q[9]*", "u_datapath.u_layer_two.level_clip*",
           "u_datapath.u_output.level_clip_s9*", "u_datapath.u_output.level_clip_s10*"]
 reason = "the ECO adds cells in free sites and changes the function, so logic, netlist and base layers change; every released cell stays in place, and the tree gains the new flops as sinks and nothing else"
+
+# The ECO's plan: 1,010 cells of the edit (21 flops, 935 gates of their
+# cones, 50 gates that answer CLIP and 4 scan link buffers) and up to 400
+# repair buffers, so at most twice 1,410 added; nothing released moves or goes
+[[goal]]
+figure = "cells_added"
+max = 2820
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
