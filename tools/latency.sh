@@ -6,7 +6,8 @@ set -eu
 usage() {
   echo "usage: tools/latency.sh" >&2
   echo "  BUILD_DIR (build/checks/latency), SEEDS (\"1 2\"), THREADS (2)," >&2
-  echo "  PEQ_TB_LATENCY_LIMIT (13), RUN_SECONDS (600)" >&2
+  echo "  PEQ_TB_LATENCY_LIMIT (13), RUN_SECONDS (600), DESIGN (design.json)," >&2
+  echo "  MODELS (tb/models/*.sv)" >&2
   exit 2
 }
 
@@ -19,12 +20,15 @@ fail() {
 [ $# -eq 0 ] || usage
 
 BUILD_DIR=${BUILD_DIR:-build/checks/latency}
+DESIGN=${DESIGN:-design.json}
+MODELS=${MODELS:-tb/models/*.sv}
 SEEDS=${SEEDS:-1 2}
 THREADS=${THREADS:-2}
 RUN_SECONDS=${RUN_SECONDS:-600}
 # The bench's own limit unless it is lowered
 LIMIT=${PEQ_TB_LATENCY_LIMIT:-13}
-[ -f design.json ] && [ -d tb ] || fail "run from the project's root"
+[ -d tb ] && [ -d tests/scan ] || fail "run from the project's root"
+[ -f "$DESIGN" ] || fail "missing design file $DESIGN"
 case $LIMIT in ''|*[!0-9]*) fail "PEQ_TB_LATENCY_LIMIT is not a number: $LIMIT" ;; esac
 [ -n "$SEEDS" ] || fail "no seeds given"
 
@@ -32,17 +36,17 @@ mkdir -p "$BUILD_DIR"
 files="$BUILD_DIR/files.f"
 runs="$BUILD_DIR/runs.txt"
 
-# The RTL as design.json lists it, the memory models, then the bench
-python3 - "$files" "$runs" "$SEEDS" <<'EOF' || fail "the file list or the runs could not be made from design.json"
+# The RTL as the design file lists it, the memory models, then the bench
+python3 - "$files" "$runs" "$SEEDS" "$DESIGN" "$MODELS" <<'EOF' || fail "the file list or the runs could not be made from $DESIGN"
 import glob, json, sys
-files_path, runs_path, seeds = sys.argv[1], sys.argv[2], sys.argv[3].split()
-design = json.load(open("design.json"))
+files_path, runs_path, seeds, design_path, models = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4], sys.argv[5]
+design = json.load(open(design_path))
 bench = design["bench"]
 lines = []
-for pattern in design["files"] + ["tb/models/*.sv"] + bench["files"]:
+for pattern in design["files"] + [models] + bench["files"]:
     matches = sorted(glob.glob(pattern))
     if not matches:
-        sys.exit(f"latency: design.json: nothing matches {pattern}")
+        sys.exit(f"latency: {design_path}: nothing matches {pattern}")
     lines += matches
 lines += [f"+incdir+{folder}" for folder in design["inc"] + bench["inc"]]
 with open(files_path, "w") as out:
@@ -50,13 +54,13 @@ with open(files_path, "w") as out:
 
 # Each of the bench's runs; one that names its seed runs once, every other once a seed
 if not bench["plusargs"]:
-    sys.exit("latency: design.json: the bench lists no runs")
+    sys.exit(f"latency: {design_path}: the bench lists no runs")
 with open(runs_path, "w") as out:
     for plusargs in bench["plusargs"]:
         words = plusargs.split()
         test = next((word[len("+test="):] for word in words if word.startswith("+test=")), None)
         if test is None:
-            sys.exit(f"latency: design.json: bench run '{plusargs}' names no test")
+            sys.exit(f"latency: {design_path}: bench run '{plusargs}' names no test")
         fixed = [word[len("+seed="):] for word in words if word.startswith("+seed=")]
         for seed in fixed or seeds:
             extra = "" if fixed else f" +seed={seed}"
