@@ -1,6 +1,15 @@
 # Targets that sign-off doesn't judge, on the current layouts
 
-CHECK_DIR = build/checks/targets
+# Top layout that the checks and the hand-off read. Release 1.1 delivers the
+# ECO's layout, and build/peq_slice gives the figures of release 1.0.
+ECO_LAYOUT_DIR = build/peq_slice_eco
+TOP_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
+TOP_LAYOUT_FILES = $(addprefix $(TOP_LAYOUT_DIR)/,final.odb final.def final.v final.spef scan_chains.txt)
+
+# Every other layout gets folders of its own, because the simulation checks
+# follow file dates and would keep the results of another layout
+TOP_LAYOUT_SUFFIX = $(if $(filter-out $(ECO_LAYOUT_DIR),$(TOP_LAYOUT_DIR)),_$(notdir $(TOP_LAYOUT_DIR)))
+CHECK_DIR = build/checks/targets$(TOP_LAYOUT_SUFFIX)
 CHECK_KEYS = $(CHECK_DIR)/keys
 CHECK_JOBS = 4
 STA = sta -no_init -no_splash -threads 1 -exit
@@ -17,7 +26,7 @@ FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_SDC_func = constraints/peq_slice_func.sdc
 FLAT_SDC_shift = constraints/peq_slice_shift.sdc constraints/peq_slice_shift_flat.sdc
-FLAT_NETLISTS = $(LANE_DIR)/final.v $(SLICE_DIR)/final.v
+FLAT_NETLISTS = $(LANE_DIR)/final.v $(TOP_LAYOUT_DIR)/final.v
 
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
 # which leaves every gated register unclocked in shift mode. The gates' clock
@@ -55,7 +64,7 @@ $(CHECK_KEYS)/extract_lane.key: FORCE
 	@$(STAGE_KEY) $@ $(LANE_DIR)/final.def scripts/flat_extract.tcl -- $(TECH_LEF) $(CELL_LEFS) $(RC_FILE) $(RCX_RULES)
 
 $(CHECK_KEYS)/extract_slice.key: FORCE
-	@$(STAGE_KEY) $@ $(SLICE_DIR)/final.def $(SLICE_LANE_LEF) scripts/flat_extract.tcl -- $(TECH_LEF) $(SLICE_LEFS) \
+	@$(STAGE_KEY) $@ $(TOP_LAYOUT_DIR)/final.def $(SLICE_LANE_LEF) scripts/flat_extract.tcl -- $(TECH_LEF) $(SLICE_LEFS) \
 	  $(RC_FILE) $(RCX_RULES)
 
 # One Liberty file sets the command units, which the kit's RC file needs
@@ -68,7 +77,7 @@ $(CHECK_DIR)/peq_lane.spef: $(CHECK_KEYS)/extract_lane.key
 
 $(CHECK_DIR)/peq_slice.spef: $(CHECK_KEYS)/extract_slice.key
 	@echo "== extraction of peq_slice"
-	@LEFS="$(TECH_LEF) $(SLICE_LEFS)" LIBS="$(firstword $(SLOW_LIBS))" DEF=$(SLICE_DIR)/final.def \
+	@LEFS="$(TECH_LEF) $(SLICE_LEFS)" LIBS="$(firstword $(SLOW_LIBS))" DEF=$(TOP_LAYOUT_DIR)/final.def \
 	  RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) SPEF=$@ \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/flat_extract.tcl > $(@D)/extract_$(@F:.spef=.log) 2>&1 \
 	  || { tail -20 $(@D)/extract_$(@F:.spef=.log); exit 1; }
@@ -144,7 +153,7 @@ $(CHECK_DIR)/worst_paths.txt: $(WORST_SESSIONS:=.passed) scripts/worst_table.py
 
 # Setup paths stage by stage in func at SS, for comparing layouts: the worst
 # path, and each {from to} pin pair of TRACE_PAIRS ('-' for any). Another
-# layout is read by pointing LANE_DIR, SLICE_DIR, SLICE_LANE_LEF and
+# layout is read by pointing LANE_DIR, TOP_LAYOUT_DIR, SLICE_LANE_LEF and
 # CHECK_DIR at it; scripts/trace_table.py then sets the reports side by side.
 TRACE_PAIRS = {u_datapath.u_combiner.flight[294]$$_DFF_P_/CLK u_datapath.u_combiner.activation[86]$$_DFF_P_/D} \
   {- u_datapath.u_combiner.activation[5]$$_DFF_P_/D} {- u_datapath.u_output.rounded[76]$$_DFF_P_/D}
@@ -159,13 +168,13 @@ CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(TECH_LEF) $(CELL_LEFS
   --channel-limit $(CHANNEL_LIMIT) --slvt-limit $(SLVT_LIMIT) --partition peq_lane
 
 $(CHECK_KEYS)/layout.key: FORCE
-	@$(STAGE_KEY) $@ $(LANE_DIR)/final.def $(SLICE_DIR)/final.def $(SLICE_LANE_LEF) $(FLAT_NETLISTS) \
+	@$(STAGE_KEY) $@ $(LANE_DIR)/final.def $(TOP_LAYOUT_DIR)/final.def $(SLICE_LANE_LEF) $(FLAT_NETLISTS) \
 	  $(SLICE_MODE_SDCS) $(MODE_SDCS)
 
 $(CHECK_DIR)/layout.passed: $(CHECK_KEYS)/layout.key scripts/check_targets.py
 	@echo "== layout targets"
-	@$(CHECK_TARGETS) --partition-def $(LANE_DIR)/final.def --top-def $(SLICE_DIR)/final.def \
-	  --block-lef $(SLICE_LANE_LEF) --partition-netlist $(LANE_DIR)/final.v --top-netlist $(SLICE_DIR)/final.v \
+	@$(CHECK_TARGETS) --partition-def $(LANE_DIR)/final.def --top-def $(TOP_LAYOUT_DIR)/final.def \
+	  --block-lef $(SLICE_LANE_LEF) --partition-netlist $(LANE_DIR)/final.v --top-netlist $(TOP_LAYOUT_DIR)/final.v \
 	  --sdc $(SLICE_MODE_SDCS) $(MODE_SDCS) > $(CHECK_DIR)/layout.log; status=$$?; cat $(CHECK_DIR)/layout.log; exit $$status
 	@touch $@
 
@@ -174,6 +183,30 @@ $(CHECK_DIR)/layout.passed: $(CHECK_KEYS)/layout.key scripts/check_targets.py
 SIM_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
 SCAN_FILES = tools/scan_shift.sh tests/scan/scan_chains.py tests/scan/cell_models.py
 XCHECK_FILES = tools/xcheck.sh tests/scan/cell_models.py $(wildcard tests/xcheck/*.sv*)
+
+# Sources and synthesis that the top layout implements: the ECO's patched
+# copy, or the released ones
+ifeq ($(TOP_LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+TOP_DESIGN = designs/peq_slice_eco.json
+TOP_SOURCE_PREFIX = $(ECO_LAYOUT_DIR)/src/
+# The copy is made whole, so its stamp stands for each of its files
+TOP_SIM_FILES = $(ECO_LAYOUT_DIR)/src/applied
+TOP_BENCH_FILES = $(ECO_LAYOUT_DIR)/src/applied
+TOP_SYNTH_NETLIST = $(ECO_LAYOUT_DIR)/synth/peq_slice.v
+else
+TOP_DESIGN = design.json
+TOP_SOURCE_PREFIX =
+TOP_SIM_FILES = $(SIM_MODELS) rtl/common/peq_pkg.sv
+TOP_BENCH_FILES = $(SLICE_RTL_FILES) $(SIM_MODELS) $(wildcard tb/*.sv)
+TOP_SYNTH_NETLIST = $(SLICE_NETLIST)
+endif
+TOP_SIM_MODELS = $(addprefix $(TOP_SOURCE_PREFIX),$(SIM_MODELS))
+TOP_PACKAGE = $(TOP_SOURCE_PREFIX)rtl/common/peq_pkg.sv
+
+# Cell classes of the same layout (flow/cells.mk)
+CELLS_DIR ?= $(CHECK_DIR)
+CELLS_SLICE_DEF ?= $(TOP_LAYOUT_DIR)/final.def
+CELLS_SLICE_NETLIST ?= $(TOP_SYNTH_NETLIST)
 
 # Run a check script and keep its log, printing its own lines
 # (name, command)
@@ -185,19 +218,25 @@ define sim_check
 	@touch $@
 endef
 
-$(CHECK_DIR)/scan_lane.passed: $(LANE_DIR)/final.v $(SCAN_FILES)
-	$(call sim_check,scan_lane,tools/scan_shift.sh --out $(CHECK_DIR)/scan_lane $(LANE_DIR)/final.v)
+# The traced chains are then compared with the chains that the layout's
+# scan_chains.txt records, flop by flop
+$(CHECK_DIR)/scan_lane.passed: $(LANE_DIR)/final.v $(LANE_DIR)/scan_chains.txt $(SCAN_FILES)
+	$(call sim_check,scan_lane,{ tools/scan_shift.sh --out $(CHECK_DIR)/scan_lane $(LANE_DIR)/final.v && \
+	  $(PYTHON) tests/scan/scan_chains.py stitched $(CHECK_DIR)/scan_lane/chains.json $(LANE_DIR)/scan_chains.txt; })
 
-$(CHECK_DIR)/scan_slice.passed: $(LANE_DIR)/final.v $(SLICE_DIR)/final.v $(SIM_MODELS) $(SCAN_FILES)
-	$(call sim_check,scan_slice,tools/scan_shift.sh --out $(CHECK_DIR)/scan_slice \
-	  $(foreach model,$(SIM_MODELS),--model $(model)) $(SLICE_DIR)/final.v $(LANE_DIR)/final.v)
+$(CHECK_DIR)/scan_slice.passed: $(LANE_DIR)/final.v $(TOP_LAYOUT_DIR)/final.v $(TOP_LAYOUT_DIR)/scan_chains.txt \
+  $(TOP_SIM_FILES) $(SCAN_FILES)
+	$(call sim_check,scan_slice,{ tools/scan_shift.sh --out $(CHECK_DIR)/scan_slice \
+	  $(foreach model,$(TOP_SIM_MODELS),--model $(model)) $(TOP_LAYOUT_DIR)/final.v $(LANE_DIR)/final.v && \
+	  $(PYTHON) tests/scan/scan_chains.py stitched $(CHECK_DIR)/scan_slice/chains.json $(TOP_LAYOUT_DIR)/scan_chains.txt; })
 
 $(CHECK_DIR)/xcheck_lane.passed: $(LANE_DIR)/final.v $(XCHECK_FILES)
 	$(call sim_check,xcheck_lane,tools/xcheck.sh lane $(LANE_DIR)/final.v --out $(CHECK_DIR)/xcheck_lane)
 
-$(CHECK_DIR)/xcheck_slice.passed: $(LANE_DIR)/final.v $(SLICE_DIR)/final.v $(SIM_MODELS) $(XCHECK_FILES)
-	$(call sim_check,xcheck_slice,tools/xcheck.sh slice $(SLICE_DIR)/final.v $(LANE_DIR)/final.v $(SIM_MODELS) \
-	  --out $(CHECK_DIR)/xcheck_slice)
+# The testbench takes its sizes from the package of the top's own sources
+$(CHECK_DIR)/xcheck_slice.passed: $(LANE_DIR)/final.v $(TOP_LAYOUT_DIR)/final.v $(TOP_SIM_FILES) $(XCHECK_FILES)
+	$(call sim_check,xcheck_slice,tools/xcheck.sh slice $(TOP_PACKAGE) $(TOP_LAYOUT_DIR)/final.v $(LANE_DIR)/final.v \
+	  $(TOP_SIM_MODELS) --out $(CHECK_DIR)/xcheck_slice)
 
 SCAN_CLOCK_RESULTS = $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/clocks_shift_$(corner).passed)
 
@@ -208,11 +247,13 @@ TARGET_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 
 .PHONY: targets target-results targets-self-test worst-paths scan-clocks
 
-# Every target, each check run even after another fails, then every figure
-targets:
+# The top layout first, then every target, each check run even after another
+# fails, then every figure
+targets: $(TOP_LAYOUT_FILES)
+	@echo "== targets on $(TOP_LAYOUT_DIR), results in $(CHECK_DIR)"
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
-	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops)' \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops|[0-9]+ recorded)' \
 	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in|worst: .* loaded)'; \
 	  exit $$status
 
@@ -291,6 +332,15 @@ $(SELF_TEST_DIR)/scan.failed: $(SCAN_FILES) $(wildcard tests/cases/scan_*/*)
 	  grep -E '^(self-test|SCAN)' $(SELF_TEST_DIR)/scan.log; exit $$status
 	@touch $@
 
+# A record of scan_small's chains with two flops swapped
+SCAN_RECORD_CASE = $(SELF_TEST_CASES)/scan_record
+$(SELF_TEST_DIR)/scan_record.failed: tests/scan/scan_chains.py tests/scan/cell_models.py $(SCAN_RECORD_CASE)/scan_chains.txt
+	$(call expect_failure,scan_record,{ $(PYTHON) tests/scan/cell_models.py $(SELF_TEST_DIR)/scan_record/cells && \
+	  $(PYTHON) tests/scan/scan_chains.py trace $(SELF_TEST_CASES)/scan_small/scan_small.v \
+	    --cells $(SELF_TEST_DIR)/scan_record/cells/cells.f --out $(SELF_TEST_DIR)/scan_record && \
+	  $(PYTHON) tests/scan/scan_chains.py stitched $(SELF_TEST_DIR)/scan_record/chains.json \
+	    $(SCAN_RECORD_CASE)/scan_chains.txt; },^scan: chain 1 differs from netlist chain 1 at element 1: g2 recorded)
+
 $(SELF_TEST_DIR)/xcheck.failed: $(XCHECK_FILES) $(wildcard tests/cases/xcheck_*/*)
 	@mkdir -p $(@D)
 	@echo "== self-test: xcheck"
@@ -298,7 +348,8 @@ $(SELF_TEST_DIR)/xcheck.failed: $(XCHECK_FILES) $(wildcard tests/cases/xcheck_*/
 	  grep -E '^(self-test|XCHECK)' $(SELF_TEST_DIR)/xcheck.log; exit $$status
 	@touch $@
 
-SELF_TESTS = $(foreach check,timing clocks scan_clocks lane_skew worst_paths worst_table trace_table layout stitch scan xcheck,\
+SELF_TESTS = $(foreach check,timing clocks scan_clocks lane_skew worst_paths worst_table trace_table layout stitch scan \
+  scan_record xcheck,\
   $(SELF_TEST_DIR)/$(check).failed)
 
 targets-self-test:
@@ -306,21 +357,22 @@ targets-self-test:
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SELF_TESTS)
 	@echo "self-test: every check failed its bad input"
 
-# Latency of the RTL with the testbench's probes, in every run of the bench,
-# and the same check failing under a lowered limit
-LATENCY_DIR = build/checks/latency
-LATENCY_FILES = tools/latency.sh tests/scan/cell_models.py design.json $(SLICE_RTL_FILES) $(SIM_MODELS) \
-  $(wildcard tb/*.sv) $(wildcard tests/cases/golden/*)
+# Latency of the top's RTL with the testbench's probes, in every run of the
+# bench, and the same check failing under a lowered limit
+LATENCY_DIR = build/checks/latency$(TOP_LAYOUT_SUFFIX)
+LATENCY_FILES = tools/latency.sh tests/scan/cell_models.py $(TOP_DESIGN) $(TOP_BENCH_FILES) \
+  $(wildcard tests/cases/golden/*)
+LATENCY_SOURCES = DESIGN=$(TOP_DESIGN) MODELS="$(TOP_SOURCE_PREFIX)tb/models/*.sv"
 
 $(CHECK_DIR)/latency.passed: $(LATENCY_FILES)
 	@mkdir -p $(@D)
 	@echo "== latency"
-	@BUILD_DIR=$(LATENCY_DIR) tools/latency.sh > $(CHECK_DIR)/latency.log 2>&1; status=$$?; \
+	@$(LATENCY_SOURCES) BUILD_DIR=$(LATENCY_DIR) tools/latency.sh > $(CHECK_DIR)/latency.log 2>&1; status=$$?; \
 	  grep -E '^(latency: |LATENCY )' $(CHECK_DIR)/latency.log; exit $$status
 	@touch $@
 
 $(SELF_TEST_DIR)/latency.failed: $(LATENCY_FILES)
-	$(call expect_failure,latency,PEQ_TB_LATENCY_LIMIT=10 BUILD_DIR=$(SELF_TEST_DIR)/latency \
+	$(call expect_failure,latency,PEQ_TB_LATENCY_LIMIT=10 $(LATENCY_SOURCES) BUILD_DIR=$(SELF_TEST_DIR)/latency \
 	  tools/latency.sh,^latency: .*latency of [0-9]+ cycles from the elastic-buffer read to the output register. over 10$$)
 
 target-results: $(CHECK_DIR)/latency.passed

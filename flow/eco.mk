@@ -98,15 +98,13 @@ eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
 # Picture, with the added cells marked
 $(ECO_KEYS)/picture.key: $(ECO_DIR)/final.odb FORCE
-	@$(STAGE_KEY) $@ $(ECO_DIR)/final.def $(ECO_DIR)/eco_cells.txt flow/peq_slice/backend/eco_picture.tcl -- \
-	  $(TECH_LEF) $(SLICE_LEFS)
+	@$(STAGE_KEY) $@ $(ECO_DIR)/final.def $(ECO_DIR)/eco_cells.txt flow/peq_slice/backend/eco_picture.py -- \
+	  $(SLICE_LEFS)
 
 $(ECO_DIR)/final.png: $(ECO_KEYS)/picture.key
 	@echo "== picture of the ECO's peq_slice"
-	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SLICE_LEFS)" LEVEL_DIR=$(abspath $(ECO_DIR)) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/peq_slice/backend/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
-	@grep -E '^picture: ' $(ECO_DIR)/picture.log
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/peq_slice/backend/eco_picture.py --def $(ECO_DIR)/final.def \
+	  --lef $(SLICE_LEFS) --added $(ECO_DIR)/eco_cells.txt --out $@
 
 # The released top must still rebuild byte for byte: its database, DEF,
 # netlist and parasitics against the digests of release 1.0 (the GDS holds

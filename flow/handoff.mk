@@ -1,23 +1,31 @@
 # Hand-off views for chip integration
 
-# Final layouts that the hand-off reads, and where it writes
-HANDOFF_SLICE_DIR ?= build/peq_slice
+# Final layouts that the hand-off reads, and where it writes. The top is the
+# layout that make targets checks (flow/checks.mk), and a top layout other
+# than the delivered one writes a hand-off folder of its own.
+HANDOFF_SLICE_DIR ?= $(TOP_LAYOUT_DIR)
 HANDOFF_LANE_DIR ?= build/peq_lane
 HANDOFF_SLICE_KEYS ?= $(HANDOFF_SLICE_DIR)/keys
 HANDOFF_LANE_KEYS ?= $(HANDOFF_LANE_DIR)/keys
-HANDOFF_CHECK_RESULTS ?= build/checks/targets
-HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_RESULTS ?= $(CHECK_DIR)
+HANDOFF_DIR ?= build/handoff$(TOP_LAYOUT_SUFFIX)
 HANDOFF_JOBS ?= 4
 
 ifeq ($(HANDOFF_STANDALONE),)
 
+# The top's final files and views are made here, before the hand-off
+HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE_DIR)/,final.odb final.def final.spef final.gds views/peq_slice.lef \
+  $(foreach corner,$(SLICE_VIEW_CORNERS),views/peq_slice_$(corner).lib))
+
 # Each target runs in a make of this file alone. That make holds no rule of
-# the layout, so nothing that the hand-off reads can be rebuilt from here.
-HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk -j $(HANDOFF_JOBS) HANDOFF_STANDALONE=1
+# the layout, so nothing that the hand-off reads can be rebuilt from there.
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk -j $(HANDOFF_JOBS) HANDOFF_STANDALONE=1 \
+  HANDOFF_SLICE_DIR=$(HANDOFF_SLICE_DIR) HANDOFF_CHECK_RESULTS=$(HANDOFF_CHECK_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff handoff-check handoff-self-test handoff-doc
 
-handoff:
+handoff: $(HANDOFF_SLICE_FILES)
+	@echo "== hand-off of $(HANDOFF_SLICE_DIR) and $(HANDOFF_LANE_DIR) into $(HANDOFF_DIR)"
 	@start=$$(date +%s); $(HANDOFF_MAKE) handoff-files; status=$$?; \
 	  echo "handoff: $$(($$(date +%s) - start)) s"; exit $$status
 
@@ -26,6 +34,10 @@ handoff-check handoff-self-test handoff-doc: handoff
 	  echo "$@: $$(($$(date +%s) - start)) s"; exit $$status
 
 else
+
+ifeq ($(and $(HANDOFF_SLICE_DIR),$(HANDOFF_CHECK_RESULTS)),)
+$(error handoff: no top layout or check folder is given. Run make handoff from the project's root)
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON = python3
@@ -179,7 +191,7 @@ $(REPORTS) &: $(HANDOFF_SLICE_DIR)/final.def $(HANDOFF_LANE_DIR)/final.def scrip
 	  if [ $$status -eq 3 ]; then \
 	    echo "== clock and lane skew checks on these layouts"; \
 	    $(MAKE) --no-print-directory -f Makefile HANDOFF_STANDALONE= CHECK_DIR=$(H)/checks \
-	      LANE_DIR=$(HANDOFF_LANE_DIR) SLICE_DIR=$(HANDOFF_SLICE_DIR) \
+	      LANE_DIR=$(HANDOFF_LANE_DIR) TOP_LAYOUT_DIR=$(HANDOFF_SLICE_DIR) \
 	      SLICE_LANE_LEF=$(HANDOFF_LANE_DIR)/views/peq_lane.lef $(REPORT_CHECKS) \
 	    && $(call copy_reports,$(H)/checks); \
 	  else exit $$status; fi

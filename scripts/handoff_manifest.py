@@ -23,8 +23,8 @@ ORIGINS = [
                        "(scripts/handoff_layout.tcl)"),
     ("netlist/*.v", "write_verilog on {level_dir}/final.odb without fill and tap cells "
                     "(scripts/handoff_layout.tcl)"),
-    ("spef/*.spef", "copied from {level_dir}/final.spef, written by extract_parasitics with the kit's "
-                    "rcx_patterns.rules in the finish stage (flow/{level}/backend/finish.tcl)"),
+    ("spef/*.spef", "copied from {level_dir}/final.spef, the parasitics that the stage writing "
+                    "{level_dir}/final.odb extracted with the kit's rcx_patterns.rules"),
     ("sdc/*_flat.sdc", "additions for flat timing: the shift file copied from constraints/, the functional "
                        "one written by scripts/handoff_sdc.py --flat-crossings"),
     ("sdc/*.sdc", "scripts/handoff_sdc.py from constraints/{level}_{mode}.sdc and the clock arrivals that "
@@ -88,7 +88,7 @@ def main():
         "",
         f"Commit: {commit}",
         "Tree: " + ("clean" if not changes else f"{len(changes.splitlines())} tracked files changed"),
-        f"Layouts: {args.slice_dir}/final.* and {args.lane_dir}/final.*",
+        f"Layouts: peq_slice from {args.slice_dir}/final.*, peq_lane from {args.lane_dir}/final.*",
         "Made by: make handoff (flow/handoff.mk)",
         "",
         "Corners: SS is the kit's slow corner (0.63 V, 100 C), TT typical (0.70 V, 25 C),",

@@ -601,6 +601,7 @@ def command_trace(args):
             "inverted": inverted,
             "first": flops[0]["name"] if flops else "",
             "last": flops[-1]["name"] if flops else "",
+            "names": [element["name"] for element in elements if element["kind"] in ("flop", "latch")],
         }
         chains.append(chain)
         print(f"scan: chain {index}: {chain['flops']} flops ({chain['falling']} on the falling edge), "
@@ -785,6 +786,55 @@ def command_compare(args):
     print(f"scan: all {len(chains)} chains shift their patterns")
 
 
+def read_stitched(path):
+    """Chains as the stitch recorded them: {chain: [flop or latch name, ...]} in shift order"""
+    stitched = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 3 or not words[0].isdigit():
+            raise NetlistError(f"{path}:{number} can't be parsed: {line!r}")
+        stitched.setdefault(int(words[0]), []).append(re.sub(r"\\(.)", r"\1", words[2]))
+    if not stitched:
+        raise NetlistError(f"{path} lists no chain")
+    return stitched
+
+
+def command_stitched(args):
+    traced = json.loads(Path(args.chains).read_text())["chains"]
+    stitched = read_stitched(args.stitched)
+    print(f"scan: {len(stitched)} chains in {args.stitched}")
+
+    # Find each recorded chain by its first element, then compare them element by element
+    where = {name: chain["index"] for chain in traced for name in chain["names"]}
+    matched = {}
+    problems = []
+    for chain, names in sorted(stitched.items()):
+        index = where.get(names[0])
+        if index is None:
+            problems.append(f"chain {chain} starts at {names[0]}, which is on no chain of the netlist")
+            continue
+        if index in matched.values():
+            problems.append(f"chain {chain} is on netlist chain {index}, as another recorded chain is")
+            continue
+        matched[chain] = index
+        netlist = traced[index]["names"]
+        differ = next((position for position, pair in enumerate(zip(names, netlist)) if pair[0] != pair[1]), None)
+        if differ is not None:
+            problems.append(f"chain {chain} differs from netlist chain {index} at element {differ}: "
+                            f"{names[differ]} recorded, {netlist[differ]} in the netlist")
+        elif len(names) != len(netlist):
+            problems.append(f"chain {chain} has {len(names)} elements, netlist chain {index} {len(netlist)}")
+    for problem in problems:
+        print(f"scan: {problem}")
+    if problems:
+        raise NetlistError(f"{len(problems)} of {len(stitched)} recorded chains differ from the netlist")
+    entries = sum(len(names) for names in stitched.values())
+    print(f"scan: {len(stitched)} recorded chains equal netlist chains {min(matched.values())} to "
+          f"{max(matched.values())}, {entries} flops and lockup latches in order")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace scan chains, write the shift testbench, compare its log")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -798,10 +848,15 @@ def main():
     compare = commands.add_parser("compare")
     compare.add_argument("chains")
     compare.add_argument("log")
+    stitched = commands.add_parser("stitched", help="compare the traced chains with the stitch's record")
+    stitched.add_argument("chains")
+    stitched.add_argument("stitched")
     args = parser.parse_args()
     try:
         if args.command == "trace":
             command_trace(args)
+        elif args.command == "stitched":
+            command_stitched(args)
         else:
             command_compare(args)
     except (NetlistError, OSError, KeyError) as error:

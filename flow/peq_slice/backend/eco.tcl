@@ -329,8 +329,9 @@ proc legalize_added {} {
 legalize_added
 report_moved "placed"
 
-# Return the nets of the clock tree that drives a pin, from its root down,
-# with the sink count of each net that clocks registers
+# Return the leaf nets of the clock tree that drives a pin, those that
+# clock registers and drive no further buffer, with the sink count of each.
+# A net that also feeds buffers lies higher in the tree and clocks early.
 proc tree_leaves {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -351,6 +352,7 @@ proc tree_leaves {iterm} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set sinks 0
+    set branches 0
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
@@ -359,11 +361,12 @@ proc tree_leaves {iterm} {
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] || [string match INV* $master]} {
         lappend queue [[$inst findITerm Y] getNet]
+        incr branches
       } elseif {[[$load getMTerm] getName] eq "CLK"} {
         incr sinks
       }
     }
-    if {$sinks > 0} {
+    if {$sinks > 0 && $branches == 0} {
       lappend leaves [list $net $sinks]
     }
   }
