@@ -63,17 +63,21 @@ ECO_PADDING = 2
 ECO_SETUP_MARGIN = 30
 ECO_HOLD_MARGIN = 20
 
+# Window around the median leaf arrival of the core_clk tree within which a
+# new flop's leaf must lie (ps, slow corner)
+ECO_LEAF_WINDOW = 25
+
 # Buffer at each end of a splice of new flops into a scan chain, the flow's
 # hold buffer
 ECO_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 
 ECO_ENV = $(SLICE_BACKEND_ENV) LEVEL_DIR=$(abspath $(ECO_DIR)) ECO_PATCH=$(abspath $(ECO_DIR)/cones.tcl) \
   ECO_START=$(abspath $(SLICE_DIR)/final.odb) ECO_START_SPEF=$(abspath $(SLICE_DIR)/final.spef) \
-  ECO_START_CHAINS=$(abspath $(SLICE_DIR)/scan_chains.txt) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER)
+  ECO_START_CHAINS=$(abspath $(SLICE_DIR)/scan_chains.txt) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) ECO_LEAF_WINDOW=$(ECO_LEAF_WINDOW)
 
 $(ECO_KEYS)/eco.key: $(ECO_DIR)/cones.tcl FORCE
 	@$(STAGE_KEY) $@ $(ECO_DIR)/cones.tcl $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_DIR)/scan_chains.txt \
-	  $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/eco.tcl -- $(SLICE_BACKEND_SETTINGS) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER)
+	  $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/eco.tcl -- $(SLICE_BACKEND_SETTINGS) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) ECO_LEAF_WINDOW=$(ECO_LEAF_WINDOW)
 
 $(ECO_DIR)/final.odb: $(ECO_KEYS)/eco.key
 	@echo "== ECO of peq_slice"

@@ -330,8 +330,9 @@ legalize_added
 report_moved "placed"
 
 # Return the leaf nets of the clock tree that drives a pin, those that
-# clock registers and drive no further buffer, with the sink count of each.
-# A net that also feeds buffers lies higher in the tree and clocks early.
+# clock registers alone, with the sink count of each. A net that also feeds
+# buffers lies higher in the tree, and one that also feeds an SRAM or a
+# partition belongs to the advanced branches; both clock early.
 proc tree_leaves {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -364,10 +365,13 @@ proc tree_leaves {iterm} {
         incr branches
       } elseif {[[$load getMTerm] getName] eq "CLK"} {
         incr sinks
+        set sink "[$inst getName]/CLK"
+      } else {
+        incr branches
       }
     }
     if {$sinks > 0 && $branches == 0} {
-      lappend leaves [list $net $sinks]
+      lappend leaves [list $net $sinks $sink]
     }
   }
   return $leaves
@@ -398,16 +402,31 @@ proc nearest_net {inst candidates limit} {
 }
 
 # Clock each new register from the nearest leaf of its clock's tree that
-# has room for one more sink under the tree's cluster size
+# has room for one more sink under the tree's cluster size, among the leaves
+# whose clock arrives at the slow corner within a window around the leaves'
+# median. The tree's advanced leaves, which clock the registers that feed
+# the SRAMs up to 80 ps early, are left out, since a new flop there would
+# widen the core_clk skew.
 set leaf_counts [dict create]
 foreach {name master reference} $eco_registers {
   if {![dict exists $leaf_counts $reference]} {
+    set leaves [tree_leaves [[find_instance $reference] findITerm CLK]]
+    set arrivals {}
+    foreach leaf $leaves {
+      lassign $leaf net sinks sink
+      lappend arrivals [lindex [clock_arrival core_clk $sink ${func_mode}_slow] 1]
+    }
+    set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
     set counts {}
-    foreach leaf [tree_leaves [[find_instance $reference] findITerm CLK]] {
-      lappend counts {*}$leaf
+    foreach leaf $leaves arrival $arrivals {
+      lassign $leaf net sinks sink
+      if {abs($arrival - $median) <= $::env(ECO_LEAF_WINDOW)} {
+        lappend counts $net $sinks
+      }
     }
     dict set leaf_counts $reference $counts
-    puts "eco: the tree of $reference has [expr {[llength $counts] / 2}] leaves"
+    puts [format "eco: the tree of %s has %d leaves, %d of them within %s ps of the median arrival %.1f ps" \
+      $reference [llength $leaves] [expr {[llength $counts] / 2}] $::env(ECO_LEAF_WINDOW) $median]
   }
   set inst [find_instance $name]
   lassign [nearest_net $inst [dict get $leaf_counts $reference] $::env(CTS_CLUSTER_SIZE)] leaf distance
