@@ -31,12 +31,14 @@ Hand-off
 --------
 
 You build the hand-off with ``make handoff``. It reads the final routed
-layouts of both levels (``build/peq_slice`` and ``build/peq_lane``) and
-writes every view into ``build/handoff``. It never builds a layout: if a
-final file is missing, it stops and names the file. Set
-``HANDOFF_SLICE_DIR``, ``HANDOFF_LANE_DIR`` and ``HANDOFF_DIR`` to take the
-layouts from, and write the hand-off to, other folders. The tools that run
-each step are listed in ``tools/README.rst``.
+layouts of the delivered top and of the partition and writes every view into
+``build/handoff``. From release 1.1 the delivered top is the ECO's layout in
+``build/peq_slice_eco``, which ``make handoff`` first builds with its timing
+views if they are missing or out of date. The views themselves are then
+written by a make that holds no layout rule, so a missing final file stops
+it with the file's name. ``make handoff TOP_LAYOUT_DIR=build/peq_slice``
+hands off the top of release 1.0 into a folder of its own. The tools that
+run each step are listed in ``tools/README.rst``.
 
 =============== ================================================ ============================================
 Folder          Files                                            Contents
