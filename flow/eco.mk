@@ -136,3 +136,17 @@ signoff-full-eco: $(ECO_DIR)/final.gds $(ECO_SRC)/applied
 
 # The ECO's design, bench and mutant runs read the patched copy
 design-slice_eco mutants-slice_eco: $(ECO_SRC)/applied
+
+# The cone copy on a small case, whose edit must match the expected one, and
+# on a patched netlist that lost a released register, which it must refuse
+ECO_CASE = tests/cases/eco_cones
+
+$(SELF_TEST_DIR)/eco_cones.failed: scripts/eco_cones.py $(wildcard $(ECO_CASE)/*)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/eco_cones.py --patched $(ECO_CASE)/patched.v --released $(ECO_CASE)/released.v \
+	  --lib $(SLOW_LIBS) --out $(SELF_TEST_DIR)/eco_cones.tcl > /dev/null
+	@diff $(ECO_CASE)/expected.tcl $(SELF_TEST_DIR)/eco_cones.tcl && echo "self-test: eco_cones gives the expected edit"
+	$(call expect_failure,eco_cones,$(PYTHON) scripts/eco_cones.py --patched $(ECO_CASE)/patched_lost_register.v \
+	  --released $(ECO_CASE)/released.v --lib $(SLOW_LIBS) --out $(SELF_TEST_DIR)/eco_cones_lost.tcl,^eco cones: 1 released registers are gone)
+
+SELF_TESTS += $(SELF_TEST_DIR)/eco_cones.failed
