@@ -177,11 +177,13 @@ signoff-design-slice:
 
 # What CI runs. Steps that share no build folder run side by side, the lane's
 # one after another, and every step runs even after one fails; the count decides.
-# The released top's RTL is frozen, so its mutant run is not repeated; that of
-# the ECO's top, whose RTL holds all of it, runs in its place.
+# The released top's RTL is locked and its testbench unchanged, so its design
+# and mutant runs are not repeated (make signoff-design-slice runs them); those
+# of the ECO's top, whose patched sources hold all of it, run in their place.
+# The patched copy is made once, before the steps that read it start.
 CI_DIR = build/ci
 CI_STEPS = place-lane timing-lane equivalence-lane check-lane early-lane early-slice \
-  design-lane design-slice design-slice_eco mutants-lane mutants-slice_eco
+  design-lane design-slice_eco mutants-lane mutants-slice_eco
 # With more than four cores a design run builds its bench and its coverage
 # bench at once, and a mutant run tries more mutants at a time
 CI_SIGNOFF_CORES = 6
@@ -216,6 +218,7 @@ $(CI_STEPS:%=ci-%): ci-%:
 # A step without a result counts as failed
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/eco-sources.log 2>&1 || cat $(CI_DIR)/eco-sources.log
 	@echo "ci: $(words $(CI_STEPS)) steps, design and mutant runs on $(CI_SIGNOFF_CORES) cores each"
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) --output-sync=line $(CI_STEPS:%=ci-%) || true
 	@passed=0; failed=0; \
