@@ -27,3 +27,17 @@ peq_slice,setup_slack_ns,0.035204
 peq_slice,synth_cells,16987
 peq_slice,timed_endpoints,17288
 peq_slice,wire_length_um,190691
+peq_slice_eco,bench_block_cycles,68
+peq_slice_eco,cell_area_um2,3849.98
+peq_slice_eco,core_area_um2,34975.7
+peq_slice_eco,die_area_um2,36391.7
+peq_slice_eco,excepted_endpoints,8
+peq_slice_eco,exceptions,13
+peq_slice_eco,hold_slack_ns,0.00756
+peq_slice_eco,max_delays_ns,0.888889
+peq_slice_eco,period_ns,0.888889
+peq_slice_eco,power_mw,76.2971
+peq_slice_eco,setup_slack_ns,0.030259
+peq_slice_eco,synth_cells,17514
+peq_slice_eco,timed_endpoints,17372
+peq_slice_eco,wire_length_um,202941

@@ -24,7 +24,7 @@ set func_mode [lindex [mode_names] 0]
 
 # Return an instance by name, failing if it is missing
 proc find_instance {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst == "NULL"} {
     error "eco: no instance $name"
   }
@@ -49,8 +49,18 @@ proc find_net {name} {
   return $net
 }
 
+# Return a name as the database keeps it, with its brackets escaped as in
+# the released names, so that DEF and SPEF read them as one name
+proc db_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Make a cell with its pins on the given nets ({pin net ...})
 proc add_cell {name master connections} {
+  set name [db_name $name]
   set cell_master [[ord::get_db] findMaster $master]
   if {$cell_master == "NULL"} {
     error "eco: no master $master"
@@ -68,6 +78,7 @@ proc add_cell {name master connections} {
 
 # Make a net, failing if the name is taken
 proc add_net {name} {
+  set name [db_name $name]
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net == "NULL"} {
     error "eco: net $name exists"
