@@ -195,7 +195,7 @@ VSS                inout  straps (32 shapes) M9                         supply
 ================== ====== ================== ===== ==================== =================================
 
 Written by ``scripts/handoff_pins.py`` from the layouts whose final DEF
-digests begin 39a99bf0cb78 (peq_slice) and 97267c6f0234 (peq_lane).
+digests begin 88656e3724b6 (peq_slice) and 97267c6f0234 (peq_lane).
 
 .. end of generated: pins
 
@@ -267,7 +267,7 @@ scan_clk    mean arrival at the top's registers in shift                        
 core_clk    mean arrival at a partition's registers from its own pin                 171.6    126.9    101.7
 =========== ======================================================================== ======== ======== ========
 
-Measured on the layouts whose final DEF digests begin 39a99bf0cb78 (peq_slice)
+Measured on the layouts whose final DEF digests begin 88656e3724b6 (peq_slice)
 and 97267c6f0234 (peq_lane) by ``make handoff``: the mean arrivals by
 ``scripts/handoff_arrivals.tcl``, the rest by the clock and lane skew reports
 of ``make targets`` (``scripts/clock_report.tcl`` and
