@@ -14,7 +14,11 @@ Status
 Release 1.0 is signed off: on commit 8820f89 the sign-off command's whole
 runs under ``--release`` ended SIGNOFF PASS at both levels, with nothing
 open, and the hand-off below was written and read back in the same run
-(record Release 1.0).
+(record Release 1.0). Release 1.1 is signed off too: on commit de8987b the
+whole runs of the partition and of the ECO's top (peq_slice_eco) under
+``--release`` ended SIGNOFF PASS, and the hand-off below, now of the ECO's
+layout, was written and read back in the same run (record Release 1.1: the
+CLIP register as an ECO).
 
 Release 1.1
 -----------

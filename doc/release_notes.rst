@@ -20,6 +20,16 @@ to a copy of the released RTL, testbench and model. The patched top has
 its own sign-off configuration, ``peq_slice_eco``, beside the top's
 configuration of release 1.0.
 
+Release 1.1 is signed off. On commit de8987b, ``make release`` ran in a
+clean clone beside the locked limits with an empty home and build folder.
+Its whole sign-off runs under ``--release`` ended SIGNOFF PASS for
+``peq_lane`` and ``peq_slice_eco``, with the ``[frozen]`` check passing
+(1,385 cells added, none moved, removed or resized). The released top
+rebuilt byte for byte, ``make targets`` passed on the ECO's layout, and the
+hand-off was written from it and read back. The figures are in the record
+Release 1.1: the CLIP register as an ECO, and in the README's table of
+targets.
+
 Release 1.0
 -----------
 

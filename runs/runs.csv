@@ -26,3 +26,8 @@ release,peq_slice,trace: the kept top of aa3ddab (flat timing),aa3ddab,50.9,0,,,
 release,peq_slice,trial: scan_clk trunk without the earlier SRAM clocks (final; flat timing),work,25.3,0,,,,
 release,peq_lane,make release from a clean clone (PASS under --release),8820f89,84.7,0,5.6,0,0,1902.7
 release,peq_slice,make release from a clean clone (PASS under --release),8820f89,35.2,0,7.54,0,0,3719.3
+eco,peq_slice_eco,trial: ECO cells at the plain mean of their pins (detailed route stopped at 2915 violations),work,,,,,2915,
+eco,peq_slice_eco,trial: padded ECO cells (quick sign-off: frozen 5 cells moved; hold miss on a new scan link),work,29.2,0,-6.3,0,0,
+eco,peq_slice_eco,trial: locked repair and splice buffers (targets: core_clk skew 96.5 ps at SS),work,31.3,0,7.6,0,0,
+eco,peq_slice_eco,make release from a clean clone (PASS under --release),de8987b,30.3,0,7.56,0,0,3850.0
+eco,peq_lane,make release from a clean clone (PASS under --release),de8987b,84.7,0,5.6,0,0,1902.7

@@ -9,23 +9,40 @@ hardened lane partition, `peq_lane`, one kernel-bank SRAM and four history
 SRAMs. Kernels are loaded over AXI4-Lite and switched at block boundaries, and
 the last 15 blocks of input and output can be frozen for retraining.
 
-![The routed top with its four partitions](runs/pictures/peq_slice_routed.png)
+![The routed top of release 1.1, with the cells of its ECO in red](runs/pictures/peq_slice_eco.png)
 
-**Status: SIGNOFF PASS at both levels, under `--release`.** Release 1.0 is
-signed off on commit 8820f89: `make release` in a clean clone beside a copy
-of the locked limits, with an empty home and build folder, ended SIGNOFF
-PASS for `peq_lane` (28 passed, none open) and for `peq_slice` (30 passed,
-none open), passed `make targets`, and wrote and read back the hand-off
-(7 of 7 steps in 97.8 minutes). Later commits add only the records of that
-run, the trace of the top's setup loss with its table script, and the
-documents; none changes a layout, a constraint or a check of the release.
-The pending list is empty. The record is `runs/release.rst`; the earlier
-ones are listed in `runs/index.rst`.
+**Status: release 1.1 SIGNOFF PASS under `--release`, for `peq_lane` and
+the ECO's top `peq_slice_eco`.** Release 1.1 adds the CLIP register as a
+functional ECO on the routed top of release 1.0. `make release` on commit
+de8987b, in a clean clone beside the locked limits with an empty home and
+build folder, ended SIGNOFF PASS for `peq_lane` (28 passed, none open) and
+for `peq_slice_eco` (31 passed, none open, with the `[frozen]` check
+passing), rebuilt the released top byte for byte, passed `make targets` on
+the ECO's layout, and wrote and read back the hand-off (9 of 9 steps
+in 111.3 minutes). The record is `runs/eco.rst`. Release 1.0
+stays signed off on commit 8820f89 (`runs/release.rst`); its top's whole
+run is not repeated, since its database rebuilds byte for byte. The pending
+list is empty; the earlier records are listed in `runs/index.rst`.
 
 **RTL freeze** is declared on the RTL under `rtl/` as of commit ec3b2df,
-its last change, which every commit since carries unchanged. An RTL change
-needs a reason from a report, a review or a failing test. The outlines are
+its last change, which every commit since carries unchanged, and the lock
+holds it. Release 1.1's change is the patch `eco/rtl.patch`, which the build
+applies to a copy. The outlines are
 80.568 x 40.500 um for the partition and 175.50 x 207.36 um for the die.
+
+## Release 1.1
+
+Release 1.1 adds one register, CLIP at 0x0018, whose bits flag output
+components and layer-one activations that reach full scale in the beats
+sent, until firmware clears them (see `doc/interface.rst`, section CLIP
+register). No pin, port budget or outline changes. The change is an ECO on
+the routed top of release 1.0: `eco/rtl.patch` and `eco/bench.patch` are
+applied to a copy of the sources, the new registers' cones are copied from
+the patched RTL's synthesis onto the released database, and the ECO stage
+places, clocks, stitches, repairs and routes them with every released cell
+in place (`flow/peq_slice/backend/eco.tcl`). `signoff/peq_slice_eco.toml`
+signs the result off with the same limits, a `[frozen]` table and goals of
+its own. `make targets` and `make handoff` work on the ECO's layout.
 
 ## Release 1.0
 
@@ -63,44 +80,50 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
   the route stage's repair gives it back for area and leakage. The scan_clk
   trunk's change to placement let it slow the worst combiner path's last
   stages, from +50.9 ps at SS (commit aa3ddab) to +35.2 ps; the trace is in
-  `runs/release.rst`.
+  `runs/release.rst`. Release 1.1's ECO leaves that path the worst, at
+  +30.3 ps.
+- Release 1.1's activation flags repeat the requantizing logic of all eight
+  fields (935 of the ECO's 1,385 added cells), since the cones are copied
+  from the patched RTL's own synthesis, whose gates equivalence compares.
+- Release 1.1 does not repeat the released top's whole sign-off run: its
+  database rebuilds byte for byte to the one that release 1.0 signed off.
 
 ## Targets and results
 
-Figures come from the release run of `runs/release.rst`: the whole
-sign-off runs under `--release` and `make targets` of `make release` on
-commit 8820f89 (the partition's layout of commit aa3ddab, the top's of
-commit ddadad5), which repeat the record runs of `runs/closure.rst` figure
-for figure. Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated;
-TNS is 0 wherever slack is positive.
+Figures come from the release run of `runs/eco.rst`: the whole sign-off
+runs under `--release` and `make targets` of `make release` on commit
+de8987b. The top is release 1.1's, the ECO's layout (`peq_slice_eco`); the
+partition is unchanged since release 1.0. Slack is at the slow corner (SS,
+0.63 V, 100 C) unless stated; TNS is 0 wherever slack is positive. Release
+1.0's figures are in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +35.2 / +227.1 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +21.5 / +7.5 ps | whole sign-off runs |
+| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +30.3 / +226.7 ps | whole sign-off runs |
+| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +21.5 / +7.6 ps | whole sign-off runs |
 | Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +821.3 / +856.3 ps | whole sign-off runs |
-| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +21.5 / +7.5 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | setup +35.2 ps SS, hold +7.4 ps FF | own flat timing |
+| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +21.5 / +7.6 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func | >= 0 | | setup +30.3 ps SS, hold +7.4 ps FF | own flat timing |
 | Flat timing across the hierarchy, shift | >= 0 | | setup +821.3 ps SS, hold +7.4 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 383.4 ps (227.0 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 56.8 ps (33.8 ps FF) | own clock report |
+| core_clk insertion from the pin | <= 595 ps | | 388.1 ps (229.8 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 61.4 ps (36.5 ps FF) | own clock report |
 | fwd_clk insertion to capture flops | <= 150 ps | | 135.2 ps (69.5 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
-| scan_clk insertion and skew in shift, all levels | no budget | | 501.4 ps, 73.0 ps (304.0 ps, 44.2 ps FF) | own clock report |
-| scan_en in shift, worst slew and arrival spread | no budget | | 148.3 ps, 263.1 ps (89.2 ps, 179.2 ps FF) | own clock report |
+| scan_clk insertion and skew in shift, all levels | no budget | | 502.3 ps, 74.0 ps (304.2 ps, 44.5 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 148.3 ps, 267.7 ps (89.2 ps, 182.2 ps FF) | own clock report |
 | Die area (outline goal) | 3,264 / 36,392 um2 | 3,263.0 um2 | 36,391.7 um2 | whole sign-off runs (goal die_area_um2) |
 | Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % | | 1.5 % of 73,983 cells | own layout targets |
+| SLVT share | <= 35 % | | 1.6 % of 75,368 cells | own layout targets |
 | Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.55 % VSS, 1.41 % VDD | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
-| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,341 flops | own scan shift check, routed netlists |
+| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,362 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
-| Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 16 runs |
-| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 16,987 synthesized, 26,515 placed | whole sign-off runs |
-| Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.4 % / 99.5 % | whole sign-off runs |
+| Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 20 runs |
+| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,514 synthesized, 27,900 placed | whole sign-off runs |
+| Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
 ## Using the repository
