@@ -110,8 +110,9 @@ handoff-check       every read-back passed
 
 Excerpts: ``runs/excerpts/peq_slice_eco_release.txt``,
 ``runs/excerpts/peq_lane_release_1_1.txt`` and
-``runs/excerpts/handoff_release_1_1.txt``. The partition's figures equal
-those of release 1.0.
+``runs/excerpts/handoff_release_1_1.txt``. All 88 figures of the
+partition's run equal those of release 1.0's, except rtl_simulation_s, the
+bench's run time.
 
 The released top rebuilt byte for byte: ``make released-top`` printed
 ``final.odb: OK``, ``final.def: OK``, ``final.v: OK`` and ``final.spef:
