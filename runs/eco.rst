@@ -203,6 +203,9 @@ Not run or open
   fields (935 gates), where a detector written for the flags alone would
   be smaller; the change was taken from the patched RTL's own synthesis so
   that its gates are those that equivalence compares.
-- Continuous integration ran on commit 3fb07c2: 10 of 10 steps in 15.0
-  minutes. The later commits change the ECO stage's names, the records and
-  the documents, none of them a CI step.
+- Continuous integration (``.ci/run`` in a clean clone with an empty home
+  folder) passed on commit 7d16c1f, which adds the records of this run to
+  the release commit: 10 of 10 steps in 18.1 minutes, of which the ECO
+  top's mutant run took 1,083 s. On commit 3fb07c2 the same steps took
+  15.0 minutes. That is close to the 20 minute aim; the ECO top's mutant
+  run is the step to move out first if CI grows.
