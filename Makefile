@@ -177,13 +177,9 @@ signoff-design-slice:
 
 # What CI runs. Steps that share no build folder run side by side, the lane's
 # one after another, and every step runs even after one fails; the count decides.
-# The released top's RTL is locked and its testbench unchanged, so its design
-# and mutant runs are not repeated (make signoff-design-slice runs them); those
-# of the ECO's top, whose patched sources hold all of it, run in their place.
-# The patched copy is made once, before the steps that read it start.
 CI_DIR = build/ci
 CI_STEPS = place-lane timing-lane equivalence-lane check-lane early-lane early-slice \
-  design-lane design-slice_eco mutants-lane mutants-slice_eco
+  design-lane design-slice mutants-lane mutants-slice
 # With more than four cores a design run builds its bench and its coverage
 # bench at once, and a mutant run tries more mutants at a time
 CI_SIGNOFF_CORES = 6
@@ -191,8 +187,8 @@ CI_SUMMARY = ^(== |PASS |FAIL |SIGNOFF |setup:|hold:|Verdict|self-test:|check: .
 
 .PHONY: design-lane design-slice design-slice_eco mutants-lane mutants-slice mutants-slice_eco $(CI_STEPS:%=ci-%)
 
-# Design and mutant runs of each level, apart so that they can run side by side.
-# The ECO's top runs on the patched copy of the sources (flow/eco.mk).
+# Design and mutant runs of each level, apart so that they can run side by
+# side. An ECO's top runs on the patched copy of the sources (flow/eco.mk).
 design-lane design-slice design-slice_eco: design-%:
 	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage --out build/peq_$*/design
 
@@ -218,7 +214,6 @@ $(CI_STEPS:%=ci-%): ci-%:
 # A step without a result counts as failed
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/eco-sources.log 2>&1 || cat $(CI_DIR)/eco-sources.log
 	@echo "ci: $(words $(CI_STEPS)) steps, design and mutant runs on $(CI_SIGNOFF_CORES) cores each"
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) --output-sync=line $(CI_STEPS:%=ci-%) || true
 	@passed=0; failed=0; \
@@ -240,14 +235,10 @@ FORCE:
 -include flow/eco.mk
 -include flow/eco_views.mk
 
-# Every level from a clean checkout to GDS, the whole sign-off run of the
-# partition, the released top checked against release 1.0, the ECO of
-# release 1.1 on it and the ECO's whole sign-off run, and the project's own
-# checks on the delivered top, which is the ECO's; every step runs even after
-# one fails, and the count decides. The released top keeps the whole run of
-# release 1.0, since its database rebuilds byte for byte (make
-# signoff-full-slice repeats it).
-SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice released-top eco signoff-full-eco targets
+# Every level from a clean checkout to GDS, the whole sign-off run of each,
+# and the project's own checks on the top; every step runs even after one
+# fails, and the count decides
+SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice signoff-full-slice targets
 
 # A release: the same steps with the whole runs under --release, where
 # nothing may stay open, then the hand-off written and read back

@@ -32,7 +32,10 @@
     "data": [
       "tests/cases/golden/kernel_set.hex",
       "tests/cases/golden/samples.hex",
-      "tests/cases/golden/expected.hex"
+      "tests/cases/golden/expected.hex",
+      "tests/cases/clip/kernel_sets.hex",
+      "tests/cases/clip/samples.hex",
+      "tests/cases/clip/cases.hex"
     ],
     "seconds": 8,
     "plusargs": [
@@ -44,7 +47,9 @@
       "+test=freeze",
       "+test=axi",
       "+test=resets +verilator+rand+reset+2",
-      "+test=lane_reset"
+      "+test=lane_reset",
+      "+test=clip",
+      "+test=clip_traffic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,14 +1,14 @@
 # Targets that sign-off doesn't judge, on the current layouts
 
-# Top layout that the checks and the hand-off read. Release 1.1 delivers the
-# ECO's layout, and build/peq_slice gives the figures of release 1.0.
+# Top layout that the checks and the hand-off read: the base's, or an ECO's
+# (TOP_LAYOUT_DIR=build/peq_slice_eco)
 ECO_LAYOUT_DIR = build/peq_slice_eco
-TOP_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
+TOP_LAYOUT_DIR ?= $(SLICE_DIR)
 TOP_LAYOUT_FILES = $(addprefix $(TOP_LAYOUT_DIR)/,final.odb final.def final.v final.spef scan_chains.txt)
 
 # Every other layout gets folders of its own, because the simulation checks
 # follow file dates and would keep the results of another layout
-TOP_LAYOUT_SUFFIX = $(if $(filter-out $(ECO_LAYOUT_DIR),$(TOP_LAYOUT_DIR)),_$(notdir $(TOP_LAYOUT_DIR)))
+TOP_LAYOUT_SUFFIX = $(if $(filter-out $(SLICE_DIR),$(TOP_LAYOUT_DIR)),_$(notdir $(TOP_LAYOUT_DIR)))
 CHECK_DIR = build/checks/targets$(TOP_LAYOUT_SUFFIX)
 CHECK_KEYS = $(CHECK_DIR)/keys
 CHECK_JOBS = 4

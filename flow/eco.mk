@@ -1,5 +1,7 @@
-# Release 1.1: the clip-indicator register, made as an ECO on the routed top
-# of release 1.0
+# An ECO on the routed top: the patches in eco/ applied to a copy of the
+# sources, the changed registers' cones copied from its synthesis, and the
+# ECO stage on the top's final database. eco/ holds no patch while the
+# sources are the base's.
 
 ECO_DIR = build/peq_slice_eco
 ECO_KEYS = $(ECO_DIR)/keys
@@ -16,12 +18,12 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(SLICE_RTL_FILES))
 eco-sources: $(ECO_SRC)/applied
 eco-synth: $(ECO_SYNTH_DIR)/peq_slice.v
 
-# Copy the released RTL, testbench and model, and apply the patches to the copy
+# Copy the RTL, testbench and model, and apply the patches to the copy
 $(ECO_KEYS)/sources.key: FORCE
 	@$(STAGE_KEY) $@ $(SLICE_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES)
 
 $(ECO_SRC)/applied: $(ECO_KEYS)/sources.key
-	@echo "== patched sources of release 1.1"
+	@echo "== patched sources of the ECO"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb model $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
@@ -109,21 +111,6 @@ $(ECO_DIR)/final.png: $(ECO_KEYS)/picture.key
 	@echo "== picture of the ECO's peq_slice"
 	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/peq_slice/backend/eco_picture.py --def $(ECO_DIR)/final.def \
 	  --lef $(SLICE_LEFS) --added $(ECO_DIR)/eco_cells.txt --out $@
-
-# The released top must still rebuild byte for byte: its database, DEF,
-# netlist and parasitics against the digests of release 1.0 (the GDS holds
-# the date of its writing, and is left out)
-.PHONY: released-top
-released-top: $(SLICE_DIR)/final.odb
-	@echo "== released top against release 1.0"
-	@cd $(SLICE_DIR) && grep -v '^#' $(CURDIR)/eco/released_top.sha256 | sha256sum --check --strict
-
-# Write those digests, from a build of release 1.0
-.PHONY: released-top-digests
-released-top-digests: $(SLICE_DIR)/final.odb
-	@{ echo "# Digests of the release 1.0 top, written by make released-top-digests from its build"; \
-	  cd $(SLICE_DIR) && sha256sum final.odb final.def final.v final.spef; } > eco/released_top.sha256.new
-	@mv eco/released_top.sha256.new eco/released_top.sha256
 
 # Sign-off of the ECO's top: timing and limits between layouts, then the
 # whole run, which needs the partition's whole run and must not overlap another

@@ -1,8 +1,9 @@
 # Views of the top layout
 
-# Timing views and abstract of a top layout other than release 1.0's, made
-# from its own final database and parasitics in the same sessions as
-# views-slice, one corner a session. The 1.0 layout keeps its own rules.
+# Timing views and abstract of a top layout other than the base's (an
+# ECO's), made from its own final database and parasitics in the same
+# sessions as views-slice, one corner a session. The base keeps its own
+# rules.
 ifneq ($(TOP_LAYOUT_DIR),$(SLICE_DIR))
 
 TOP_VIEW_KEYS = $(TOP_LAYOUT_DIR)/keys

@@ -48,11 +48,16 @@ REGISTERS = {
     "KERNEL_SELECT": 0x000C,
     "HISTORY_CONTROL": 0x0010,
     "BANK_COMMIT": 0x0014,
+    "CLIP": 0x0018,
 }
 ID_VALUE = 0x5045_5131
 STAGING_BASE = 0x0020
 KERNEL_BANK_BASE = 0x1000
 HISTORY_BASE = 0x4000
+
+# CLIP fields
+CLIP_OUTPUT_BIT = 0
+CLIP_ACTIVATION_BIT = 4
 
 
 # Two's complement arithmetic
@@ -324,8 +329,8 @@ def layer_two(activations, kernel_set):
     return [check_signed(total, LAYER_TWO_BITS, "layer-two sum") for total in sums]
 
 
-def equalize_block(samples, kernel_set, previous=None):
-    """Outputs o[n] = (X re, X im, Y re, Y im) of one block from [lane][sample]"""
+def layer_one(samples, kernel_set, previous=None):
+    """Activations q[n] = (q_0, q_1, q_2, q_3) of one block from [lane][sample]"""
     if len(samples) != LANES:
         raise ValueError("a block needs four lanes")
     for lane in samples:
@@ -336,17 +341,27 @@ def equalize_block(samples, kernel_set, previous=None):
     partial = [lane_partial_sums(samples[lane], kernel_set.weights[lane], previous[lane])
                for lane in range(LANES)]
 
-    outputs = []
+    activations = []
     for n in range(len(samples[0])):
-        activations = []
+        levels = []
         for kernel in range(KERNELS):
             total = sum(partial[lane][kernel][n] for lane in range(LANES))
             check_signed(total, LANE_SUM_BITS, "four-lane sum")
             relu = leaky_relu(total, kernel_set.activation_shift)
-            activations.append(sat(rnd(relu, kernel_set.requant_shift), ACTIVATION_BITS))
-        outputs.append(tuple(sat(rnd(total, kernel_set.output_shift), OUTPUT_BITS)
-                             for total in layer_two(activations, kernel_set)))
-    return outputs
+            levels.append(sat(rnd(relu, kernel_set.requant_shift), ACTIVATION_BITS))
+        activations.append(tuple(levels))
+    return activations
+
+
+def layer_two_outputs(activations, kernel_set):
+    return tuple(sat(rnd(total, kernel_set.output_shift), OUTPUT_BITS)
+                 for total in layer_two(activations, kernel_set))
+
+
+def equalize_block(samples, kernel_set, previous=None):
+    """Outputs o[n] = (X re, X im, Y re, Y im) of one block from [lane][sample]"""
+    return [layer_two_outputs(levels, kernel_set)
+            for levels in layer_one(samples, kernel_set, previous)]
 
 
 def block_beats(outputs):
@@ -358,6 +373,49 @@ def block_beats(outputs):
         else:
             beats.append((1, pack_beat(outputs[2 * beat], outputs[2 * beat + 1])))
     return beats
+
+
+def full_scale(value, bits):
+    return value in signed_range(bits)
+
+
+def beat_clip(activations, outputs):
+    """CLIP bits that one sent beat sets, from the activations and outputs of its two samples"""
+    flags = 0
+    for component in range(KERNELS):
+        if any(full_scale(sample[component], OUTPUT_BITS) for sample in outputs):
+            flags |= 1 << (CLIP_OUTPUT_BIT + component)
+        if any(full_scale(sample[component], ACTIVATION_BITS) for sample in activations):
+            flags |= 1 << (CLIP_ACTIVATION_BIT + component)
+    return flags
+
+
+def block_clip(samples, kernel_set, previous=None):
+    """CLIP bits of each beat of one block; beats 0 to 3 are not sent and set none"""
+    activations = layer_one(samples, kernel_set, previous)
+    flags = []
+    for beat in range(len(activations) // 2):
+        pair = activations[2 * beat:2 * beat + 2]
+        if beat < DROP_BEATS:
+            flags.append(0)
+        else:
+            flags.append(beat_clip(pair, [layer_two_outputs(levels, kernel_set) for levels in pair]))
+    return flags
+
+
+def stream_clip(blocks, kernel_sets):
+    """CLIP bits that each of consecutive blocks sets, the OR over its sent beats"""
+    if isinstance(kernel_sets, KernelSet):
+        kernel_sets = [kernel_sets] * len(blocks)
+    previous = None
+    result = []
+    for samples, kernel_set in zip(blocks, kernel_sets, strict=True):
+        flags = 0
+        for beat_flags in block_clip(samples, kernel_set, previous):
+            flags |= beat_flags
+        result.append(flags)
+        previous = [lane[-(MAX_TAPS - 1):] for lane in samples]
+    return result
 
 
 def equalize_stream(blocks, kernel_sets):
@@ -481,6 +539,18 @@ def command_run(arguments):
             print(f"{data:020x}")
 
 
+def command_clip(arguments):
+    words = read_hex(arguments.kernel_set)
+    kernel_set = KernelSet.from_words(words, taps_from_words(len(words)))
+    lines = read_hex(arguments.samples)
+    if not lines or len(lines) % BLOCK_PAIRS:
+        raise ValueError(f"{len(lines)} input words is not a whole number of blocks")
+    blocks = [lines_to_samples(lines[start:start + BLOCK_PAIRS])
+              for start in range(0, len(lines), BLOCK_PAIRS)]
+    for index, flags in enumerate(stream_clip(blocks, kernel_set)):
+        print(f"block {index}: CLIP {flags:02x}")
+
+
 def command_set_map(arguments):
     print("word  row  column  address")
     for word in range(set_words(arguments.taps)):
@@ -505,6 +575,11 @@ def main(argv=None):
     run.add_argument("samples")
     run.add_argument("-o", "--output")
     run.set_defaults(handler=command_run)
+
+    clip = commands.add_parser("clip", help="CLIP bits that each block sets, from hex files")
+    clip.add_argument("kernel_set")
+    clip.add_argument("samples")
+    clip.set_defaults(handler=command_clip)
 
     set_map = commands.add_parser("set-map", help="bank row, column and address of each set word")
     set_map.add_argument("--taps", type=int, default=5)

@@ -199,34 +199,36 @@ package peq_ref_pkg;
       layer_two[6] = gain;
     endfunction
 
+    // Requantized activation q_k of one sample with the lanes in lanes_on
+    function int activation_level(block_data block, logic [LANES-1:0] lanes_on, int sample_index, int kernel);
+      int lane_sum;
+      int four_lane_sum;
+
+      // Layer one, leaky ReLU and requantization
+      four_lane_sum = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!lanes_on[lane])
+          continue;
+        lane_sum = 0;
+        for (int tap = 0; tap < TAPS; tap++)
+          if (sample_index - tap >= 0)
+            lane_sum += weight[lane][kernel][tap] * block.sample(lane, sample_index - tap);
+        four_lane_sum += rnd(lane_sum, 2);
+      end
+      if (four_lane_sum < 0)
+        four_lane_sum = four_lane_sum >>> act_shift;
+      return sat(rnd(four_lane_sum, requant_shift), ACT_BITS);
+    endfunction
+
     // Reference output of one beat (samples 2p and 2p+1) with the lanes in lanes_on
     function logic [BEAT_BITS-1:0] beat(block_data block, logic [LANES-1:0] lanes_on, int index);
       logic [BEAT_BITS-1:0] result;
       int activation [KERNELS];
       int sums [4];
-      int lane_sum;
-      int four_lane_sum;
-      int sample_index;
       result = '0;
       for (int half = 0; half < 2; half++) begin
-        sample_index = 2 * index + half;
-
-        // Layer one, leaky ReLU and requantization
-        for (int kernel = 0; kernel < KERNELS; kernel++) begin
-          four_lane_sum = 0;
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (!lanes_on[lane])
-              continue;
-            lane_sum = 0;
-            for (int tap = 0; tap < TAPS; tap++)
-              if (sample_index - tap >= 0)
-                lane_sum += weight[lane][kernel][tap] * block.sample(lane, sample_index - tap);
-            four_lane_sum += rnd(lane_sum, 2);
-          end
-          if (four_lane_sum < 0)
-            four_lane_sum = four_lane_sum >>> act_shift;
-          activation[kernel] = sat(rnd(four_lane_sum, requant_shift), ACT_BITS);
-        end
+        for (int kernel = 0; kernel < KERNELS; kernel++)
+          activation[kernel] = activation_level(block, lanes_on, 2 * index + half, kernel);
 
         // Layer two and output
         sums[0] = layer_two[0] * activation[0] - layer_two[1] * activation[1]
@@ -241,6 +243,26 @@ package peq_ref_pkg;
           result[40*half + 10*component +: 10] = 10'(sat(rnd(sums[component], out_shift), OUT_BITS));
       end
       return result;
+    endfunction
+
+    // CLIP bits that a sent beat sets: [3:0] an output at full scale, [7:4] an activation at full scale
+    function logic [7:0] clip_bits(block_data block, logic [LANES-1:0] lanes_on, int index);
+      logic [BEAT_BITS-1:0] outputs;
+      logic [7:0] bits;
+      int level;
+      int output_value;
+      outputs = beat(block, lanes_on, index);
+      bits = '0;
+      for (int half = 0; half < 2; half++)
+        for (int component = 0; component < KERNELS; component++) begin
+          output_value = sign_extend(int'(outputs[40*half + 10*component +: 10]), OUT_BITS);
+          if (output_value == (1 << (OUT_BITS - 1)) - 1 || output_value == -(1 << (OUT_BITS - 1)))
+            bits[component] = 1'b1;
+          level = activation_level(block, lanes_on, 2 * index + half, component);
+          if (level == (1 << (ACT_BITS - 1)) - 1 || level == -(1 << (ACT_BITS - 1)))
+            bits[4 + component] = 1'b1;
+        end
+      return bits;
     endfunction
   endclass
 

@@ -128,6 +128,7 @@ module peq_slice
   logic frozen;
   logic armed;
   logic [3:0] last_slot;
+  logic [7:0] clip_set;
 
   // Select scan_clk at both clock roots in test mode
   peq_clock_mux u_core_clock_mux (
@@ -295,7 +296,8 @@ module peq_slice
     .out_data   (out_data),
     .out_run    (out_run),
     .out_pos    (out_pos),
-    .aligned    (aligned)
+    .aligned    (aligned),
+    .clip_set   (clip_set)
   );
 
   // AXI4-Lite slave. The front end watches the core reset two register levels
@@ -377,7 +379,8 @@ module peq_slice
     .hist_read_data  (hist_read_data),
     .frozen          (frozen),
     .armed           (armed),
-    .last_slot       (last_slot)
+    .last_slot       (last_slot),
+    .clip_set        (clip_set)
   );
 
   // Kernel bank and loader

@@ -52,7 +52,10 @@ module peq_regfile (
   input  logic [31:0] hist_read_data,
   input  logic        frozen,
   input  logic        armed,
-  input  logic [3:0]  last_slot
+  input  logic [3:0]  last_slot,
+
+  // Clip flags from the datapath
+  input  logic [7:0]  clip_set
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5045_5131;
@@ -72,7 +75,8 @@ module peq_regfile (
   localparam int T_STAGING = 6;
   localparam int T_BANK = 7;
   localparam int T_HISTORY = 8;
-  localparam int TARGETS = 9;
+  localparam int T_CLIP = 9;
+  localparam int TARGETS = 10;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -111,6 +115,10 @@ module peq_regfile (
   logic register_enable;
   logic register_clk;
 
+  logic [7:0] clip;
+  logic [1:0] clip_resp;
+  logic clip_write;
+
   // Route fields of the held request
   assign staging_word = req_addr[4:2];
   assign staging_wdata = req_wdata;
@@ -135,6 +143,7 @@ module peq_regfile (
           3'd3: target[T_SELECT] = 1'b1;
           3'd4: target[T_HISTORY_CONTROL] = 1'b1;
           3'd5: target[T_COMMIT] = 1'b1;
+          3'd6: target[T_CLIP] = 1'b1;
           default: target = '0;
         endcase
       end
@@ -183,6 +192,10 @@ module peq_regfile (
   assign hist_read = !write_q && target_q[T_HISTORY] && !history_refused;
   assign hold = loading && ((write_full && target_q[T_COMMIT]) || (!write_q && target_q[T_BANK]));
   assign finish = !hold && !bank_read && !hist_read;
+
+  // CLIP takes full-word writes only, like every register
+  assign clip_resp = (write_q && !strobe_full_q) ? RESP_SLVERR : RESP_OKAY;
+  assign clip_write = write_full && target_q[T_CLIP];
 
   assign executing = (state == EXECUTE) && front_rst_n;
 
@@ -241,7 +254,13 @@ module peq_regfile (
             state <= EXECUTE;
           end
         end else if (state == EXECUTE) begin
-          if (finish) begin
+          // Answer CLIP at once, ahead of the other targets
+          if (target_q[T_CLIP]) begin
+            ack_toggle <= req_seen;
+            ack_resp <= clip_resp;
+            ack_rdata <= {24'b0, clip};
+            state <= IDLE;
+          end else if (finish) begin
             ack_toggle <= req_seen;
             ack_resp <= resp_next;
             ack_rdata <= rdata_next;
@@ -258,6 +277,16 @@ module peq_regfile (
           end
         end
       end
+    end
+  end
+
+  // Hold each clip flag until a one is written to it. A flag set in the
+  // cycle of its clear stays set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clip <= '0;
+    end else begin
+      clip <= (clip & ~({8{executing && clip_write}} & req_wdata[7:0])) | clip_set;
     end
   end
 

@@ -19,7 +19,8 @@ module peq_datapath (
   output logic [79:0]       out_data,
   output logic              out_run,
   output logic [6:0]        out_pos,
-  output logic              aligned
+  output logic              aligned,
+  output logic [7:0]        clip_set
 );
 
   logic [6:0]        block_pos;
@@ -30,6 +31,7 @@ module peq_datapath (
   logic [7:0][15:0]  activation;
   logic [7:0][19:0]  sum_row;
   logic [7:0][19:0]  carry_row;
+  logic [3:0]        level_clip;
 
   peq_align_ctrl u_align (
     .core_clk   (core_clk),
@@ -75,21 +77,24 @@ module peq_datapath (
     .quant_shift (quant_shift),
     .weights     (weights),
     .sum_row     (sum_row),
-    .carry_row   (carry_row)
+    .carry_row   (carry_row),
+    .level_clip  (level_clip)
   );
 
   // S10 and S11
   peq_output u_output (
-    .core_clk  (core_clk),
-    .rst_n     (rst_n),
-    .aligned   (aligned),
-    .sum_row   (sum_row),
-    .carry_row (carry_row),
-    .out_shift (out_shift),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_run   (out_run),
-    .out_pos   (out_pos)
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .aligned    (aligned),
+    .sum_row    (sum_row),
+    .carry_row  (carry_row),
+    .out_shift  (out_shift),
+    .level_clip (level_clip),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_run    (out_run),
+    .out_pos    (out_pos),
+    .clip_set   (clip_set)
   );
 
 endmodule

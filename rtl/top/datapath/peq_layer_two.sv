@@ -8,7 +8,8 @@ module peq_layer_two
   input  logic [2:0]                   quant_shift,
   input  logic [63:0]                  weights,
   output logic [PSUM_FIELDS-1:0][19:0] sum_row,
-  output logic [PSUM_FIELDS-1:0][19:0] carry_row
+  output logic [PSUM_FIELDS-1:0][19:0] carry_row,
+  output logic [KERNELS-1:0]           level_clip
 );
 
   // Rows of one layer-two sum entering the S8 to S9 tree
@@ -16,6 +17,7 @@ module peq_layer_two
 
   logic [PSUM_FIELDS-1:0][9:0]            level;
   logic [PSUM_FIELDS-1:0]                 round_up;
+  logic [PSUM_FIELDS-1:0]                 full_scale;
   logic [KERNELS-1:0][3:0][3:0]           one;
   logic [KERNELS-1:0][3:0][3:0]           two;
   logic [KERNELS-1:0][3:0][3:0]           negative;
@@ -45,6 +47,22 @@ module peq_layer_two
       .level      (level[field]),
       .round_up   (round_up[field])
     );
+  end
+
+  // Flag each requantized activation at full scale. The activation is the
+  // level plus its rounding increment, so 510 rounded up reaches +511 and
+  // -512 rounded up does not stay at full scale.
+  for (genvar field = 0; field < PSUM_FIELDS; field++) begin : g_full
+    assign full_scale[field] = (level[field] == 10'h1ff)
+                            || (level[field] == 10'h1fe && round_up[field])
+                            || (level[field] == 10'h200 && !round_up[field]);
+  end
+
+  // Flag each component whose activation of either sample is at full scale (S8)
+  always_ff @(posedge core_clk) begin
+    for (int component = 0; component < KERNELS; component++) begin
+      level_clip[component] <= full_scale[2*component] || full_scale[2*component+1];
+    end
   end
 
   // Recode the weights. Product p of component c takes weight byte 4(c/2) + p.

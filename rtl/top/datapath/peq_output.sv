@@ -9,10 +9,12 @@ module peq_output
   input  logic [PSUM_FIELDS-1:0][19:0] sum_row,
   input  logic [PSUM_FIELDS-1:0][19:0] carry_row,
   input  logic [3:0]                   out_shift,
+  input  logic [KERNELS-1:0]           level_clip,
   output logic                         out_valid,
   output logic [BEAT_BITS-1:0]         out_data,
   output logic                         out_run,
-  output logic [6:0]                   out_pos
+  output logic [6:0]                   out_pos,
+  output logic [7:0]                   clip_set
 );
 
   // The inverted sign bits leave 2^10 per digit row and 2^8 per rounding row in each product (four digit
@@ -33,6 +35,9 @@ module peq_output
   logic [6:0]                  next_pos;
   logic                        next_valid;
   logic [BEAT_BITS-1:0]        beat;
+  logic [KERNELS-1:0]          level_clip_s9;
+  logic [KERNELS-1:0]          level_clip_s10;
+  logic [KERNELS-1:0]          output_clip;
 
   // Round half up at the output shift
   assign half = (20'd1 << out_shift) >> 1;
@@ -54,6 +59,12 @@ module peq_output
     rounded <= saturated;
   end
 
+  // Carry the activation flags along with their beat to S10
+  always_ff @(posedge core_clk) begin
+    level_clip_s9 <= level_clip;
+    level_clip_s10 <= level_clip_s9;
+  end
+
   // Follow the block position of the beat in S10
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -73,6 +84,16 @@ module peq_output
       assign beat[4*OUT_BITS*sample + OUT_BITS*component +: OUT_BITS] = rounded[2*component+sample];
     end
   end
+
+  // Flag the components at full scale in a beat that is sent. The register
+  // file takes the flags with the edge that loads the beat into S11, and
+  // they never load out_data's registers, which drive the east ports.
+  for (genvar component = 0; component < KERNELS; component++) begin : g_clip
+    assign output_clip[component] = (rounded[2*component] == 10'h1ff) || (rounded[2*component] == 10'h200)
+                                  || (rounded[2*component+1] == 10'h1ff) || (rounded[2*component+1] == 10'h200);
+  end
+
+  assign clip_set = {8{next_valid}} & {level_clip_s10, output_clip};
 
   // S11
   always_ff @(posedge core_clk) begin

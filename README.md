@@ -24,10 +24,12 @@ stays signed off on commit 8820f89 (`runs/release.rst`); its top's whole
 run is not repeated, since its database rebuilds byte for byte. The pending
 list is empty; the earlier records are listed in `runs/index.rst`.
 
-**RTL freeze** is declared on the RTL under `rtl/` as of commit ec3b2df,
-its last change, which every commit since carries unchanged, and the lock
-holds it. Release 1.1's change is the patch `eco/rtl.patch`, which the build
-applies to a copy. The outlines are
+**Sources.** The sources hold release 1.1's function: the CLIP register's
+RTL, testbench and reference model are in `rtl/`, `tb/` and `model/`, and
+`eco/` holds no patch. `make` on this branch builds the new top base of
+release 1.2 from them, with the lane partition of release 1.0. Release 1.1
+(the 1.0 top with the CLIP register added as an ECO) and release 1.0 are
+rebuilt from their release commits, de8987b and 8820f89. The outlines are
 80.568 x 40.500 um for the partition and 175.50 x 207.36 um for the die.
 
 ## Release 1.1
