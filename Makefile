@@ -234,6 +234,8 @@ FORCE:
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/eco_views.mk
+-include flow/recovery.mk
+-include flow/spares.mk
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each,
 # and the project's own checks on the top; every step runs even after one

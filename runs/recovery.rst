@@ -1,0 +1,286 @@
+Release 1.2: area and power recovery
+====================================
+
+Release 1.2 re-implements the top, ``peq_slice``, with the lane partition
+of release 1.0 unchanged. The top of release 1.1 is the routed top of
+release 1.0 with the CLIP register added as an ECO (the ``eco_*`` cells and
+the repair buffers of the ECO stage). Its repair and hold buffers, its
+standard-cell area and the slice's power are to come down as follows. The
+release 1.1 figures are those measured below.
+
+============================================ =========== =============
+Figure of the top                            Release 1.1 Release 1.2
+============================================ =========== =============
+Timing repair, DRV repair and hold buffers   9,657       4,600 at most
+Standard-cell area (um2)                     3,850       3,450 at most
+Slice power, sign-off's workload at TT (mW)  76.30       74.0 at most
+============================================ =========== =============
+
+Causes
+------
+
+The causes were measured on the layout of release 1.1 before any change.
+``make causes`` reads the routed top's database in the router
+(``scripts/net_groups.tcl``) and writes every instance with its master,
+location and area, and every signal and clock net with its driver, its loads,
+the length of its routed wires and the span of its pins (half the
+perimeter of their bounding box). ``scripts/recovery_causes.py`` then joins
+these with sign-off's power of each instance (``power/instances.tsv``), the
+figures of the top's and the partition's whole sign-off runs, the cell
+classes of ``make cell-classes`` and the macros' added power in
+``signoff/peq_slice.limits.toml``. You can repeat it on the build of
+``make release`` on commit de8987b, here in the folder ``$R``::
+
+   make causes CAUSES_LAYOUT_DIR=$R/peq_slice_eco CAUSES_LANE_DIR=$R/peq_lane \
+     CAUSES_SIGNOFF_DIR=$R/signoff_eco_full CAUSES_LANE_SIGNOFF_DIR=$R/signoff_lane_full \
+     CAUSES_CELLS=$R/checks/targets/cells_peq_slice.csv
+
+The defaults are the layout and runs in ``build/``. The tables go to
+``build/causes`` as text (``causes.txt``) and CSV. The script stops with a
+message on a missing or unparsable input, on an instance that it cannot
+classify or a buffer chain that it cannot trace, on class counts that
+differ from the cell classes, and on power that does not add up to
+sign-off's figures within 0.001 mW. ``make causes-self-test`` runs it on a
+small case, which must give known groups, and on four bad inputs (a
+missing report, a net line without its span, an instance of an unknown
+type and a chain without a driver), which it must refuse. It passes.
+
+Every buffer and inverter outside the clock and scan-enable trees is a
+link of a chain. Each repair or hold buffer is traced back through the
+links to its true driver and forward to its true loads, and the first
+group in the order of the tables below that fits these ends is its group.
+A scan input (SI, a partition's scan_in or a scan_out port) decides the
+group only when the buffer serves no other load. The partial sums are
+driven by a partition's ps_data pins, and its other outputs (smp_pair and
+the alignment pins al_*) form a group of their own. A buffer whose ends
+fit no other group counts under the module of its driver, two levels deep.
+The 218 timing repair cells that are remapped gates pass no signal on
+unchanged, so they are counted apart (26.4 um2, 0.051 mW).
+
+The layout holds 27,900 standard cells of 3,850.0 um2, as sign-off states.
+The database holds 203,183 um of routed wire on 31,335 nets. Sign-off
+counts 202,941 um, 0.12 % less, and the tables use the database's lengths.
+
+Power
+~~~~~
+
+Sign-off measures the power on its workload (test=workload) in func mode
+at TT. Its groups are:
+
+============= ===== ===============
+Group          mW   Share of slice
+============= ===== ===============
+Clock         2.57  3.4 %
+Sequential    6.94  9.1 %
+Combinational 8.10  10.6 %
+Macro         58.69 76.9 %
+Total         76.30 100 %
+============= ===== ===============
+
+Little of the macro group is measured at the slice's workload. The timer
+gives each partition 0 mW, since its view states no power, and sign-off
+counts it with its own run instead ("each peq_lane counts with the 7.407 mW of
+its own run"). To each SRAM it adds the macro_mw of the limits, which are
+the figures of the specification's section Memories for the IR analysis,
+on top of what the timer finds in the SRAMs' Liberty:
+
+=============================================== ====== =====
+Part of the macro group                         Macros  mW
+=============================================== ====== =====
+Partitions, their own run (4 x 7.407 mW)        4      29.63
+SRAMs, Liberty (3.21 mW each)                   5      16.06
+SRAMs, macro_mw (3 mW per history SRAM, 1 mW    5      13.00
+kernel bank)
+Total                                           9      58.69
+=============================================== ====== =====
+
+By class, from the power of each instance:
+
+===================== ======= ========== ===== ========= ============
+Class                 Cells   Area (um2) mW    Share (%) uW per cell
+===================== ======= ========== ===== ========= ============
+Partitions            4       13,052.0   29.63 38.8      7,406.91
+SRAMs                 5       7,174.0    29.06 38.1      5,812.78
+Clock tree            229     51.9       2.55  3.3       11.15
+Clock gates and muxes 18      4.7        0.01  0.0       0.70
+Registers             3,750   1,367.1    6.93  9.1       1.85
+Logic                 10,176  1,402.7    2.94  3.8       0.29
+Timing repair         6,499   553.8      3.51  4.6       0.54
+DRV repair            1,174   104.2      0.63  0.8       0.53
+Hold buffers          1,984   156.8      0.35  0.5       0.18
+Port buffers          234     19.1       0.08  0.1       0.36
+Scan enable tree      73      12.9       0.00  0.0       0.00
+Scan chain            10      1.1        0.01  0.0       0.63
+Synthesis buffers     3,753   175.7      0.59  0.8       0.16
+Taps                  5,032   146.7      0.00  0.0       0.00
+Fill and decap        323,850 9,312.1    0.00  0.0       0.00
+===================== ======= ========== ===== ========= ============
+
+The top's own standard cells draw 17.61 mW, and the macros 58.69 mW, 77 %
+of the slice, which a new layout of the top does not change.
+
+Buffers by net group
+~~~~~~~~~~~~~~~~~~~~
+
+The repair and hold buffers are 9,657 cells in the cell classes (6,499
+timing repair, 1,174 DRV repair, 1,984 hold), and 9,439 of them are
+buffers and inverters. In the table below, the wire and the spans are
+those of the nets that the group's buffers drive, and Own is the buffers'
+internal and leakage power. The rest of their power charges the nets that
+they drive, which stay when a buffer goes, unless they get shorter. "By
+the ECO" counts the buffers that the ECO stage added.
+
+==================================== ====== ===== ===== ======= ====== ========== ===== ===== ========= =========== ========
+Net group                            Timing DRV   Hold  Buffers By the Area (um2) mW    Own   Wire (um) Median span Max span
+                                                                ECO                     (mW)            (um)        (um)
+==================================== ====== ===== ===== ======= ====== ========== ===== ===== ========= =========== ========
+partial sums into the combiner       397    451   251   1,099   0      93.4       0.825 0.369 15,109    12.8        51.9
+other partition outputs              42     75    3     120     0      11.5       0.062 0.030 1,779     13.0        40.4
+kernel bank SRAM pins                136    26    230   392     0      29.8       0.001 0.000 2,905     2.9         45.4
+history SRAM pins                    932    177   227   1,336   0      118.9      1.328 0.450 26,826    20.6        56.2
+kernel load into the partitions      139    123   0     262     0      20.8       0.004 0.002 5,862     22.0        37.2
+other partition inputs               21     9     0     30      0      2.6        0.000 0.000 712       22.7        49.1
+scan links                           70     103   680   853     144    69.4       0.155 0.109 4,454     0.6         54.5
+AXI ports                            4      0     148   152     0      11.5       0.000 0.000 303       1.1         23.4
+east output ports                    83     0     0     83      0      6.2        0.051 0.018 1,399     16.7        22.7
+other ports                          6      0     0     6       0      0.5        0.000 0.000 243       33.8        52.3
+ECO cells                            224    8     8     240     236    20.0       0.064 0.024 4,796     14.9        46.8
+logic in (top)                       84     4     0     88      0      9.0        0.071 0.022 1,980     19.4        46.9
+logic in u_axi_front                 29     0     202   231     0      18.9       0.003 0.001 683       0.9         25.6
+logic in u_axi_reset_tree            3      1     1     5       0      0.4        0.000 0.000 48        7.8         16.9
+logic in u_core_reset_sync           0      1     0     1       0      0.1        0.000 0.000 53        50.6        50.6
+logic in u_core_reset_tree           30     3     0     33      0      3.1        0.000 0.000 615       13.1        48.1
+logic in u_datapath.u_align          1      1     0     2       0      0.2        0.000 0.000 28        14.0        26.4
+logic in u_datapath.u_combiner       550    63    0     613     0      47.9       0.446 0.169 6,738     3.5         56.5
+logic in u_datapath.u_fields         262    2     78    342     0      34.9       0.001 0.000 5,042     10.5        48.4
+logic in u_datapath.u_layer_two      2,491  64    0     2,555   0      206.5      1.277 0.538 22,191    4.7         57.1
+logic in u_datapath.u_output         274    14    0     288     0      23.2       0.112 0.050 2,781     3.6         53.0
+logic in u_history                   353    33    74    460     0      39.1       0.036 0.026 11,844    27.9        57.9
+logic in u_kernel_bank               90     11    65    166     0      13.7       0.002 0.001 2,002     4.0         53.3
+logic in u_kernel_bank.g_staging[\*] 3      0     0     3       0      0.2        0.000 0.000 67        22.0        22.4
+logic in u_regfile                   57     5     17    79      0      6.8        0.003 0.001 1,255     12.6        35.4
+Total                                6,281  1,174 1,984 9,439   380    788.5      4.440 1.809 119,716   7.9         57.9
+==================================== ====== ===== ===== ======= ====== ========== ===== ===== ========= =========== ========
+
+The layer-two datapath, the history SRAMs' pins, the partial sums and the
+scan links hold 5,843 of the 9,439 buffers (488.2 um2 and 3.59 mW). Most
+history SRAM buffers are on the write data (988 of 1,336 end at a wd_in
+pin, 264 start at rd_out and 84 end at the address and controls), and they
+are the busiest per buffer, at 1.0 uW each. The hold
+buffers are mostly on the scan links (680), the partial sums (251, the
+combiner's flops behind the partitions' outputs), the SRAMs' write data
+(230 at the kernel bank and 227 at the history SRAMs) and the AXI front
+end (202 inside u_axi_front and 148 at the AXI ports). The kernel bank's
+pins and logic, the kernel load into the partitions, the AXI ports, the
+AXI front end and the fields together hold 1,545 buffers of 129.6 um2 that
+draw 0.011 mW, because their nets hardly toggle in the workload. Of the ECO's 380 buffers, 144
+are on its scan splices and 236 on its own cones.
+
+Nets by group
+~~~~~~~~~~~~~
+
+Every net of the top, by the same groups, with the wire on the nets that
+repair and hold buffers drive:
+
+==================================== ====== ========= ======== ========== ========== ========= =========== ==========
+Net group                            Nets   Wire (um) Share of Driven by  Their wire Buffer    Median span Max span
+                                                      wire (%) buffers    (um)       share (%) (um)        (um)
+==================================== ====== ========= ======== ========== ========== ========= =========== ==========
+partial sums into the combiner       1,547  18,092    8.9      1,099      15,109     83.5      10.1        51.9
+other partition outputs              184    1,974     1.0      120        1,779      90.2      8.5         40.4
+kernel bank SRAM pins                1,176  6,473     3.2      392        2,905      44.9      3.0         45.4
+history SRAM pins                    2,130  41,322    20.3     1,336      26,826     64.9      18.2        57.4
+kernel load into the partitions      342    6,053     3.0      262        5,862      96.9      19.1        37.2
+other partition inputs               167    1,226     0.6      30         712        58.1      2.2         49.1
+scan links                           913    5,717     2.8      853        4,454      77.9      0.7         54.5
+AXI ports                            407    1,253     0.6      152        303        24.2      2.8         23.4
+east output ports                    312    2,155     1.1      83         1,399      64.9      3.2         22.7
+other ports                          13     307       0.2      6          243        79.2      20.4        52.3
+ECO cells                            1,530  12,952    6.4      240        4,796      37.0      5.8         46.8
+logic in (top)                       342    3,081     1.5      88         1,980      64.3      2.1         46.9
+logic in u_axi_front                 457    1,293     0.6      231        683        52.8      1.2         25.6
+logic in u_axi_reset_sync            4      5         0.0      0          0          0.0       1.2         2.2
+logic in u_axi_reset_tree            9      65        0.0      5          48         74.6      3.6         16.9
+logic in u_core_reset_sync           5      58        0.0      1          53         91.0      1.9         50.6
+logic in u_core_reset_tree           43     670       0.3      33         615        91.8      12.4        48.1
+logic in u_datapath                  4      15        0.0      0          0          0.0       3.6         4.2
+logic in u_datapath.u_align          99     194       0.1      2          28         14.6      1.2         26.4
+logic in u_datapath.u_combiner       2,463  10,077    5.0      613        6,738      66.9      1.3         56.5
+logic in u_datapath.u_fields         736    7,142     3.5      342        5,042      70.6      6.1         48.4
+logic in u_datapath.u_layer_two      12,831 40,795    20.1     2,555      22,191     54.4      1.3         57.1
+logic in u_datapath.u_output         2,327  6,869     3.4      288        2,781      40.5      1.3         53.0
+logic in u_history                   1,922  17,212    8.5      460        11,844     68.8      3.0         57.9
+logic in u_kernel_bank               535    3,266     1.6      166        2,002      61.3      2.5         53.3
+logic in u_kernel_bank.g_staging[\*] 11     140       0.1      3          67         47.6      18.5        22.4
+logic in u_regfile                   491    3,072     1.5      79         1,255      40.9      2.2         35.4
+logic in u_regfile.u_register_gate   2      5         0.0      0          0          0.0       2.6         4.6
+clock nets                           254    6,902     3.4      0          0          0.0       14.6        121.4
+scan enable tree                     74     4,801     2.4      0          0          0.0       21.3        244.2
+no loads                             5      0         0.0      0          0          -         0.0         0.0
+Total                                31,335 203,183   100.0    9,439      119,716    58.9      1.9         244.2
+==================================== ====== ========= ======== ========== ========== ========= =========== ==========
+
+Nets that the buffers drive carry 58.9 % of the top's wire. The history
+SRAMs' pins and the layer-two datapath each take a fifth of all wire. On
+the partial sums 83.5 % of the wire is behind a buffer, and on the kernel
+load into the partitions 96.9 %.
+
+Figures that the measurement contradicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first estimate in the plan for release 1.2 was a quick join of the
+same power table. Three of its figures do not hold:
+
+- The estimate took the partitions as 42.63 mW at the slice's workload
+  (76.30 - 33.67), against 29.63 mW in their own run. Sign-off counts them
+  at exactly their own run's 29.63 mW. The other 13.00 mW is the macro_mw
+  that it adds to the SRAMs, so the SRAMs count 29.06 mW, not 16.06 mW.
+  The kernel bank alone counts 4.21 mW, against the 1 mW of the
+  specification.
+- The estimate gives 9,649 repair and hold buffers. The cell classes count
+  9,657 cells, of which 9,439 are buffers and inverters.
+- The estimate's clock tree of 218 cells and 2.54 mW is the count by
+  name. Six clock port buffers and five scan_clk trunk buffers drive clock
+  nets too, so the class holds 229 cells and 2.55 mW.
+
+Its other class figures agree: registers 6.93 mW (the estimate 6.94),
+timing repair 3.51 mW, DRV repair 0.63 mW, hold 0.35 mW, synthesis
+buffers 0.59 mW and logic 2.94 mW.
+
+Where the goals come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most, each group could give what it holds. Own power is the buffers'
+internal and leakage power, which goes with them. The quiet nets are the
+kernel bank's pins and logic, the kernel load into the partitions, the
+AXI ports, u_axi_front and u_datapath.u_fields.
+
+============================== ======= ===== ========== ======== ==========
+Groups                         Buffers Hold  Area (um2) Own (mW) With their
+                                                                 nets (mW)
+============================== ======= ===== ========== ======== ==========
+Layer-two datapath             2,555   0     206.5      0.538    1.277
+History SRAM pins              1,336   227   118.9      0.450    1.328
+Partial sums into the combiner 1,099   251   93.4       0.369    0.825
+Scan links                     853     680   69.4       0.109    0.155
+Combiner                       613     0     47.9       0.169    0.446
+Quiet nets                     1,545   723   129.6      0.004    0.011
+Every other group              1,438   103   122.9      0.171    0.399
+Total                          9,439   1,984 788.5      1.809    4.440
+============================== ======= ===== ========== ======== ==========
+
+The buffer goal asks for at least 5,057 fewer repair and hold cells
+(5,049 by the estimate's count). The first four groups hold 5,843, so the
+goal needs most of them, or deep cuts in every group. The area goal asks
+for 400 um2, and the buffers average 0.084 um2, so 5,057 buffers of the
+average size would give about 420 um2: the area goal follows from the
+buffer goal. The power goal asks for 2.30 mW, all of it from the top's
+own 17.61 mW, since the macros' 58.69 mW hardly depend on the top's layout
+(the SRAMs' switching, which the top's wires load, is 0.29 mW). The
+buffers' own power is 1.81 mW, so even with every buffer gone
+the power goal is not met. The rest must come from shorter wire on the
+busy nets, chiefly the history SRAMs' write data, the layer-two datapath,
+the partial sums and the combiner (3.88 mW with their nets), or from the
+clock tree (2.55 mW), the registers (6.93 mW), the logic (2.94 mW) and the
+synthesis buffers (0.59 mW). The quiet nets' 1,545 buffers count toward the
+buffer and area goals only.
