@@ -28,7 +28,16 @@ SLICE_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 SLICE_CTS_CLUSTER_SIZE = 40
 SLICE_CTS_CLUSTER_DIAMETER = 20
 SLICE_CTS_ARGS = $(SLICE_CTS_TOOL_ARGS)
-SLICE_SRAM_CLOCK_ADVANCE = 1
+
+# Each SRAM's clock gate hangs on a buffer fed this many tree levels above
+# its nearest leaf, which clocks the SRAM ahead of the flops for the hold
+# of its write data. The gate is the tree's faster cell, since the SRAM's
+# clock pin comes after it.
+SLICE_SRAM_CLOCK_ADVANCE = 2
+SLICE_SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
+
+# Chains stitched again after the tree, leaf by leaf (1)
+SLICE_SCAN_ORDER_BY_LEAF = 1
 
 # Trunk of scan_clk from its south pin to the clock muxes, a buffer about
 # every 50 um
@@ -50,6 +59,11 @@ SLICE_SETUP_MARGIN = 10
 SLICE_HOLD_MARGIN = 5
 SLICE_ROUTE_SETUP_LIMIT = 20
 
+# Setup margin of the repair on global routes (ps): the 10 ps that the
+# top's goal asks at sign-off, and 10 ps for the drift from global routes
+# to extracted wires, which was -5 ps in release 1.0
+SLICE_ROUTE_SETUP_MARGIN = 20
+
 # Fill in every threshold flavour, which the rows mix
 SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -69,12 +83,13 @@ SLICE_BACKEND_ENV = $(SLICE_ENV) THREADS=$(SLICE_BACKEND_THREADS) \
   LANE_PORT_BUFFER=$(SLICE_LANE_PORT_BUFFER) LANE_PORT_X=$(SLICE_LANE_PORT_X) \
   CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
   CTS_CLUSTER_SIZE=$(SLICE_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(SLICE_CTS_CLUSTER_DIAMETER) \
-  SRAM_CLOCK_ADVANCE=$(SLICE_SRAM_CLOCK_ADVANCE) \
+  SRAM_CLOCK_ADVANCE=$(SLICE_SRAM_CLOCK_ADVANCE) SRAM_GATE_CELL=$(SLICE_SRAM_GATE_CELL) \
+  SCAN_ORDER_BY_LEAF=$(SLICE_SCAN_ORDER_BY_LEAF) \
   CTS_ARGS="$(SLICE_CTS_ARGS)" SCAN_CLOCK_BUFFERS=$(SLICE_SCAN_CLOCK_BUFFERS) \
   SCAN_CLOCK_BUFFER=$(SLICE_SCAN_CLOCK_BUFFER) DELAY_BUFFER=$(SLICE_DELAY_BUFFER) \
   SCAN_ENABLE_FANOUT=$(SLICE_SCAN_ENABLE_FANOUT) SCAN_ENABLE_BRANCHES=$(SLICE_SCAN_ENABLE_BRANCHES) \
   SCAN_ENABLE_BUFFER=$(SLICE_SCAN_ENABLE_BUFFER) SCAN_ENABLE_ROOT_BUFFER=$(SLICE_SCAN_ENABLE_ROOT_BUFFER) \
-  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(SLICE_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
   ROUTE_SETUP_LIMIT=$(SLICE_ROUTE_SETUP_LIMIT) FILL_CELLS="$(SLICE_FILL_CELLS)"
 SLICE_BACKEND_SETTINGS = "$(PNR_VERSION)" $(SLICE_BACKEND_ENV)
 SLICE_BACKEND_SCRIPTS = flow/common/setup.tcl flow/common/backend_setup.tcl flow/peq_slice/backend/common.tcl \
@@ -102,7 +117,7 @@ backend-slice: final-slice report-slice views-slice
 # Port buffers, clock trees, the scan enable tree and timing repair
 $(SLICE_KEYS)/cts.key: $(SLICE_DIR)/placed.odb FORCE
 	@$(STAGE_KEY) $@ $(SLICE_DIR)/placed.odb $(SLICE_LANE_VIEWS) $(SLICE_BACKEND_SCRIPTS) \
-	  flow/peq_slice/backend/cts.tcl -- $(SLICE_BACKEND_SETTINGS)
+	  flow/peq_slice/backend/cts.tcl flow/peq_slice/backend/scan_order.tcl -- $(SLICE_BACKEND_SETTINGS)
 
 $(SLICE_DIR)/cts.odb: $(SLICE_KEYS)/cts.key
 	$(call slice_stage,cts,cts.tcl)

@@ -302,11 +302,29 @@ puts "cts: every port meets a buffer"
 # The tree builder would put them on one macro tree with the partitions,
 # whose insertion delay it balances, and clock them well before the flops.
 set srams [instances_of fakeram*]
-set sram_clocks [lmap sram $srams {$sram findITerm clk}]
+
+# Each SRAM is clocked through a clock gate of its own, which stands in for
+# it on the tree. The gate is placed beside the SRAM's clock pin, in the
+# tree's faster cell, since its delay adds to the SRAM's clock arrival.
+set sram_gates {}
+foreach sram $srams {
+  set driver [net_driver [[$sram findITerm clk] getNet]]
+  if {$driver == "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [$sram getName] is not clocked through a clock gate"
+  }
+  set gate [$driver getInst]
+  $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+  lassign [pin_xy [$sram findITerm clk]] x y
+  set gate_x [expr {$x - 1.0 - [ord::dbu_to_microns [[$gate getMaster] getWidth]]}]
+  $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $y]
+  lappend sram_gates $gate
+}
+detailed_placement
+set sram_clocks [lmap gate $sram_gates {$gate findITerm CLK}]
 foreach iterm $sram_clocks {
   $iterm disconnect
 }
-puts "cts: [llength $srams] SRAM clock pins taken off for the tree"
+puts "cts: [llength $srams] SRAM clock gates taken off for the tree"
 
 # Find the scan mux behind each clock port and keep it as it is
 proc mux_behind {port} {
@@ -366,9 +384,9 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-# Hang each SRAM on a leaf buffer of its own
+# Hang each SRAM's clock gate on a leaf buffer of its own
 # The buffer is fed from a net some levels above the ungated leaf nearest
-# to the SRAM's clock pin and placed beside the pin. Clocked level with the
+# to the gate and placed beside it. Clocked level with the
 # flops around it, the SRAMs' 50 ps of hold on their write data took chains
 # of hold buffers, so they are clocked a level early. The read side gains
 # the same time.
@@ -396,12 +414,17 @@ foreach iterm $sram_clocks {
     set feed [[[$parent getInst] findITerm A] getNet]
   }
   $iterm connect $feed
-  set name [string map {\\ {} [ _ ] {} . _} [regsub {\.u_macro$} [[$iterm getInst] getName] {}]]
+  set name [string map {\\ {} [ _ ] {} . _} [regsub {\.u_gate\.u_icg$} [[$iterm getInst] getName] {}]]
   set buffer [db_inst [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list [pin_name $iterm]] \
     -location [list [expr {$x - 1.0}] $y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock]]
   puts [format "cts: %s on %s, beside %s" [pin_name $iterm] [$buffer getName] [$leaf_buffer getName]]
 }
 detailed_placement
+
+# Stitch the chains again, leaf by leaf of the built tree
+if {$::env(SCAN_ORDER_BY_LEAF)} {
+  source $::env(FLOW_DIR)/peq_slice/backend/scan_order.tcl
+}
 
 # Time the built trees with the port budgets that they give
 load_built_modes $func_mode

@@ -24,12 +24,15 @@ report_scene_slack "global route"
 
 # Repair limits on the global routes, then setup and hold together in
 # every mode. Setup repair alone is taken back where it costs hold slack,
-# which the fast corner has little of.
+# which the fast corner has little of. This is the last setup repair, so
+# it keeps the slack that it gains above its margin, which covers the
+# drift to the extracted wires.
 global_route -start_incremental
 repair_design
 load_built_modes [mode_names]
 estimate_parasitics -global_routing
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+set_opt_config -spend_slack 0
+repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/congestion_repaired.rpt
 

@@ -162,6 +162,7 @@ module peq_history
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_ram
     peq_history_ram u_ram (
       .clk     (clk),
+      .scan_en (scan_en),
       .ce_in   (ram_ce[macro]),
       .we_in   (ram_we),
       .addr_in (ram_addr),

@@ -2,6 +2,7 @@
 
 module peq_history_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce_in,
   input  logic         we_in,
   input  logic [7:0]   addr_in,
@@ -9,8 +10,21 @@ module peq_history_ram (
   output logic [127:0] rd_out
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in the cycles that access it. Its clock pin draws
+  // the same power on every edge, ce_in or not, and ce_in comes from a
+  // register, so the gate's enable is settled a cycle ahead. rd_out then
+  // holds between accesses, which no reader relies on.
+  peq_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce_in),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

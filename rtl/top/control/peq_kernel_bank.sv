@@ -169,6 +169,7 @@ module peq_kernel_bank
 
   peq_kernel_ram u_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),
