@@ -20,10 +20,24 @@ SLICE_TAP_DISTANCE = 25
 SLICE_SIGNAL_LAYERS = M2-M7
 SLICE_CLOCK_LAYERS = M4-M7
 
+# Orientations of the history SRAMs H0 to H3, all with their pins west
+SLICE_HISTORY_ORIENTS = R0 R0 R0 R0
+
 # Placement
 # The top's rows are about a quarter full. A target density of 0.6 keeps
 # each unit's logic together near the macro pins that it serves.
 SLICE_PLACE_DENSITY = 0.6
+
+# The timing-driven placer weights nets by slack but keeps none of the
+# buffers and sizes of its own repair passes, which the repair behind the
+# clock tree would redo with the real clocks (0 keeps none)
+SLICE_PLACE_KEEP_REPAIR = 0
+
+# Slack beyond the repair targets is given back for area and power (1)
+SLICE_SPEND_SLACK = 1
+
+# Setup is repaired behind the clock tree, not right after placement (0)
+SLICE_PLACE_SETUP_REPAIR = 0
 
 # Scan
 # Chains 16 to 23 run through the top's own flops. core_clk is listed last,
@@ -34,6 +48,17 @@ SLICE_SCAN_CHAINS = 8
 SLICE_SCAN_DOMAINS = axi_clk core_clk
 SLICE_SCAN_BAND = 2.16
 SLICE_SYNC_FIRST_STAGE = *stage1*
+
+# Spare cells for metal-only changes, in clusters over the top's rows. A
+# cluster can build a few gates of logic and a register: 13 gates, three
+# scan flops (the flow's scan twin) and two ties, 252 cells and 34.7 um2 in
+# all, about 1 % of the top's cells.
+SLICE_SPARE_CLUSTERS = 14
+SLICE_SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R \
+  OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
+  SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+SLICE_SPARE_TIE = TIELOx1_ASAP7_75t_R
 
 # Reports
 SLICE_WORST_PATHS = 20
@@ -49,11 +74,13 @@ SLICE_ENV = TOP=peq_slice THREADS=$(SLICE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) 
   SDC_FILES=$(SLICE_SDC) SITE=$(SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(SLICE_TAP_DISTANCE) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" PORT_BUFFER=$(PORT_BUFFER) LOCKUP_LATCH=$(LOCKUP_LATCH) \
   LOCKUP_LATCH_HIGH=$(LOCKUP_LATCH_HIGH) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) \
-  CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) PLACE_DENSITY=$(SLICE_PLACE_DENSITY) \
+  CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) PLACE_DENSITY=$(SLICE_PLACE_DENSITY) PLACE_KEEP_REPAIR=$(SLICE_PLACE_KEEP_REPAIR) \
+  SPEND_SLACK=$(SLICE_SPEND_SLACK) PLACE_SETUP_REPAIR=$(SLICE_PLACE_SETUP_REPAIR) \
   SCAN_FIRST_PORT=$(SLICE_SCAN_FIRST_PORT) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
   SCAN_DOMAINS="$(SLICE_SCAN_DOMAINS)" SCAN_BAND=$(SLICE_SCAN_BAND) \
   SYNC_FIRST_STAGE="$(SLICE_SYNC_FIRST_STAGE)" WORST_PATHS=$(SLICE_WORST_PATHS) \
-  ASYNC_NAMES="$(SLICE_ASYNC_NAMES)" \
+  ASYNC_NAMES="$(SLICE_ASYNC_NAMES)" HISTORY_ORIENTS="$(SLICE_HISTORY_ORIENTS)" SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
+  SPARE_CELLS="$(SLICE_SPARE_CELLS)" SPARE_TIE=$(SLICE_SPARE_TIE) \
   FLOW_DIR=$(FLOW_DIR) LEVEL=peq_slice LEVEL_DIR=$(abspath $(SLICE_DIR)) \
   SYNTH_NETLIST=$(abspath $(SLICE_NETLIST)) TRACKS_FILE=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SLICE_SETTINGS = "$(PNR_VERSION)" $(SLICE_ENV)
@@ -82,7 +109,7 @@ $(SLICE_KEYS)/place.key: $(SLICE_DIR)/floorplan.odb FORCE
 $(SLICE_DIR)/placed.odb: $(SLICE_KEYS)/place.key
 	@echo "== placement of peq_slice"
 	@$(SLICE_PNR) $(FLOW_DIR)/peq_slice/place.tcl > place.log 2>&1 || { tail -20 place.log; exit 1; }
-	@grep -E '^(place|scan):' $(SLICE_DIR)/place.log
+	@grep -E '^(place|scan|spares):' $(SLICE_DIR)/place.log
 
 # Placed timing at the slow corner
 $(SLICE_KEYS)/timing.key: $(SLICE_DIR)/placed.odb FORCE

@@ -18,6 +18,7 @@ PLAIN_FLOP = re.compile(r"^DFF([HL])QN(x\d+)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(\s*$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+SPARE_NAME = re.compile(r"^spare_")
 
 # Inserted cells by name, tried in this order
 NAME_CLASSES = [
@@ -47,6 +48,7 @@ CLASS_ORDER = [
     "DRV repair",
     "port buffers",
     "other",
+    "spare cells",
     "fill and decap (not counted as cells)",
 ]
 INSERTED_CLASSES = CLASS_ORDER[CLASS_ORDER.index("clock tree"):CLASS_ORDER.index("other") + 1]
@@ -263,6 +265,8 @@ def classify(layout, synthesized, macro_classes):
             classes[name] = "taps"
         elif macro_classes[master].startswith("BLOCK"):
             classes[name] = "macros"
+        elif SPARE_NAME.match(name):
+            classes[name] = "spare cells"
         elif name in synthesized:
             classes[name] = synthesis_class(synthesized[name], master)
         else:
@@ -391,17 +395,24 @@ def nearest_modules(layout, classes, start):
     found = collections.Counter()
     seen = {start}
     pending = [start]
+    spares = 0
     while pending:
         instance = pending.pop()
         for net in layout.pins[instance].values():
             for other, _ in layout.nets[net]:
                 if other in seen:
                     continue
+                if classes.get(other) == "spare cells":
+                    spares += 1
+                    continue
                 seen.add(other)
                 if is_inserted(classes, other):
                     pending.append(other)
                 else:
                     found[load_module(layout, classes, other)] += 1
+    # A repair cell on a scan link between two spare flops serves them alone
+    if not found and spares:
+        found["(spare cells)"] += 1
     return found
 
 
@@ -465,7 +476,7 @@ def main():
     counts = collections.Counter(classes.values())
     patterns = collections.Counter()
     for name, label in classes.items():
-        if label in INSERTED_CLASSES or label == "taps":
+        if label in INSERTED_CLASSES or label in ("taps", "spare cells"):
             patterns[(label, name_pattern(name))] += 1
     total = sum(counts[label] for label in CLASS_ORDER)
     if total != len(components):
@@ -474,12 +485,14 @@ def main():
 
     synthesized_cells = [name for name, master in synthesized.items() if macro_classes.get(master) != "BLOCK"]
     missing = [name for name in synthesized_cells if name not in components]
-    cells = len(components) - counts["fill and decap (not counted as cells)"] - counts["taps"] - counts["macros"]
+    cells = len(components) - counts["fill and decap (not counted as cells)"] - counts["taps"] - counts["macros"] \
+        - counts["spare cells"]
     out = sys.stdout
     print(f"Cell classes of {args.def_file}", file=out)
     print(f"synthesized netlist: {len(synthesized_cells)} cells and {len(synthesized) - len(synthesized_cells)} "
           f"macros, {len(missing)} of its cells are not in the layout", file=out)
-    print(f"layout: {len(components)} components, {cells} cells besides taps, macros and fill", file=out)
+    print(f"layout: {len(components)} components, {cells} cells besides taps, macros, spare cells and fill, "
+          f"{counts['spare cells']} spare cells", file=out)
 
     rows = []
     csv_rows = []
@@ -495,7 +508,7 @@ def main():
                                                                              -item[1], item[0][1])):
         rows.append([label, pattern, count])
         csv_rows.append(["name", label, pattern, count])
-    print_table("Inserted cells and taps by name", ["class", "name", "cells"], rows, out)
+    print_table("Inserted cells, spare cells and taps by name", ["class", "name", "cells"], rows, out)
 
     rows = []
     for label in sorted(load_pins, key=lambda label: (-by_load[label], -load_pins[label], label)):

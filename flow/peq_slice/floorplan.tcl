@@ -107,12 +107,12 @@ puts [format "floorplan: channels between partitions %.3f um, logic column %.3f 
 
 # Place the history SRAMs
 # H0 and H1 take the north ends of the two history columns, H2 and H3 the
-# south ends, and H1 and H3 are flush with the east core edge. All face
-# their pins west, towards the logic.
+# south ends, and H1 and H3 are flush with the east core edge. Their pins
+# face the orientations' sides, west in R0 and east in MY.
 set north_y [expr {$core_y1 - $history_h}]
 foreach sram $history x [list $history_x0 $history_x1 $history_x0 $history_x1] \
-    y [list $north_y $north_y $core_y0 $core_y0] {
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0 -exact
+    y [list $north_y $north_y $core_y0 $core_y0] orient $::env(HISTORY_ORIENTS) {
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
 }
 
 # Place the kernel bank

@@ -10,6 +10,10 @@ set_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Let placement and repair give slack beyond their targets back for area
+# and power. The setting is stored in the database for the later stages.
+set_opt_config -spend_slack $::env(SPEND_SLACK)
+
 # Report how full the top's rows are
 proc report_row_use {stage} {
   set row_area 0.0
@@ -42,9 +46,15 @@ report_row_use floorplan
 set_dont_touch [get_nets [[[$block findBTerm scan_clk] getNet] getName]]
 
 # Place globally, driven by timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR)
 report_row_use "global placement"
 write_db $level_dir/global_place.odb
+
+# Place the spare cells, whose flops then join the chains
+if {$::env(SPARE_CLUSTERS) > 0} {
+  source $::env(FLOW_DIR)/peq_slice/spares.tcl
+}
 
 # Stitch the top's own scan chains by location
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
@@ -102,7 +112,9 @@ repair_design
 # Repair setup on the scan nets
 # The chains are stitched after the timing-driven placement, so their long
 # nets to the south-edge scan ports have only the buffers of the slew repair.
-repair_timing -setup
+if {$::env(PLACE_SETUP_REPAIR)} {
+  repair_timing -setup
+}
 
 # Legalize and check the placement
 detailed_placement

@@ -1,0 +1,29 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 10800 ) ;
+COMPONENTS 7 ;
+    - TAP_TAPCELL_ROW_0 TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 0 0 ) N ;
+    - u_core.inv INVx1_ASAP7_75t_R + PLACED ( 1080 0 ) N ;
+    - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 2160 0 ) N ;
+    - u_core.state$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 3240 0 ) N ;
+    - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 9720 0 ) N ;
+    - spare_0_tielo_0 TIELOx1_ASAP7_75t_R + FIXED ( 5400 0 ) N ;
+    - spare_0_nand2_0 NAND2x1_ASAP7_75t_R + FIXED ( 6480 0 ) N ;
+END COMPONENTS
+PINS 3 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
+    - d + NET d + DIRECTION INPUT + USE SIGNAL ;
+    - q + NET q + DIRECTION OUTPUT + USE SIGNAL ;
+END PINS
+NETS 5 ;
+    - clk ( PIN clk ) ( u_core.state$_DFF_P_ CLK ) + USE CLOCK ;
+    - d ( PIN d ) ( u_core.inv A ) + USE SIGNAL ;
+    - u_core.n1 ( u_core.inv Y ) ( hold1 A ) + USE SIGNAL ;
+    - net1 ( hold1 Y ) ( u_core.state$_DFF_P_ D ) + USE SIGNAL
+      + ROUTED M2 ( 1500 200 ) ( 2500 * ) ;
+    - spare_0_tie_0 ( spare_0_tielo_0 L ) ( spare_0_nand2_0 A ) ( spare_0_nand2_0 B ) + USE SIGNAL ;
+END NETS
+END DESIGN
