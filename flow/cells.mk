@@ -67,3 +67,21 @@ $(SELF_TEST_DIR)/cell_classes.failed: scripts/cell_classes.py $(wildcard $(CELLS
 
 target-results: $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
 SELF_TESTS += $(SELF_TEST_DIR)/cell_classes.failed
+
+# Timing, DRV and hold buffers of the top against release 1.2's goal
+SLICE_BUFFER_GOAL = 4600
+
+$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py
+	@echo "== buffer goal of peq_slice"
+	@$(PYTHON) scripts/buffer_goal.py $(CELLS_DIR)/cells_peq_slice.csv --level peq_slice \
+	  --max $(SLICE_BUFFER_GOAL) > $(CELLS_DIR)/buffers.log 2>&1; status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
+	@touch $@
+
+target-results: $(CELLS_DIR)/buffers.passed
+
+# A table without its hold row must fail
+$(SELF_TEST_DIR)/buffer_goal.failed: scripts/buffer_goal.py tests/cases/buffer_goal/no_hold.csv
+	$(call expect_failure,buffer_goal,$(PYTHON) scripts/buffer_goal.py tests/cases/buffer_goal/no_hold.csv \
+	  --level peq_slice --max $(SLICE_BUFFER_GOAL),has no class hold buffers)
+
+SELF_TESTS += $(SELF_TEST_DIR)/buffer_goal.failed

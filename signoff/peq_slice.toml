@@ -4,13 +4,16 @@ design = "design.json"
 # axi_clk's rising edges fall on every second core_clk edge, and the two are timed together
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The layout's folder; -D top_dir=FOLDER judges a trial layout of the same
+# netlist
 [vars]
 lane_views = "build/peq_lane/views"
+top_dir = "build/peq_slice"
 
 [files]
 synth = "build/peq_slice/synth/peq_slice.v"
-def = "build/peq_slice/final.def"
-gds = "build/peq_slice/final.gds"
+def = "$top_dir/final.def"
+gds = "$top_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -72,3 +75,30 @@ reason = "the lockup latches join a chain across clock domains; they are transpa
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is accessed as a full word, so the byte-address bits are ignored, as the interface document states"
+
+# Release 1.2 goals of the new top base, against release 1.1's whole run
+# on de8987b (3,850.0 um2, 76.30 mW, func setup +30.3 ps at SS and hold
+# +7.6 ps at FF). Cell area counts the spare cells.
+[[goal]]
+figure = "cell_area_um2"
+max = 3450
+
+[[goal]]
+figure = "power_mw"
+max = 74.0
+
+# The top's own standard cells, about 2.3 mW under release 1.1's 17.61 mW.
+# The slice's figure alone would also fall with the SRAMs' clock gates, which
+# leave these cells as they are.
+[[goal]]
+figure = "top_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 15.3
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
