@@ -236,6 +236,7 @@ FORCE:
 -include flow/eco_views.mk
 -include flow/recovery.mk
 -include flow/spares.mk
+-include flow/lef_pins.mk
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each,
 # and the project's own checks on the top; every step runs even after one
@@ -243,8 +244,9 @@ FORCE:
 SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice signoff-full-slice targets
 
 # A release: the same steps with the whole runs under --release, where
-# nothing may stay open, then the hand-off written and read back
-RELEASE_STEPS = $(SIGNOFF_STEPS) handoff handoff-check
+# nothing may stay open, then the hand-off written and read back, and its
+# abstract's outline and pins compared with release 1.1's
+RELEASE_STEPS = $(SIGNOFF_STEPS) handoff handoff-check lef-pins
 
 .PHONY: signoff release
 signoff release:

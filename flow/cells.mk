@@ -71,10 +71,10 @@ SELF_TESTS += $(SELF_TEST_DIR)/cell_classes.failed
 # Timing, DRV and hold buffers of the top against release 1.2's goal
 SLICE_BUFFER_GOAL = 4600
 
-$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py
+$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py $(wildcard signoff/pending)
 	@echo "== buffer goal of peq_slice"
 	@$(PYTHON) scripts/buffer_goal.py $(CELLS_DIR)/cells_peq_slice.csv --level peq_slice \
-	  --max $(SLICE_BUFFER_GOAL) > $(CELLS_DIR)/buffers.log 2>&1; status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
+	  --max $(SLICE_BUFFER_GOAL) $(if $(wildcard signoff/pending),--pending signoff/pending) > $(CELLS_DIR)/buffers.log 2>&1; status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
 	@touch $@
 
 target-results: $(CELLS_DIR)/buffers.passed

@@ -13,7 +13,17 @@ def main():
     parser.add_argument("cells", help="CSV of make cell-classes")
     parser.add_argument("--level", required=True)
     parser.add_argument("--max", type=int, required=True, help="most buffers that the goal allows")
+    parser.add_argument("--pending", help="pending list, whose row KEY leaves a miss open")
+    parser.add_argument("--key", default="buffers_peq_slice", help="key of this goal's pending row")
     args = parser.parse_args()
+
+    # Read the pending row of this goal, if any
+    listed = False
+    if args.pending:
+        with open(args.pending) as stream:
+            for line in stream:
+                if line.split() and line.split()[0] == args.key:
+                    listed = True
 
     # Read the class rows
     counts = {}
@@ -34,9 +44,18 @@ def main():
         sys.exit(f"buffers: {args.cells} has no class {', '.join(missing)}")
     total = sum(counts[name] for name in COUNTED)
     parts = ", ".join(f"{counts[name]} {name}" for name in COUNTED)
-    verdict = "met" if total <= args.max else "missed"
+    met = total <= args.max
+    verdict = "met" if met else "missed"
     print(f"buffers: {args.level} {total} timing, DRV and hold buffers ({parts}), goal at most {args.max}: {verdict}")
-    return 0 if total <= args.max else 1
+
+    # A listed miss stays open, and a listed goal that is met must lose its row
+    if listed and met:
+        print(f"buffers: the goal is met, so remove the row {args.key} from {args.pending}")
+        return 1
+    if listed:
+        print(f"buffers: OPEN, listed as {args.key} in {args.pending}")
+        return 0
+    return 0 if met else 1
 
 
 if __name__ == "__main__":

@@ -82,9 +82,19 @@ set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $logic_x
 set_io_pin_constraint -pin_names $north -group -order
 
 # Put the output stream and FEC trigger on the east edge, in the middle band
+# They keep the places of the released tops, every second M4 track up from
+# 100.62 um, which the pin placer would otherwise move with the netlist.
 set east [ports fec_trigger out_valid out_data*]
-set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $band_y0 $band_y1]
-set_io_pin_constraint -pin_names $east -group -order
+set east_first 100.62
+set east_pitch 0.096
+set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+if {$east_first < $band_y0 || $east_first + [llength $east] * $east_pitch > $band_y1} {
+  error "pins: the east pins do not fit between $band_y0 and $band_y1 um"
+}
+foreach port $east {
+  place_pin -pin_name $port -layer M4 -location [list $die_x $east_first] -force_to_die_boundary
+  set east_first [expr {$east_first + $east_pitch}]
+}
 
 # Put scan on the south edge, under the logic column
 set south [ports scan_clk test_mode scan_en scan_in* scan_out*]
