@@ -58,6 +58,12 @@ if {$::env(SPARE_CLUSTERS) > 0} {
 
 # Stitch the top's own scan chains by location
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# End each chain on a spare flop. Its D is tied, so scan_out is known one
+# cycle after the clock starts, whatever the flops before it hold.
+if {$::env(SPARE_CLUSTERS) > 0} {
+  source $::env(FLOW_DIR)/peq_slice/chain_ends.tcl
+}
 write_db $level_dir/scan_stitch.odb
 
 # Follow a pin's net through buffers and return the ports on the way
