@@ -199,3 +199,135 @@ the failing case that each could bring.
      - Every chain now starts and ends on core_clk flops, with a lockup latch
        at each change of clock.
      - the scan shift check, sign-off check constrained
+
+Release 1.2
+-----------
+
+Release 1.2 implements the top again from RTL as a new base (see
+``runs/recovery.rst``). Its plan was reviewed before the work started, and
+the changes that came from the causes measured on release 1.1 were then
+reviewed by two reviewers who had no part in them, one on function and one
+on physical design, timing and power. They had the requirements, the plan,
+the causes and the list of changes, and worked concrete cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-11
+     - serious
+     - The RTL patch folded into ``rtl/`` while the testbench stayed a patch
+       on a copy: the copy step would apply the RTL patch twice and fail, and
+       the bench patch also edits the model.
+     - Both patches are folded into ``rtl/``, ``tb/`` and ``model/``, and
+       ``eco/`` holds none. Release 1.1 rebuilds from its release commit.
+     - sign-off lock, design and bench on the tree (CI)
+   * - DR-12
+     - serious
+     - Spare scan flops with every pin tied are off every chain and
+       unclocked, which the scan check and sign-off's constraint check fail.
+     - Spare flops have D tied low, a clock from the core_clk tree, scan_en
+       from its tree and a place on a chain. Gates have tied inputs.
+     - placed and routed trial through sign-off's structure, equiv and rtl;
+       the scan shift check on every chain
+   * - DR-13
+     - serious
+     - A goal missed after three attempts cannot end ``make release``, which
+       allows nothing open.
+     - A release needs SIGNOFF PASS under ``--release``. Otherwise 1.2 is a
+       candidate (``make signoff``) and 1.1 stays the signed-off release.
+     - the release or candidate run in ``runs/recovery.rst``
+   * - DR-14
+     - serious
+     - A slice power goal of 72.5 mW asked the top's own cells for 11 %,
+       more than removing buffers can give.
+     - Goal 74.0 mW. See CR-4 for what the SRAMs' clock gates do to it.
+     - sign-off goal power_mw
+   * - DR-15
+     - serious
+     - An area goal of 3,300 um2 did not follow from the buffer goal.
+     - Goal 3,450 um2, with the spare cells' 35 um2 counted. A register stage
+       is taken only where it removes more than it adds.
+     - sign-off goal cell_area_um2
+   * - CR-1
+     - serious
+     - Stitching the chains again after the tree, with the order read from
+       the placement's record: a second run of the clock tree stage on the
+       same placement reads the record that the first run rewrote, while the
+       database still holds the placement's order, so the new order can
+       leave a net with two scan loads or a record that differs from the
+       netlist.
+     - The script traces each chain's order from the netlist and takes only
+       the set of flops from the record.
+     - the scan shift check and its record comparison, which fail on a
+       record with two flops swapped
+   * - CR-2
+     - minor
+     - With one level of advance, the SRAM's clock gate and its buffer put
+       the SRAM level with the flops, so the hold of its write data gets
+       worse.
+     - The gate is fed two levels above its leaf.
+     - clock report of the layout (SRAM clock pins against the flops)
+   * - CR-3
+     - serious
+     - The clock gate as synthesized (ICGx2, RVT) drives the SRAM's clock pin
+       in about 105 ps at SS, so the SRAMs come up to 59 ps after the latest
+       flop, their write data misses hold by up to 16 ps, and the clock slew
+       at their pins is about 145 ps.
+     - The flow swaps each SRAM's gate to ICGx4 in LVT and places it beside
+       the pin, fed two levels above its leaf.
+     - clock report (SRAM clock pins ahead of the flops); sign-off's clocks
+       and slack checks
+   * - CR-4
+     - serious
+     - Each SRAM's view draws 3.03 mW on its clock pin on every edge. With the
+       clock gates the slice falls to about 64 mW, so the 74.0 mW goal no
+       longer says anything about the top's own cells.
+     - A second goal holds the top's own standard cells (clock, sequential
+       and combinational power) to 15.3 mW, release 1.1's 17.61 mW less
+       2.3 mW.
+     - sign-off goal top_cell_power_mw
+   * - CR-5
+     - serious
+     - The listed changes cannot reach 4,600 repair and hold buffers: the
+       groups that they touch hold at most 1,768 of release 1.1's 9,657, and
+       the large groups (layer two, history SRAM pins, partial sums,
+       combiner) stay.
+     - Three attempts aimed at those groups were made and measured. The
+       goal stays open with its best figure.
+     - make targets (buffer goal); ``runs/recovery.rst``
+   * - CR-6
+     - serious
+     - Keeping none of the placer's repair buffers was tried in release 1.0
+       and cost 744 cells after the repair on global routes; judged at
+       placement, the change looks better than it is.
+     - Each change is judged on the routed layout's cell classes. With the
+       slack given back for area, the change saves 1,091 cells there.
+     - cell classes of the trial layouts in ``runs/recovery.rst``
+   * - CR-7
+     - minor
+     - With slack given back for area in every repair, the repair on global
+       routes can leave 10 ps or less, and the drift to extracted wires then
+       misses the +10 ps goal.
+     - The repair on global routes keeps all the slack it gains, with a
+       margin of 20 ps.
+     - sign-off goal setup_slack_func_SS_ns
+   * - CR-8
+     - minor
+     - The spare flops add about 0.1 mW of clock power, which the power
+       derivation did not count.
+     - Counted in the top's own power, which the second power goal judges.
+     - sign-off goal top_cell_power_mw
+   * - CR-9
+     - no fault
+     - Held SRAM outputs between accesses, the CLIP fold, the spare flops in
+       the four-state check and the latency monitor's names; port budgets,
+       insertion delay, IR drop and the SRAMs' write-side setup.
+     - None.
+     - testbench runs freeze, axi, switch and resets; the four-state check;
+       the latency check; make targets

@@ -353,11 +353,14 @@ core_clk pin, and its fwd_clk mux selects that pin in test mode, so the
 partition has no scan_clk port. Scan is full scan with SDFH and SDFL flops.
 Chains are kept within one functional clock's flops where possible, and
 lockup latches join them where they are not. There are 24 chains, four
-through each partition (538 or 539 flops each) and eight through the top (466
-or 467 flops each), with two lockup latches in each partition and two in the
-top. At both levels core_clk is the last scan domain in the stitching order,
-so every chain starts and ends on a core_clk flop and the scan ports are timed
-against one clock. Capture runs on scan_clk with scan_en 0 and is not a timed
+through each partition (538 or 539 flops each) and eight through the top (474
+flops each, the 42 spare flops among them), with two lockup latches in each
+partition and two in the top. At both levels core_clk is the last scan domain
+in the stitching order, so every chain starts and ends on a core_clk flop and
+the scan ports are timed against one clock. The top's chains are stitched by
+place after placement and again after the clock tree, so that the flops of one
+leaf of the tree follow one another. A scan link between two leaves can miss
+hold where the second leaf is clocked later, and these links are kept few. Capture runs on scan_clk with scan_en 0 and is not a timed
 mode.
 
 core_rst_n and axi_rst_n are active low and can change at any time relative to
@@ -387,7 +390,14 @@ History 0..3 fakeram_256x128  256 x 128     16.72 x 84.0       ring of 1,020 row
 
 The macros are single-port, have no write mask and only a typical timing view.
 AXI writes to the bank therefore go through the 256-bit staging row, and every
-figure that rests on the macros' timing is an estimate. Their pins are on the
+figure that rests on the macros' timing is an estimate. Each wrapper clocks its
+macro through a clock gate of its own, enabled by the macro's ce_in, which is
+a register in both users, so a macro sees a clock edge only in the cycles that
+access it. The macros' views draw their clock pin's power on every edge, ce_in
+or not (3.03 mW a macro at 1.125 GHz). While the history ring records, only
+the one macro that is written is clocked in a cycle, and the kernel bank only
+when it is loaded or read. Between accesses rd_out holds its last value, and
+no reader uses it except in the cycle after an access. Their pins are on the
 west edge on M4. They are placed R0 or MY and never rotated, and they need
 about 50 ps of hold margin on every input. For the IR analysis, each history
 macro draws 3 mW and the kernel bank 1 mW.
@@ -475,7 +485,12 @@ middle band. East of the column, two columns of history SRAMs (H0 and H1 north,
 H2 and H3 south) each have a 7.0 um pin channel in front of them and leave a
 middle band of 35.04 um, through which the layer-two datapath reaches the
 output ports on the east edge. H1 and H3 sit flush with the east core edge.
-Every macro is R0 with its pins facing west.
+Every macro is R0 with its pins facing west. The east pins keep the places of
+the released tops, every second M4 track up from 100.62 um.
+
+The top also carries 252 spare cells (34.7 um2) in 14 clusters spread over
+its rows, for later changes in the metal layers alone. They are described
+in ``doc/spare_cells.rst``.
 
 The stock tap step leaves row segments shorter than 14 um untapped. These are
 the west strip, the pin channels and the strip beside the kernel bank, so a
@@ -636,8 +651,12 @@ The top's own 3,634 flops are balanced to the partitions' flops rather than to
 their pins, so that the registers of both levels see the clock at about the
 same time. The SRAMs are taken off the tree while it is built, because the
 tree builder would otherwise put them on one macro tree with the partitions
-and clock them well before the flops. Each SRAM is then hung on a leaf buffer
-of its own, placed beside its clock pin and fed from the nearest ungated leaf.
+and clock them well before the flops. Each SRAM's clock gate is then hung on
+a leaf buffer of its own, placed beside the SRAM's clock pin and fed two tree
+levels above the nearest ungated leaf, so the SRAM is clocked ahead of the
+flops around it, which the 50 ps of hold on its write data needs. The gate is
+the tree's faster cell (ICGx4, LVT), since its delay adds to the SRAM's
+clock.
 
 At the top, each lane's data, frame and fwd_clk pass the same port buffer cell,
 placed level with its pin in the west strip, straight to the partition pins.

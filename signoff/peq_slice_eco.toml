@@ -74,21 +74,18 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is accessed as a full word, so the byte-address bits are ignored, as the interface document states"
 
-# What the ECO leaves as released
+# What an ECO on the top's base leaves as it was. A change in the metal
+# layers alone rewires spare cells and adds, moves and removes none, so every
+# cell, place and base layer stays; logic and netlist are left out because
+# the change is functional. The change names its spare cells under except.
 [frozen]
 start = "build/peq_slice/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-# The new flops join leaves of the released core_clk tree as sinks
-except = ["u_regfile.clip*", "u_regfile.target_q[9]*", "u_datapath.u_layer_two.level_clip*",
-          "u_datapath.u_output.level_clip_s9*", "u_datapath.u_output.level_clip_s10*"]
-reason = "the ECO adds cells in free sites and changes the function, so logic, netlist and base layers change; every released cell stays in place, and the tree gains the new flops as sinks and nothing else"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "a metal-only change on the base: the spare cells take the new logic, and no cell is added, moved or removed"
 
-# The ECO's plan: 1,010 cells of the edit (21 flops, 935 gates of their
-# cones, 50 gates that answer CLIP and 4 scan link buffers) and up to 400
-# repair buffers, so at most twice 1,410 added; nothing released moves or goes
 [[goal]]
 figure = "cells_added"
-max = 2820
+max = 0
 
 [[goal]]
 figure = "cells_moved"
