@@ -34,8 +34,10 @@ estimate_parasitics -global_routing
 set_opt_config -spend_slack 0
 repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
-# Win back the setup that the hold repair took, keeping the hold margin
+# Win back the setup that the hold repair took, give the slack above the
+# margin back for area and power, and keep the hold margin
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/congestion_repaired.rpt
