@@ -284,3 +284,87 @@ the partial sums and the combiner (3.88 mW with their nets), or from the
 clock tree (2.55 mW), the registers (6.93 mW), the logic (2.94 mW) and the
 synthesis buffers (0.59 mW). The quiet nets' 1,545 buffers count toward the
 buffer and area goals only.
+
+Changes and trials
+------------------
+
+Every change was tried on a layout of its own, built through routing from
+the same synthesized netlist, and judged on the routed layout's cell
+classes (``make cell-classes``), its area and the setup that the repair on
+global routes left, since a change judged at placement can look better
+than it is (design review, CR-6). The trials before the SRAMs' clock gates
+were built from the 1.1 RTL, the later ones from the RTL with the gates.
+Two layouts of one netlist that differ in a small setting differ by up to
+about 80 um2 and 1,000 buffers, so only larger differences count.
+
+===== ========================================================= ====== ========== ============= ===== ===== ========================
+Trial Change                                                    Cells  Area (um2) Timing repair DRV   Hold  Setup, global route (ps)
+===== ========================================================= ====== ========== ============= ===== ===== ========================
+base0 release 1.1's function, the flow of release 1.0           28,012 3,868.0    6,400         1,308 2,317 +30.2
+x_a   the timing-driven placer keeps none of its repairs        27,347 3,812.0    3,883         3,792 1,698 +43.1
+x_b   x_a, and slack beyond the targets goes to area            26,628 3,745.9    4,180         3,217 1,391 +22.9
+x_c   the placer keeps its repairs, slack goes to area          27,592 3,816.2    6,344         1,198 2,156 +22.7
+x_d   x_b without setup repair right after placement            26,921 3,766.6    4,201         3,584 1,200 +23.1
+x_e   x_d, SRAMs fed two tree levels above their leaf           26,761 3,747.0    4,174         3,490 1,031 +19.3
+x_f   x_e, setup repair behind the tree by sizing alone         27,633 3,847.6    2,081         6,486 1,111 +23.6
+y_a   x_e with the SRAMs' clock gates (ICGx2, RVT)              27,766 3,833.3    4,445         3,630 2,094 +23.2
+y_c   y_a, the gates swapped to ICGx4 in LVT                    26,957 3,768.0    70            7,285 1,812 +11.6
+y_e   y_c, the combiner adds lanes 0 and 1 and 2 and 3 first    26,937 3,775.9    4,118         3,270 1,844 +46.3
+y_d   y_e, with H0 and H2 mirrored to face H1 and H3            27,147 3,791.2    4,113         3,186 2,174 +35.0
+base1 y_c, chains stitched leaf by leaf, 252 spare cells        26,687 3,758.4    4,181         3,206 1,212 +39.1
+r1    base1 with the east pins at the released places           27,557 3,828.9    65            7,351 2,023 +27.5
+r2    r1, chain ends, setup won back, slack above 40 ps to area 26,721 3,781.2    265           6,482 1,956 +21.0
+r3    r2 without the recovery, flight registers a level early   27,732 3,839.1    4,253         3,748 1,611 +61.8
+===== ========================================================= ====== ========== ============= ===== ===== ========================
+
+The buffers move between the classes from one trial to the next: where
+the setup repair behind the tree sizes alone (y_c, r1, r2), the repair
+on global routes buffers the same long nets for slew instead, and the sum
+of the three classes stays between 8,599 and 10,169. The buffers that
+matter are those of the long nets, and those come from the floorplan.
+
+**The placer's repairs.** The timing-driven placer kept 6,095 buffers of
+its own repair passes (480 um2), which the repair behind the clock tree
+redid with the real clocks. Keeping none of them, giving slack beyond the
+targets back for area and power, and repairing setup only behind the tree
+(x_d) saved 1,091 cells and 101 um2 on the routed layout, against base0.
+
+**The SRAMs' clock.** Each SRAM's view draws 3.03 mW on its clock pin on
+every edge, ce_in or not, so a clock gate in each SRAM wrapper, enabled by
+the registered ce_in, clocks a macro only in the cycles that access it. On
+trial y_a, sign-off's power fell from 76.30 to 63.38 mW, and the five SRAMs
+drew 3.77 mW from their views instead of 15.13 mW. The gate as synthesized
+(ICGx2, RVT) clocked the SRAMs up to 59 ps after the latest flop (design
+review, CR-3), and the hold buffers on the SRAMs' write data grew from 457
+to 995. In the tree's faster cell and fed two levels above the leaf (y_c),
+the SRAMs are clocked ahead of the flops again.
+
+**Three attempts at the buffer and area goals.** Each was aimed at the
+groups of the causes and measured on the routed layout:
+
+1. The placer's repairs and the slack beyond the targets (x_d, x_e):
+   8,695 buffers and 3,747.0 um2 at best, against 10,025 and 3,868.0.
+2. Setup repair behind the tree by sizing alone (x_f), so that the timing
+   repair's 4,200 buffers would go: the repair on global routes buffered
+   the same nets for slew, 9,678 buffers and 3,847.6 um2.
+3. The partial sums and the history SRAMs' buses, the two largest groups
+   of long nets: the combiner adds the neighbouring lanes first, so that
+   only two sums cross the column (y_e), and H0 and H2 are mirrored, so
+   that all four history SRAMs' pins face one channel (y_d). The partial
+   sums' buffers and the history SRAMs' buffers moved by less than the
+   difference between two layouts of one netlist (9,232 and 9,473 buffers,
+   3,775.9 and 3,791.2 um2), so neither change was kept.
+
+The goals stay open with the best figures of the final layout. What limits
+them is the length of the nets between the partitions, the combiner, the
+history SRAMs and the east ports, which the fixed outline, SRAM places and
+pins set, and the layer-two datapath's logic, whose 2,555 buffers in
+release 1.1 sit on short nets of high fanout.
+
+**Kept for the new base.** The placement settings of x_d, the SRAMs' clock
+gates as in y_c, the chains stitched leaf by leaf and the spare cells
+(base1), the east pins at the places of the released tops, the chains'
+ends on spare flops, and, on global routes, a setup repair after the hold
+repair and the slack above 40 ps given back for area and power (r2). The
+early flight registers of r3 gave setup but cost cells, and the skew over
+all levels rose to about 84 ps, so they were not kept.
