@@ -118,7 +118,7 @@ route-slice: $(SLICE_DIR)/routed.odb
 final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 gds-slice: $(SLICE_DIR)/final.gds
 report-slice: $(SLICE_DIR)/report.txt
-backend-slice: final-slice report-slice views-slice
+backend-slice: final-slice report-slice views-slice spare-picture
 
 # Port buffers, clock trees, the scan enable tree and timing repair
 $(SLICE_KEYS)/cts.key: $(SLICE_DIR)/placed.odb FORCE

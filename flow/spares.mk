@@ -50,3 +50,14 @@ $(SELF_TEST_DIR)/spare_list.failed: scripts/spare_list.py scripts/cell_classes.p
 	@touch $@
 
 SELF_TESTS += $(SELF_TEST_DIR)/spare_list.failed
+
+# Picture of the routed top with its spare cells marked
+.PHONY: spare-picture
+spare-picture: $(SLICE_DIR)/final_spares.png
+
+$(SLICE_DIR)/final_spares.png: $(SLICE_DIR)/final.def $(SLICE_DIR)/spare_cells.txt flow/peq_slice/backend/eco_picture.py
+	@echo "== picture of peq_slice with its spare cells"
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/peq_slice/backend/eco_picture.py --def $(SLICE_DIR)/final.def \
+	  --lef $(SLICE_LEFS) --added $(SLICE_DIR)/spare_cells.txt --out $@
+
+$(SLICE_DIR)/spare_cells.txt: $(SLICE_DIR)/placed.odb

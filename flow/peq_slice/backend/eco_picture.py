@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the ECO's layout, with the cells that it added marked"""
+"""Picture of a top layout, with the cells of a list marked (an ECO's added cells, or the spare cells)"""
 
 import argparse
 import re
