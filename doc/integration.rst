@@ -20,6 +20,28 @@ whole runs of the partition and of the ECO's top (peq_slice_eco) under
 layout, was written and read back in the same run (record Release 1.1: the
 CLIP register as an ECO).
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base of the top for the next tape-out. It has the
+function of release 1.1, the same outline, pins, pin order and port
+budgets, and the lane partition of release 1.0, so you place it as you
+placed release 1.1. ``make lef-pins`` compares the hand-off abstract's
+outline and every pin shape with release 1.1's and finds them equal. What
+changes for you:
+
+- The timing views, netlists, parasitics and GDS are those of a new layout
+  of the top, so every figure of the top's timing changes. You take them
+  from the hand-off of the release 1.2 run, never mixed with release 1.1's.
+- The slice draws less power at the testbench's workload, mainly because
+  each SRAM is now clocked only in the cycles that access it. The SRAMs'
+  figures for the IR analysis (3 mW per history SRAM, 1 mW for the kernel
+  bank) are unchanged.
+- The top carries 252 spare cells in 14 clusters (``doc/spare_cells.rst``,
+  with their list in ``doc/spare_cells.csv``) for later changes in the metal
+  layers alone. Each of the top's eight chains now ends on a spare flop,
+  and they hold 472 to 476 flops each (see Scan).
+
 Release 1.1
 -----------
 
@@ -361,7 +383,8 @@ shift      1         1       scan_clk at every clock root
 
 The block has full scan in 24 chains. Chains 4N to 4N+3 run through lane
 partition N, with 538 or 539 flops each, and chains 16 to 23 through the top,
-with 466 or 467 flops each. Every chain starts and ends on a core_clk flop.
+with 472 to 476 flops each. Every chain starts and ends on a core_clk flop,
+and each of the top's chains ends on a spare flop.
 To shift, set test_mode and scan_en to 1, run scan_clk at up to 100 MHz, and
 drive scan_in and sample scan_out within the shift budgets above. The scan
 flops are SDFH and SDFL cells, which have only an inverted output, so a chain
