@@ -107,7 +107,9 @@ def main():
     patched_registers = {name for name, (master, _) in patched.items() if is_register(master)}
     released_registers = {name for name, (master, _) in released.items() if is_register(master)}
     new_registers = sorted(name for name in patched_registers if name not in released)
-    missing = sorted(name for name in released_registers if name not in patched and not name.startswith("scan_lockup"))
+    # Lockup latches and spare flops are the layout's own, never synthesized
+    missing = sorted(name for name in released_registers if name not in patched
+                     and not name.startswith(("scan_lockup", "spare_")))
     if missing:
         sys.exit(f"eco cones: {len(missing)} released registers are gone from the patched netlist, e.g. {missing[:3]}")
     if not new_registers:
