@@ -368,3 +368,42 @@ ends on spare flops, and, on global routes, a setup repair after the hold
 repair and the slack above 40 ps given back for area and power (r2). The
 early flight registers of r3 gave setup but cost cells, and the skew over
 all levels rose to about 84 ps, so they were not kept.
+
+A whole run on the working layout
+---------------------------------
+
+The first whole sign-off run of the new base ran on layout base1 in the
+working build (``make signoff-full-slice``), with ``make targets`` beside
+it. Of sign-off's checks, 27 passed, among them slack (setup +44.3 ps at SS,
+hold +6.3 ps at FF), clocks, electrical, structure, equiv, rtl, gatesim,
+crossings, drc, lvs, ir and power (63.42 mW). Three failed::
+
+   FAIL  levels       0 of 1 items passed
+           fail peq_lane: build/signoff_lane_full/report.json says OPEN, but changed since: rtl/top/...
+   FAIL  goals        5 of 7 items passed
+           fail cell_area_um2: 3758.4 (at most 3450)
+           fail top_cell_power_mw: 17.03 (at most 15.3)
+   FAIL  record       13 of 16 items passed
+
+The partition's report in the working build was older than the top's RTL,
+which a clean build renews. The record was renewed from the final layout
+(r2) with ``--record``. The two goals stay open, as above. Structure passed
+with the spare gates' constant outputs: sign-off's ``constant_output``
+class covers only the design's output ports, and a trial ``[[allow]]`` of
+``spare_*`` matched nothing, which fails the check itself, so the
+configuration lists none.
+
+``make targets`` passed but for the buffer goal and the four-state check
+of the top::
+
+   xcheck: peq_slice: 806 cycles, 6356 samples, 290 unknown
+   xcheck: scan_out unknown in 290 cycles, from cycle 16 to 305
+   XCHECK FAIL
+
+The new placement had put other flops at the chains' ends, and
+three of them hold data that no reset clears (u_history.read_data,
+ram_wd and pair_delay), so scan_out followed their unknown values until
+traffic reached them. Each of the top's chains now ends on a spare flop,
+whose D is tied low, so scan_out is known one cycle after the clock starts.
+On layout r2 the check gave ``806 cycles, 6356 samples, 0 unknown`` and
+XCHECK PASS, and the scan shift check passed on all 24 chains.

@@ -31,3 +31,11 @@ eco,peq_slice_eco,trial: padded ECO cells (quick sign-off: frozen 5 cells moved;
 eco,peq_slice_eco,trial: locked repair and splice buffers (targets: core_clk skew 96.5 ps at SS),work,31.3,0,7.6,0,0,
 eco,peq_slice_eco,make release from a clean clone (PASS under --release),de8987b,30.3,0,7.56,0,0,3850.0
 eco,peq_lane,make release from a clean clone (PASS under --release),de8987b,84.7,0,5.6,0,0,1902.7
+recovery,peq_slice,trial base0: release 1.1's function with the flow of release 1.0 (routed),work,30.2,0,,0,0,3868.0
+recovery,peq_slice,trial x_d: placer keeps no repairs; slack to area; no setup repair after placement (routed),work,23.1,0,,0,0,3766.6
+recovery,peq_slice,trial x_f: setup repair behind the tree by sizing alone (attempt 2; routed),work,23.6,0,,0,0,3847.6
+recovery,peq_slice,trial y_a: SRAM clock gates (power 63.38 mW; routed),work,23.2,0,,0,0,3833.3
+recovery,peq_slice,trial y_e: combiner adds neighbouring lanes first (attempt 3; routed),work,46.3,0,,0,0,3775.9
+recovery,peq_slice,trial y_d: y_e with H0 and H2 mirrored (attempt 3; routed),work,35.0,0,,0,0,3791.2
+recovery,peq_slice,base1: chains stitched leaf by leaf and spare cells (whole sign-off run: levels, goals and record fail; the four-state check fails on scan_out),work,44.3,0,6.3,0,0,3758.4
+recovery,peq_slice,r2: east pins at the released places; chain ends on spare flops; recovery on global routes (record run),56102b6,49.8,0,7.7,0,0,3781.2

@@ -137,13 +137,12 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and coverage of the partition, the released top and the ECO's top (on the patched sources), mutants of the partition and the ECO's top, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
+| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants of both levels, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
 | `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level |
-| `make backend-lane`, `make backend-slice` | clock trees, routing, GDS, reports and the timing views and abstract of each level |
-| `make released-top` | the rebuilt top of release 1.0 against its digests in `eco/released_top.sha256` (database, DEF, netlist and parasitics) |
-| `make eco` | release 1.1's ECO: the patches of `eco/` applied to a copy of the sources, the patched RTL synthesized, and the ECO stage on the routed top of release 1.0, into `build/peq_slice_eco` with a picture of the added cells |
+| `make backend-lane`, `make backend-slice` | clock trees, routing, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
+| `make eco` | an ECO on the routed top: the patches of `eco/` (none now) applied to a copy of the sources, the patched RTL synthesized, and the ECO stage on the top's final database, into `build/peq_slice_eco` with a picture of the added cells |
 | `make signoff-quick-eco`, `make signoff-full-eco` | the ECO's `[frozen]`, slack and electrical checks, and its whole sign-off run |
-| `make targets` | the project's own checks on the delivered top (the ECO's; `TOP_LAYOUT_DIR=build/peq_slice` for release 1.0) and the partition: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists |
+| `make targets` | the project's own checks on the top (`TOP_LAYOUT_DIR` names an ECO's layout instead) and the partition: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists, and the buffer goal |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
 | `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
@@ -151,8 +150,11 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 | `make trace-setup` | the worst core_clk setup path and the paths named in `TRACE_PAIRS`, launch and capture clocks expanded, flat at SS; `scripts/trace_table.py` sets two layouts side by side |
 | `make handoff` | every hand-off view of the delivered top and the partition into `build/handoff`, with a manifest |
 | `make handoff-check`, `make handoff-self-test` | the read-back of every view, and each read-back on a broken view |
-| `make signoff` | every level from a clean checkout to GDS, the partition's whole sign-off run, the released top against its digests, the ECO and its whole sign-off run, then `make targets` |
-| `make release` | the same steps with the whole runs under `--release`, where nothing may stay open, then `make handoff` and `make handoff-check`; run it from a clean clone beside the locked limits with an empty build folder |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each, then `make targets` |
+| `make release` | the same steps with the whole runs under `--release`, where nothing may stay open, then `make handoff`, `make handoff-check` and `make lef-pins`; run it from a clean clone beside the locked limits with an empty build folder |
+| `make lef-pins` | the hand-off abstract's outline and pin shapes against release 1.1's (`flow/peq_slice/pins_release_1_1.csv`) |
+| `make spare-list` | the list of spare cells of the routed top, `doc/spare_cells.csv` |
+| `make causes` | the top's power by group and its repair and hold buffers by net group, on a layout and its whole sign-off run (`runs/recovery.rst`) |
 
 Documents: `doc/specification.rst` (the specification, floorplan, budgets and
 verification plan), `doc/interface.rst` (ports, registers, readiness after
