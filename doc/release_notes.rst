@@ -1,6 +1,37 @@
 Springhare-PEQ release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base of the top for the next tape-out. It implements
+``peq_slice`` again from RTL with the function of release 1.1, the same
+outline, pins, pin order and port budgets, and the lane partition of release
+1.0. The CLIP register is now part of the sources under ``rtl/``, ``tb/`` and
+``model/``, so ``eco/`` holds no patch.
+
+What changed, and why, is recorded in Release 1.2: area and power recovery
+(``runs/recovery.rst``), which starts from the causes measured on release
+1.1:
+
+- Each SRAM is clocked through a clock gate of its own, enabled by its
+  registered ce_in, so a macro sees a clock edge only in the cycles that
+  access it. This is the one change of the RTL, and it takes the slice's
+  power at the testbench's workload from 76.30 to about 63 mW.
+- Placement keeps none of the timing-driven placer's own repair buffers,
+  setup is repaired behind the clock tree, slack beyond the repair targets
+  is given back for area and power, and the top's scan chains are stitched
+  again leaf by leaf after the tree.
+- 252 spare cells in 14 clusters allow later changes in the metal layers
+  alone. Each of the top's chains ends on a spare flop.
+
+Three goals of the release were missed after three attempts each: the
+standard-cell area (3,450 um2), the top's own standard-cell power (15.3
+mW) and the count of timing, DRV and hold buffers (4,600). They stand in
+``signoff/pending`` with their figures, so release 1.2 is a candidate and
+release 1.1 stays the signed-off release. The figures of the candidate's
+run are in the README and in the record.
+
 Release 1.1
 -----------
 
