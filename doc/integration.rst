@@ -221,7 +221,7 @@ VSS                inout  straps (32 shapes) M9                         supply
 ================== ====== ================== ===== ==================== =================================
 
 Written by ``scripts/handoff_pins.py`` from the layouts whose final DEF
-digests begin 88656e3724b6 (peq_slice) and 97267c6f0234 (peq_lane).
+digests begin e9ee00c49047 (peq_slice) and 97267c6f0234 (peq_lane).
 
 .. end of generated: pins
 
@@ -283,17 +283,17 @@ The figures of the final layouts are generated below. The lane skew report
 =========== ======================================================================== ======== ======== ========
 Clock       Figure (ps, from the block's pin)                                        SS       TT       FF
 =========== ======================================================================== ======== ======== ========
-core_clk    mean arrival at the top's registers, which the port budgets count from   336.4    249.3    199.9
-core_clk    insertion to the latest register of any level                            388.1    not run  229.8
-core_clk    skew over the registers of all levels                                    61.4     not run  36.5
-axi_clk     mean arrival at its registers                                            339.5    248.5    194.8
-fwd_clk0..3 insertion to the capture flops, worst lane                               135.2    not run  69.5
+core_clk    mean arrival at the top's registers, which the port budgets count from   333.4    247.2    198.6
+core_clk    insertion to the latest register of any level                            397.9    not run  236.8
+core_clk    skew over the registers of all levels                                    62.1     not run  37.7
+axi_clk     mean arrival at its registers                                            349.4    255.4    200.1
+fwd_clk0..3 insertion to the capture flops, worst lane                               135.1    not run  69.4
 fwd_clk0..3 lane data-to-clock spread over the 13 bits, worst lane                   1.0      not run  0.8
-scan_clk    mean arrival at the top's registers in shift                             437.6    327.3    264.8
+scan_clk    mean arrival at the top's registers in shift                             425.5    319.0    258.8
 core_clk    mean arrival at a partition's registers from its own pin                 171.6    126.9    101.7
 =========== ======================================================================== ======== ======== ========
 
-Measured on the layouts whose final DEF digests begin 88656e3724b6 (peq_slice)
+Measured on the layouts whose final DEF digests begin e9ee00c49047 (peq_slice)
 and 97267c6f0234 (peq_lane) by ``make handoff``: the mean arrivals by
 ``scripts/handoff_arrivals.tcl``, the rest by the clock and lane skew reports
 of ``make targets`` (``scripts/clock_report.tcl`` and
