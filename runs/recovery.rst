@@ -407,3 +407,96 @@ traffic reached them. Each of the top's chains now ends on a spare flop,
 whose D is tied low, so scan_out is known one cycle after the clock starts.
 On layout r2 the check gave ``806 cycles, 6356 samples, 0 unknown`` and
 XCHECK PASS, and the scan shift check passed on all 24 chains.
+
+The candidate run
+-----------------
+
+``make signoff`` ran on commit 026743d in a clean clone beside the locked
+limits, with an empty home and build folder, on four sign-off cores, and
+``make handoff``, ``make handoff-check`` and ``make lef-pins`` followed.
+The steps took 163 minutes from 08:10. The top's layout is byte for byte
+that of trial r2 (the same final DEF digest), and the partition's whole
+run gave the same 88 figures as in release 1.1 but for the simulator's
+time. The excerpts are ``runs/excerpts/peq_lane_candidate_1_2.txt``,
+``runs/excerpts/peq_slice_candidate_1_2.txt`` and
+``runs/excerpts/causes_candidate_1_2.txt``::
+
+   SIGNOFF PASS peq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   OPEN  goals        5 of 7 items passed, 0 s
+           fail cell_area_um2: 3781.2 (at most 3450) [open: ...]
+           fail top_cell_power_mw: 16.579 (at most 15.3) [open: ...]
+   SIGNOFF OPEN peq_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 5 passed, 0 failed
+   buffers: peq_slice 8703 timing, DRV and hold buffers (265 timing repair, 6482 DRV repair, 1956 hold buffers), goal at most 4600: missed
+   buffers: OPEN, listed as buffers_peq_slice in signoff/pending
+   lef pins: PASS outline and 307 pins of peq_slice (307 shapes) equal flow/peq_slice/pins_release_1_1.csv
+
+``make handoff-check`` first failed on the integration note alone, whose
+generated tables still held release 1.1's figures (``handoff doc: FAIL``).
+``make handoff-doc`` renewed them (commit d46d7b6, where every pin row is
+unchanged), and the hand-off written again on that commit read back with
+every check passing. The other checks of ``make targets`` passed: flat
+timing in both modes and corners, the clock and lane skew reports, the
+layout targets, the scan shift through all 24 chains, the four-state
+check of both levels (0 unknown of 6,356 samples at the top) and the
+latency (11 cycles in all 20 runs).
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of its whole run on de8987b, release
+1.2's of the candidate run. The cells by class and the groups come from
+``make causes`` on both builds.
+
+========================================= ============== ==============
+Figure of the top                         Release 1.1    Release 1.2
+========================================= ============== ==============
+Placed standard cells                     27,900         26,721
+Standard-cell area (um2)                  3,850.0        3,781.2
+Timing, DRV and hold buffers              9,657          8,703
+Timing repair / DRV repair / hold         6,499 / 1,174  265 / 6,482
+                                          / 1,984        / 1,956
+Spare cells                               none           252, 34.7 um2
+Routed wire (um)                          202,941        221,741
+Slice power (mW)                          76.30          62.98
+Clock / sequential / combinational (mW)   2.57 / 6.94    2.28 / 6.96
+                                          / 8.10         / 7.35
+Macros (mW), of which SRAM views          58.69, 16.06   46.40, 3.77
+The top's own standard cells (mW)         17.61          16.58
+Setup / hold, func, SS (ps)               +30.3 / +21.5  +49.8 / +29.3
+Setup / hold, func, FF (ps)               +226.7 / +7.6  +211.2 / +7.7
+Setup / hold, shift, SS (ps)              +821.3 / +21.5 +830.8 / +29.3
+Setup / hold, shift, FF (ps)              +856.3 / +7.6  +859.7 / +7.7
+core_clk insertion, all levels, SS (ps)   388.1          397.9
+core_clk skew, all levels, SS / FF (ps)   61.4 / 36.5    62.1 / 37.7
+Sign-off's clock skew and clock slew      63.8 ps, 40.4  80.6 ps, 33.5
+                                          ps             ps
+Static IR drop                            1.55 %         1.50 %
+========================================= ============== ==============
+
+By net group, the scan links fell from 853 buffers to 299 (hold 680 to
+82), the partial sums from 1,099 to 773, the layer-two datapath from 2,555
+to 2,395 and the ECO's 240 went with the ECO. The kernel bank's pins rose
+from 392 to 1,041 (hold 230 to 705): the bank's clock now passes its
+clock gate, and on this layout it reaches the bank closer to the staging
+registers' clock than in release 1.1, while its write data needs 50 ps of
+hold. The history SRAMs' pins stayed at 1,373 (1,336). The
+routed wire grew by 9 %.
+
+The worst paths by class, flat at SS in func mode (``make worst-paths``):
+
+=========== ======= ================================================================
+Class       Slack   Path
+=========== ======= ================================================================
+crossing    +49.8   u_axi_front.req_addr[2] to u_regfile.ack_rdata[15], axi_clk to
+                    core_clk, 17 stages
+datapath    +53.6   u_datapath.u_combiner.flight[280] to activation[69], 24 stages
+boundary    +71.3   scan_in[2] to u_lane0's kernel shadow register
+SRAM        +196.4  u_history.g_ram[1] rd_out[20] to u_history.read_data[20]
+                    (estimate)
+=========== ======= ================================================================
+
+What was not run: ``make release``, since the three open goals allow no
+SIGNOFF PASS under ``--release``; ``make targets-self-test`` ran on the
+working tree, where every check failed its bad input, but not in the
+clean clone; the ECO stage on the new base.

@@ -18,7 +18,7 @@ CELLS_CSV_CLASSES = ["taps", "macros", "clock tree", "scan enable tree", "scan c
                      "timing repair", "DRV repair", "port buffers", "fill and decap (not counted as cells)"]
 CLASS_ORDER = ["partitions", "SRAMs", "clock tree", "clock gates and muxes", "registers", "logic",
                "timing repair", "DRV repair", "hold buffers", "port buffers", "scan enable tree", "scan chain",
-               "synthesis buffers", "taps", "fill and decap"]
+               "synthesis buffers", "spare cells", "taps", "fill and decap"]
 GROUP_ORDER = ["partial sums into the combiner", "other partition outputs", "kernel bank SRAM pins",
                "history SRAM pins", "kernel load into the partitions", "other partition inputs", "scan links",
                "AXI ports", "east output ports", "other ports", "ECO cells"]
@@ -226,6 +226,8 @@ def classify(layout, partition):
             classes[name] = "taps"
         elif not instance["type"].startswith("CORE"):
             raise InputError(f"cannot classify {name}: master {master} has type {instance['type']}")
+        elif name.startswith("spare_"):
+            classes[name] = "spare cells"
         elif named == "port buffers" and layout.drives_clock(name):
             classes[name] = "clock tree"
         elif named:
@@ -247,7 +249,7 @@ def chain_links(layout, classes):
     """Buffers and inverters that pass a signal on, outside the clock and scan-enable trees"""
     links = set()
     for name, label in classes.items():
-        if label in ("clock tree", "clock gates and muxes", "scan enable tree"):
+        if label in ("clock tree", "clock gates and muxes", "scan enable tree", "spare cells"):
             continue
         if layout.instances[name]["type"] != "CORE" or not BUFFER_MASTER.match(base_master(layout.master(name))):
             continue
@@ -609,7 +611,8 @@ def main():
         mine = collections.Counter(classes.values())
         mine["macros"] = mine["partitions"] + mine["SRAMs"]
         mine["fill and decap (not counted as cells)"] = mine["fill and decap"]
-        for label in CELLS_CSV_CLASSES:
+        # A table from before the spare cells has no row for them
+        for label in CELLS_CSV_CLASSES + (["spare cells"] if "spare cells" in counts else []):
             if mine[label] != counts[label]:
                 raise InputError(f"{args.cells} counts {counts[label]} {label}, the layout {mine[label]}")
 
