@@ -18,7 +18,12 @@ open, and the hand-off below was written and read back in the same run
 whole runs of the partition and of the ECO's top (peq_slice_eco) under
 ``--release`` ended SIGNOFF PASS, and the hand-off below, now of the ECO's
 layout, was written and read back in the same run (record Release 1.1: the
-CLIP register as an ECO).
+CLIP register as an ECO). Release 1.2 is a candidate: on commit 026743d
+``make signoff`` ended SIGNOFF PASS for the partition and SIGNOFF OPEN for
+the top on two goals of its own (standard-cell area and the top's own
+power), and the hand-off below, now of the new base, was written and read
+back (record Release 1.2: area and power recovery). Release 1.1 stays the
+signed-off release.
 
 Release 1.2
 -----------

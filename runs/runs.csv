@@ -39,3 +39,5 @@ recovery,peq_slice,trial y_e: combiner adds neighbouring lanes first (attempt 3;
 recovery,peq_slice,trial y_d: y_e with H0 and H2 mirrored (attempt 3; routed),work,35.0,0,,0,0,3791.2
 recovery,peq_slice,base1: chains stitched leaf by leaf and spare cells (whole sign-off run: levels, goals and record fail; the four-state check fails on scan_out),work,44.3,0,6.3,0,0,3758.4
 recovery,peq_slice,r2: east pins at the released places; chain ends on spare flops; recovery on global routes (record run),56102b6,49.8,0,7.7,0,0,3781.2
+recovery,peq_slice,make signoff from a clean clone (SIGNOFF OPEN on the goals cell_area_um2 and top_cell_power_mw),026743d,49.8,0,7.7,0,0,3781.2
+recovery,peq_lane,make signoff from a clean clone (PASS),026743d,84.7,0,5.6,0,0,1902.7

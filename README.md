@@ -9,20 +9,24 @@ hardened lane partition, `peq_lane`, one kernel-bank SRAM and four history
 SRAMs. Kernels are loaded over AXI4-Lite and switched at block boundaries, and
 the last 15 blocks of input and output can be frozen for retraining.
 
-![The routed top of release 1.1, with the cells of its ECO in red](runs/pictures/peq_slice_eco.png)
+![The routed top of release 1.2, the new base, with its 252 spare cells in red](runs/pictures/peq_slice_base.png)
 
-**Status: release 1.1 SIGNOFF PASS under `--release`, for `peq_lane` and
-the ECO's top `peq_slice_eco`.** Release 1.1 adds the CLIP register as a
-functional ECO on the routed top of release 1.0. `make release` on commit
-de8987b, in a clean clone beside the locked limits with an empty home and
-build folder, ended SIGNOFF PASS for `peq_lane` (28 passed, none open) and
-for `peq_slice_eco` (31 passed, none open, with the `[frozen]` check
-passing), rebuilt the released top byte for byte, passed `make targets` on
-the ECO's layout, and wrote and read back the hand-off (9 of 9 steps
-in 111.3 minutes). The record is `runs/eco.rst`. Release 1.0
-stays signed off on commit 8820f89 (`runs/release.rst`); its top's whole
-run is not repeated, since its database rebuilds byte for byte. The pending
-list is empty; the earlier records are listed in `runs/index.rst`.
+**Status: release 1.2 is a candidate; release 1.1 stays the signed-off
+release.** Release 1.2 implements the top again from RTL as a new base for
+the next tape-out, with the function of release 1.1, the same outline,
+pins and port budgets, less power and 252 spare cells. `make signoff` on
+commit 026743d, in a clean clone beside the locked limits with an empty
+home and build folder, ended SIGNOFF PASS for `peq_lane` and SIGNOFF OPEN
+for `peq_slice`, open on two goals alone: the standard-cell area (3,781.2
+um2 against 3,450) and the top's own standard-cell power (16.58 mW against
+15.3). The third goal that three attempts missed, 8,703 timing, DRV and
+hold buffers against 4,600, is the project's own and stays open in `make
+targets`. All three stand in `signoff/pending`. The slice's power fell from
+76.30 to 62.98 mW, and the hand-off was written from the candidate and
+read back, with the abstract's outline and pins equal to release 1.1's.
+The record is `runs/recovery.rst`. Release 1.1 is signed off on commit
+de8987b (`runs/eco.rst`) and release 1.0 on commit 8820f89
+(`runs/release.rst`); the earlier records are listed in `runs/index.rst`.
 
 **Sources.** The sources hold release 1.1's function: the CLIP register's
 RTL, testbench and reference model are in `rtl/`, `tb/` and `model/`, and
@@ -32,19 +36,44 @@ release 1.2 from them, with the lane partition of release 1.0. Release 1.1
 rebuilt from their release commits, de8987b and 8820f89. The outlines are
 80.568 x 40.500 um for the partition and 175.50 x 207.36 um for the die.
 
+## Release 1.2
+
+The new base changes one thing in the RTL: each SRAM wrapper clocks its
+macro through a clock gate of its own, enabled by the registered ce_in,
+because the SRAMs' views draw their clock pin's power on every edge. The
+flow keeps none of the timing-driven placer's own repair buffers, repairs
+setup behind the clock tree, gives slack beyond the repair targets back for
+area and power, stitches the top's chains again leaf by leaf after the
+tree, and places 252 spare cells (34.7 um2, `doc/spare_cells.rst`) for
+later changes in the metal layers alone. The goals of the release stand in
+`signoff/peq_slice.toml` and the project's buffer check:
+
+| Figure of the top | Release 1.1 | Goal | Release 1.2 candidate |
+|---|---|---|---|
+| Timing, DRV and hold buffers (`make cell-classes`) | 9,657 | <= 4,600 | 8,703 (open) |
+| Standard-cell area, spare cells included | 3,850.0 um2 | <= 3,450 um2 | 3,781.2 um2 (open) |
+| Slice power at the testbench's workload | 76.30 mW | <= 74.0 mW | 62.98 mW |
+| The top's own standard-cell power | 17.61 mW | <= 15.3 mW | 16.58 mW (open) |
+| func setup at SS, hold at FF | +30.3 / +7.6 ps | >= +10 / >= 0 ps | +49.8 / +7.7 ps |
+| Spare cells | none | about 1 %, 35 um2 | 252 cells, 34.7 um2 |
+
+The causes, each change, the three attempts at each missed goal and the
+release figures are in `runs/recovery.rst`.
+
 ## Release 1.1
 
 Release 1.1 adds one register, CLIP at 0x0018, whose bits flag output
 components and layer-one activations that reach full scale in the beats
 sent, until firmware clears them (see `doc/interface.rst`, section CLIP
 register). No pin, port budget or outline changes. The change is an ECO on
-the routed top of release 1.0: `eco/rtl.patch` and `eco/bench.patch` are
-applied to a copy of the sources, the new registers' cones are copied from
+the routed top of release 1.0: at its release commit, `eco/rtl.patch` and
+`eco/bench.patch` are applied to a copy of the sources (the sources now
+hold them), the new registers' cones are copied from
 the patched RTL's synthesis onto the released database, and the ECO stage
 places, clocks, stitches, repairs and routes them with every released cell
 in place (`flow/peq_slice/backend/eco.tcl`). `signoff/peq_slice_eco.toml`
 signs the result off with the same limits, a `[frozen]` table and goals of
-its own. `make targets` and `make handoff` work on the ECO's layout.
+its own. `make targets` and `make handoff` worked on the ECO's layout.
 
 ## Release 1.0
 
@@ -74,57 +103,64 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
   simulator's probe build of `make latency`; sign-off's bench records no
   latency figure.
 - Clock-path slew is not measured by the own layout check, since no SDC
-  sets a clock-path transition limit; sign-off's clock_slew_ps is 38.5 ps at
-  the top.
+  sets a clock-path transition limit; sign-off's clock_slew_ps is 33.5 ps at
+  the release 1.2 candidate's top.
 - scan_en reaches the partitions' flops through their own trees, 263 ps
   after the top's first flop at SS. It is held through each shift of 10 ns.
-- The top's setup slack above the flow's 10 ps repair margin is not held:
-  the route stage's repair gives it back for area and leakage. The scan_clk
-  trunk's change to placement let it slow the worst combiner path's last
-  stages, from +50.9 ps at SS (commit aa3ddab) to +35.2 ps; the trace is in
-  `runs/release.rst`. Release 1.1's ECO leaves that path the worst, at
-  +30.3 ps.
-- Release 1.1's activation flags repeat the requantizing logic of all eight
-  fields (935 of the ECO's 1,385 added cells), since the cones are copied
-  from the patched RTL's own synthesis, whose gates equivalence compares.
-- Release 1.1 does not repeat the released top's whole sign-off run: its
-  database rebuilds byte for byte to the one that release 1.0 signed off.
+- The new base's goals for the standard-cell area, the top's own power and
+  the buffer count are open after three attempts each: most repeaters serve
+  the long nets between the partitions, the combiner, the history SRAMs and
+  the east ports, which the fixed outline, SRAM places and pins set
+  (`runs/recovery.rst`, section Changes and trials).
+- The SRAMs' clock gates take the slice's power down by what their typical
+  views charge to each clock edge; the power at every corner, like every
+  SRAM figure, is an estimate.
+- Two layouts of one netlist that differ in a small setting differ by up
+  to about 80 um2 and 1,000 buffers, so trial figures are compared only
+  where they differ by more.
+- The ECO stage has not been run on the new base. Its cone copy was run on
+  the base's final netlist against its own synthesis and reports no new
+  register; the next ECO, a metal-only change with the spare cells, tries
+  the stage itself.
+- The hold buffers on the kernel bank's write data vary from layout to
+  layout (149 to 715 in the trials), with the arrival of the SRAM's clock
+  that the nearest leaf gives.
 
 ## Targets and results
 
-Figures come from the release run of `runs/eco.rst`: the whole sign-off
-runs under `--release` and `make targets` of `make release` on commit
-de8987b. The top is release 1.1's, the ECO's layout (`peq_slice_eco`); the
-partition is unchanged since release 1.0. Slack is at the slow corner (SS,
-0.63 V, 100 C) unless stated; TNS is 0 wherever slack is positive. Release
-1.0's figures are in `runs/release.rst`.
+Figures come from the release 1.2 candidate run of `runs/recovery.rst`:
+the whole sign-off runs and `make targets` of `make signoff` on commit
+026743d in a clean clone. The top is the new base; the partition is
+unchanged since release 1.0. Slack is at the slow corner (SS, 0.63 V, 100
+C) unless stated; TNS is 0 wherever slack is positive. Release 1.1's
+figures are in `runs/eco.rst` and release 1.0's in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +30.3 / +226.7 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +21.5 / +7.6 ps | whole sign-off runs |
-| Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +821.3 / +856.3 ps | whole sign-off runs |
-| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +21.5 / +7.6 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | setup +30.3 ps SS, hold +7.4 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | setup +821.3 ps SS, hold +7.4 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 388.1 ps (229.8 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 61.4 ps (36.5 ps FF) | own clock report |
-| fwd_clk insertion to capture flops | <= 150 ps | | 135.2 ps (69.5 ps FF) | own clock report |
+| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +49.8 / +211.2 ps | whole sign-off runs |
+| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +29.3 / +7.7 ps | whole sign-off runs |
+| Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +830.8 / +859.7 ps | whole sign-off runs |
+| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +29.3 / +7.7 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func | >= 0 | | setup +49.8 ps SS, hold +7.4 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +830.8 ps SS, hold +7.4 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 397.9 ps (236.8 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 62.1 ps (37.7 ps FF) | own clock report |
+| fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.4 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
-| scan_clk insertion and skew in shift, all levels | no budget | | 502.3 ps, 74.0 ps (304.2 ps, 44.5 ps FF) | own clock report |
-| scan_en in shift, worst slew and arrival spread | no budget | | 148.3 ps, 267.7 ps (89.2 ps, 182.2 ps FF) | own clock report |
+| scan_clk insertion and skew in shift, all levels | no budget | | 506.2 ps, 71.6 ps (307.2 ps, 42.1 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 189.7 ps, 265.0 ps (156.0 ps, 185.4 ps FF) | own clock report |
 | Die area (outline goal) | 3,264 / 36,392 um2 | 3,263.0 um2 | 36,391.7 um2 | whole sign-off runs (goal die_area_um2) |
 | Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % | | 1.6 % of 75,368 cells | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.55 % VSS, 1.41 % VDD | whole sign-off runs |
+| SLVT share | <= 35 % | | 1.1 % of 74,189 cells | own layout targets |
+| Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.50 % | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
-| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,362 flops | own scan shift check, routed netlists |
+| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,404 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
 | Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 20 runs |
-| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,514 synthesized, 27,900 placed | whole sign-off runs |
+| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,291 synthesized, 26,721 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
