@@ -500,3 +500,7 @@ What was not run: ``make release``, since the three open goals allow no
 SIGNOFF PASS under ``--release``; ``make targets-self-test`` ran on the
 working tree, where every check failed its bad input, but not in the
 clean clone; the ECO stage on the new base.
+
+CI, ``.ci/run`` in a clean clone with an empty home, passed 10 of 10 steps
+on commit 4790563 in 16.9 minutes (the top's mutants 1,005 s), and on
+commit cea59aa in 15 minutes.
