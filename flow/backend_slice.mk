@@ -98,7 +98,7 @@ SLICE_BACKEND_ENV = $(SLICE_ENV) THREADS=$(SLICE_BACKEND_THREADS) \
   RECOVER_SETUP_MARGIN=$(SLICE_RECOVER_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
   ROUTE_SETUP_LIMIT=$(SLICE_ROUTE_SETUP_LIMIT) FILL_CELLS="$(SLICE_FILL_CELLS)"
 SLICE_BACKEND_SETTINGS = "$(PNR_VERSION)" $(SLICE_BACKEND_ENV)
-SLICE_BACKEND_SCRIPTS = flow/common/setup.tcl flow/common/backend_setup.tcl flow/peq_slice/backend/common.tcl \
+SLICE_BACKEND_SCRIPTS = flow/common/setup.tcl flow/common/backend_setup.tcl flow/peq_slice/backend/common.tcl $(ROUTER_SETTINGS) \
   $(SLICE_MODE_SDCS)
 
 # Run a stage script of the top in its build folder, log it and time it

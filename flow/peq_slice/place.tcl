@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 
 # Let placement and repair give slack beyond their targets back for area
 # and power. The setting is stored in the database for the later stages.
-set_opt_config -spend_slack $::env(SPEND_SLACK)
+source $::env(ROUTER_SETTINGS)
+router_spend_slack $::env(SPEND_SLACK)
 
 # Report how full the top's rows are
 proc report_row_use {stage} {

@@ -31,7 +31,8 @@ global_route -start_incremental
 repair_design
 load_built_modes [mode_names]
 estimate_parasitics -global_routing
-set_opt_config -spend_slack 0
+source $::env(ROUTER_SETTINGS)
+router_spend_slack 0
 repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
 # Win back the setup that the hold repair took, give the slack above the
