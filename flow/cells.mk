@@ -70,11 +70,13 @@ SELF_TESTS += $(SELF_TEST_DIR)/cell_classes.failed
 
 # Timing, DRV and hold buffers of the top against release 1.2's goal
 SLICE_BUFFER_GOAL = 4600
+# Level of the top layout that the goal judges, which names its pending row
+BUFFER_LEVEL = $(if $(filter $(ECO_LAYOUT_DIR),$(TOP_LAYOUT_DIR)),peq_slice_meco,peq_slice)
 
 $(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py $(wildcard signoff/pending)
 	@echo "== buffer goal of peq_slice"
-	@$(PYTHON) scripts/buffer_goal.py $(CELLS_DIR)/cells_peq_slice.csv --level peq_slice \
-	  --max $(SLICE_BUFFER_GOAL) $(if $(wildcard signoff/pending),--pending signoff/pending) > $(CELLS_DIR)/buffers.log 2>&1; status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
+	@$(PYTHON) scripts/buffer_goal.py $(CELLS_DIR)/cells_peq_slice.csv --level $(BUFFER_LEVEL) \
+	  --key buffers_$(BUFFER_LEVEL) --max $(SLICE_BUFFER_GOAL) $(if $(wildcard signoff/pending),--pending signoff/pending) > $(CELLS_DIR)/buffers.log 2>&1; status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
 	@touch $@
 
 target-results: $(CELLS_DIR)/buffers.passed

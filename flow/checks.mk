@@ -1,9 +1,9 @@
 # Targets that sign-off doesn't judge, on the current layouts
 
-# Top layout that the checks and the hand-off read: the base's, or an ECO's
-# (TOP_LAYOUT_DIR=build/peq_slice_eco)
-ECO_LAYOUT_DIR = build/peq_slice_eco
-TOP_LAYOUT_DIR ?= $(SLICE_DIR)
+# Top layout that the checks and the hand-off read: the delivered one, which
+# is the metal-only ECO's, or the base's (TOP_LAYOUT_DIR=build/peq_slice)
+ECO_LAYOUT_DIR = build/peq_slice_meco
+TOP_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
 TOP_LAYOUT_FILES = $(addprefix $(TOP_LAYOUT_DIR)/,final.odb final.def final.v final.spef scan_chains.txt)
 
 # Every other layout gets folders of its own, because the simulation checks
@@ -187,7 +187,7 @@ XCHECK_FILES = tools/xcheck.sh tests/scan/cell_models.py $(wildcard tests/xcheck
 # Sources and synthesis that the top layout implements: the ECO's patched
 # copy, or the released ones
 ifeq ($(TOP_LAYOUT_DIR),$(ECO_LAYOUT_DIR))
-TOP_DESIGN = designs/peq_slice_eco.json
+TOP_DESIGN = designs/peq_slice_meco.json
 TOP_SOURCE_PREFIX = $(ECO_LAYOUT_DIR)/src/
 # The copy is made whole, so its stamp stands for each of its files
 TOP_SIM_FILES = $(ECO_LAYOUT_DIR)/src/applied

@@ -3,7 +3,7 @@
 # ECO stage on the top's final database. eco/ holds no patch while the
 # sources are the base's.
 
-ECO_DIR = build/peq_slice_eco
+ECO_DIR = build/peq_slice_meco
 ECO_KEYS = $(ECO_DIR)/keys
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(wildcard eco/*.patch)
@@ -54,40 +54,33 @@ $(ECO_DIR)/cones.tcl: $(ECO_KEYS)/cones.key
 	@$(PYTHON) scripts/eco_cones.py --patched $(ECO_SYNTH_DIR)/peq_slice.v --released $(SLICE_DIR)/final.v \
 	  --lib $(SLOW_LIBS) --out $@ | tee $(ECO_DIR)/cones.txt
 
-# The ECO stage on the released top's final database. Padding of the
-# new cells, in sites each side, while they are legalized
-ECO_PADDING = 2
-
-# Margins of the ECO's repair (ps). The activation flags' cones are deep and
-# read the shift select of all eight fields, so setup repair aims above the
-# flow's 10 ps; the new scan links are short, and the flow's 5 ps of hold left
-# them a few ps short at sign-off.
-ECO_SETUP_MARGIN = 30
-ECO_HOLD_MARGIN = 20
-
-# Window around the median leaf arrival of the core_clk tree within which a
-# new flop's leaf must lie (ps, slow corner)
-ECO_LEAF_WINDOW = 25
-
-# Buffer at each end of a splice of new flops into a scan chain, the flow's
-# hold buffer
-ECO_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+# The metal-only ECO stage on the base's final database: the spare
+# clusters beside the read-data register and the next one west take the
+# logic, and the chosen bit of HISTORY_CONTROL reads the flag (runs/meco.rst
+# gives the slack table that chose it)
+MECO_READ_BIT = 17
+MECO_NEAR_CLUSTER = 6
+MECO_WEST_CLUSTER = 13
+MECO_SETTINGS = MECO_READ_BIT=$(MECO_READ_BIT) MECO_NEAR_CLUSTER=$(MECO_NEAR_CLUSTER) MECO_WEST_CLUSTER=$(MECO_WEST_CLUSTER)
 
 ECO_ENV = $(SLICE_BACKEND_ENV) LEVEL_DIR=$(abspath $(ECO_DIR)) ECO_PATCH=$(abspath $(ECO_DIR)/cones.tcl) \
-  ECO_START=$(abspath $(SLICE_DIR)/final.odb) ECO_START_SPEF=$(abspath $(SLICE_DIR)/final.spef) \
-  ECO_START_CHAINS=$(abspath $(SLICE_DIR)/scan_chains.txt) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) ECO_LEAF_WINDOW=$(ECO_LEAF_WINDOW)
+  ECO_START=$(abspath $(SLICE_DIR)/final.odb) ECO_START_SPEF=$(abspath $(SLICE_DIR)/final.spef) $(MECO_SETTINGS)
 
 $(ECO_KEYS)/eco.key: $(ECO_DIR)/cones.tcl FORCE
-	@$(STAGE_KEY) $@ $(ECO_DIR)/cones.tcl $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_DIR)/scan_chains.txt \
-	  $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/eco.tcl -- $(SLICE_BACKEND_SETTINGS) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) ECO_LEAF_WINDOW=$(ECO_LEAF_WINDOW)
+	@$(STAGE_KEY) $@ $(ECO_DIR)/cones.tcl $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef \
+	  $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/meco.tcl -- $(SLICE_BACKEND_SETTINGS) $(MECO_SETTINGS)
 
 $(ECO_DIR)/final.odb: $(ECO_KEYS)/eco.key
-	@echo "== ECO of peq_slice"
-	@start=$$(date +%s); cd $(ECO_DIR) && $(ECO_ENV) $(PNR) $(FLOW_DIR)/peq_slice/backend/eco.tcl > eco.log 2>&1 \
-	  || { tail -20 eco.log; exit 1; }; echo "eco: runtime $$(($$(date +%s) - start)) s" >> eco.log
-	@grep -E '^(eco|route|timing): ' $(ECO_DIR)/eco.log
+	@echo "== metal-only ECO of peq_slice"
+	@start=$$(date +%s); cd $(ECO_DIR) && $(ECO_ENV) $(PNR) $(FLOW_DIR)/peq_slice/backend/meco.tcl > eco.log 2>&1 \
+	  || { tail -20 eco.log; exit 1; }; echo "meco: runtime $$(($$(date +%s) - start)) s" >> eco.log
+	@grep -E '^(meco|route|timing): ' $(ECO_DIR)/eco.log
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/final.odb
+# The scan chains are the base's: a used spare flop keeps its place on its chain
+$(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/final.odb $(SLICE_DIR)/scan_chains.txt
+	@cp $(SLICE_DIR)/scan_chains.txt $@
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 
 # Stream, as the released top's
 $(ECO_KEYS)/gds.key: $(ECO_DIR)/final.odb $(SLICE_SRAM_GDS) FORCE
@@ -100,29 +93,29 @@ $(ECO_DIR)/final.gds: $(ECO_KEYS)/gds.key
 	  --lef $(TECH_LEF) $(SLICE_LEFS) --gds $(SLICE_GDS) --top peq_slice --via-layers $(SLICE_VIA_LAYERS) --out $@
 
 .PHONY: eco
-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/scan_chains.txt
 
-# Picture, with the added cells marked
-$(ECO_KEYS)/picture.key: $(ECO_DIR)/final.odb FORCE
-	@$(STAGE_KEY) $@ $(ECO_DIR)/final.def $(ECO_DIR)/eco_cells.txt flow/peq_slice/backend/eco_picture.py -- \
-	  $(SLICE_LEFS)
+# Picture, with the used spares marked over the free ones
+$(ECO_KEYS)/picture.key: $(ECO_DIR)/final.odb $(ECO_DIR)/spare_cells.txt FORCE
+	@$(STAGE_KEY) $@ $(ECO_DIR)/final.def $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/spare_cells.txt \
+	  flow/peq_slice/backend/eco_picture.py -- $(SLICE_LEFS)
 
 $(ECO_DIR)/final.png: $(ECO_KEYS)/picture.key
 	@echo "== picture of the ECO's peq_slice"
 	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/peq_slice/backend/eco_picture.py --def $(ECO_DIR)/final.def \
-	  --lef $(SLICE_LEFS) --added $(ECO_DIR)/eco_cells.txt --out $@
+	  --lef $(SLICE_LEFS) --added $(ECO_DIR)/eco_cells.txt --spares $(ECO_DIR)/spare_cells.txt --out $@
 
 # Sign-off of the ECO's top: timing and limits between layouts, then the
 # whole run, which needs the partition's whole run and must not overlap another
 .PHONY: signoff-quick-eco signoff-full-eco
 signoff-quick-eco: $(ECO_DIR)/final.gds $(ECO_SRC)/applied
-	signoff run signoff/peq_slice_eco.toml -j $(SIGNOFF_CORES) --only frozen,slack,electrical --out $(ECO_DIR)/signoff_quick
+	signoff run signoff/peq_slice_meco.toml -j $(SIGNOFF_CORES) --only frozen,slack,electrical --out $(ECO_DIR)/signoff_quick
 
 signoff-full-eco: $(ECO_DIR)/final.gds $(ECO_SRC)/applied
-	signoff run signoff/peq_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff_eco_full
+	signoff run signoff/peq_slice_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff_eco_full
 
 # The ECO's design, bench and mutant runs read the patched copy
-design-slice_eco mutants-slice_eco: $(ECO_SRC)/applied
+design-slice_meco mutants-slice_meco: $(ECO_SRC)/applied
 
 # The cone copy on a small case, whose edit must match the expected one, and
 # on a patched netlist that lost a released register, which it must refuse
@@ -137,3 +130,29 @@ $(SELF_TEST_DIR)/eco_cones.failed: scripts/eco_cones.py $(wildcard $(ECO_CASE)/*
 	  --released $(ECO_CASE)/released.v --lib $(SLOW_LIBS) --out $(SELF_TEST_DIR)/eco_cones_lost.tcl,^eco cones: 1 released registers are gone)
 
 SELF_TESTS += $(SELF_TEST_DIR)/eco_cones.failed
+
+# Slack of every reserved bit's read-data register at its D pin on the
+# base, which chooses the read position of a new status bit
+MECO_BITS = 3 $(shell seq 8 31)
+
+.PHONY: meco-slack
+meco-slack: $(SLICE_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)
+	@cd $(ECO_DIR) && $(SLICE_BACKEND_ENV) MECO_START=$(abspath $(SLICE_DIR)/final.odb) \
+	  MECO_START_SPEF=$(abspath $(SLICE_DIR)/final.spef) MECO_BITS="$(MECO_BITS)" \
+	  $(PNR) $(FLOW_DIR)/peq_slice/backend/meco_slack.tcl > slack.log 2>&1 || { tail -20 slack.log; exit 1; }
+	@grep '^meco:' $(ECO_DIR)/slack.log | tee $(ECO_DIR)/slack.txt
+
+# The base must still rebuild byte for byte: its database, DEF, netlist and
+# parasitics against the digests of the release 1.2 base (the GDS holds the
+# date of its writing, and is left out)
+.PHONY: base-top base-top-digests
+base-top: $(SLICE_DIR)/final.odb
+	@echo "== base top against the release 1.2 base"
+	@cd $(SLICE_DIR) && grep -v '^#' $(CURDIR)/eco/base_top.sha256 | sha256sum --check --strict
+
+# Write those digests, from a build of the base
+base-top-digests: $(SLICE_DIR)/final.odb
+	@{ echo "# Digests of the release 1.2 base top, written by make base-top-digests from its build"; \
+	  cd $(SLICE_DIR) && sha256sum final.odb final.def final.v final.spef; } > eco/base_top.sha256.new
+	@mv eco/base_top.sha256.new eco/base_top.sha256

@@ -1,17 +1,19 @@
 include = "signoff/peq_slice.limits.toml"
-name = "peq_slice_eco"
-design = "designs/peq_slice_eco.json"
+name = "peq_slice_meco"
+design = "designs/peq_slice_meco.json"
 
 # axi_clk's rising edges fall on every second core_clk edge, and the two are timed together
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
+# The ECO's folder; -D eco_dir=FOLDER judges a trial of the same change
+eco_dir = "build/peq_slice_meco"
 lane_views = "build/peq_lane/views"
 
 [files]
-synth = "build/peq_slice_eco/synth/peq_slice.v"
-def = "build/peq_slice_eco/final.def"
-gds = "build/peq_slice_eco/final.gds"
+synth = "$eco_dir/synth/peq_slice.v"
+def = "$eco_dir/final.def"
+gds = "$eco_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -74,17 +76,20 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is accessed as a full word, so the byte-address bits are ignored, as the interface document states"
 
-# What an ECO on the top's base leaves as it was. A change in the metal
-# layers alone rewires spare cells and adds, moves and removes none, so every
-# cell, place and base layer stays; logic and netlist are left out because
-# the change is functional. The change names its spare cells under except.
+# A change in the metal layers alone on the release 1.2 base: the spare
+# cells take the new logic, so no cell is added, removed, moved or resized,
+# and only the nets that the change touches are routed again
 [frozen]
 start = "build/peq_slice/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "a metal-only change on the base: the spare cells take the new logic, and no cell is added, moved or removed"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a metal-only change on the release 1.2 base: spare cells take the new logic, and every cell keeps its master and place"
 
 [[goal]]
 figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]
@@ -92,5 +97,34 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
+figure = "cells_resized"
 max = 0
+
+# About 25 nets are touched: the released nets that the new logic reads,
+# the tie nets that the used spares leave, the chosen bit's old D net and
+# the new nets
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+# Goals carried from the base, whose cells the delivered top keeps
+[[goal]]
+figure = "cell_area_um2"
+max = 3450
+
+[[goal]]
+figure = "power_mw"
+max = 74.0
+
+[[goal]]
+figure = "top_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 15.3
