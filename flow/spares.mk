@@ -1,39 +1,84 @@
 # Spare cells of the top
 
-SPARE_DEF ?= $(SLICE_DIR)/final.def
+# The delivered top is release 1.3, whose metal-only ECO uses some of the
+# spares. SPARE_USED may be empty for a layout without a change.
+SPARE_DEF ?= $(ECO_DIR)/final.def
+SPARE_USED ?= $(ECO_DIR)/eco_cells.txt
+SPARE_RELEASE ?= 1.3
+SPARE_CHANGE ?= TRIGGER_MISSED
 SPARE_CSV ?= doc/spare_cells.csv
+SPARE_RST ?= doc/spare_cells.rst
 SPARE_LIST = $(PYTHON) scripts/spare_list.py
+spare_used_options = $(if $(1),--used $(1) --release $(SPARE_RELEASE) --change $(SPARE_CHANGE))
 
 .PHONY: spare-list spare-list-self-test
 
-# The list is read from the routed top as it stands, so no stage is rebuilt
-# from here
+# The list and its page are read from the routed top as it stands, so no
+# stage is rebuilt from here
 spare-list:
-	@echo "== spare cells of $(SPARE_DEF)"
-	@$(SPARE_LIST) $(SPARE_DEF) --out $(SPARE_CSV)
+	@echo "== spare cells of $(SPARE_DEF)$(if $(SPARE_USED), with the used ones of $(SPARE_USED))"
+	@$(SPARE_LIST) $(SPARE_DEF) $(call spare_used_options,$(SPARE_USED)) --lef $(SLICE_LEFS) \
+	  --out $(SPARE_CSV) --rst $(SPARE_RST)
 
-# The list on a small layout, which must match, and on two bad ones, which
-# the generator must refuse for the reason given. The cell classes must
-# count the spare cells of a layout apart.
+# Free spare cells of the ECO's top, for its picture
+$(ECO_DIR)/spare_cells.txt: $(ECO_DIR)/final.def $(ECO_DIR)/eco_cells.txt scripts/spare_list.py
+	@$(SPARE_LIST) $(ECO_DIR)/final.def --used $(ECO_DIR)/eco_cells.txt --free $@
+
+# The list and page on small layouts, which must match, and on bad layouts
+# and used-cells lists, which the generator must refuse for the reason given
+# and without writing anything. The cell classes must count the spare cells
+# of a layout apart.
 SPARE_CASE = tests/cases/spare_list
 SPARE_SELF_TEST_LOG = $(SELF_TEST_DIR)/spare_list.log
+SPARE_REFUSED = $(SELF_TEST_DIR)/spare_cells_refused
+SPARE_CHECK_RST = $(PYTHON) -c "import docutils.core, sys; \
+  docutils.core.publish_string(open(sys.argv[1]).read(), writer_name='null', \
+  settings_overrides={'report_level': 2, 'halt_level': 5})"
 
-# (layout, expected message)
+# (case, arguments, expected message)
 define spare_list_refuses
-	@echo "== self-test: spare list on $(notdir $(1))"
-	@$(SPARE_LIST) $(1) --out $(SELF_TEST_DIR)/spare_cells_refused.csv > $(SPARE_SELF_TEST_LOG) 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "self-test: spare list passed $(notdir $(1))"; exit 1; fi; \
-	  if ! grep -E '$(2)' $(SPARE_SELF_TEST_LOG); then \
-	    tail -5 $(SPARE_SELF_TEST_LOG); echo "self-test: spare list failed $(notdir $(1)) for another reason"; exit 1; fi
+	@echo "== self-test: spare list refuses $(1)"
+	@rm -f $(SPARE_REFUSED).csv $(SPARE_REFUSED).rst
+	@$(SPARE_LIST) $(2) --lef $(CELL_LEFS) --out $(SPARE_REFUSED).csv --rst $(SPARE_REFUSED).rst \
+	  > $(SPARE_SELF_TEST_LOG) 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "self-test: spare list passed $(1)"; exit 1; fi; \
+	  if ! grep -E '$(3)' $(SPARE_SELF_TEST_LOG); then \
+	    tail -5 $(SPARE_SELF_TEST_LOG); echo "self-test: spare list failed $(1) for another reason"; exit 1; fi; \
+	  if [ -e $(SPARE_REFUSED).csv ] || [ -e $(SPARE_REFUSED).rst ]; then \
+	    echo "self-test: spare list wrote an output for $(1)"; exit 1; fi
+endef
+
+comma := ,
+
+# (used-cells list on used.def, expected message after the list's name)
+define spare_used_refuses
+$(call spare_list_refuses,$(1),$(SPARE_CASE)/used.def $(call spare_used_options,$(SPARE_CASE)/$(1)),$(1)$(2))
+endef
+
+# (output, expected output)
+define spare_list_matches
+	@diff $(2) $(1) && echo "self-test: $(notdir $(1)) as expected"
 endef
 
 spare-list-self-test: scripts/spare_list.py scripts/cell_classes.py
 	@mkdir -p $(SELF_TEST_DIR)
 	@echo "== self-test: spare list on good.def"
 	@$(SPARE_LIST) $(SPARE_CASE)/good.def --out $(SELF_TEST_DIR)/spare_cells.csv
-	@diff $(SPARE_CASE)/expected.csv $(SELF_TEST_DIR)/spare_cells.csv && echo "self-test: spare list as expected"
-	$(call spare_list_refuses,$(SPARE_CASE)/no_spares.def,no spare cells \(spare_\*\) in the layout$$)
-	$(call spare_list_refuses,$(SPARE_CASE)/unparsed.def,:13: unparsed line in COMPONENTS: FIXED )
+	$(call spare_list_matches,$(SELF_TEST_DIR)/spare_cells.csv,$(SPARE_CASE)/expected.csv)
+	@echo "== self-test: spare list and page on used.def with used.txt"
+	@$(SPARE_LIST) $(SPARE_CASE)/used.def $(call spare_used_options,$(SPARE_CASE)/used.txt) --lef $(CELL_LEFS) \
+	  --out $(SELF_TEST_DIR)/spare_cells_used.csv --rst $(SELF_TEST_DIR)/spare_cells_used.rst
+	$(call spare_list_matches,$(SELF_TEST_DIR)/spare_cells_used.csv,$(SPARE_CASE)/expected_used.csv)
+	$(call spare_list_matches,$(SELF_TEST_DIR)/spare_cells_used.rst,$(SPARE_CASE)/expected_used.rst)
+	@$(SPARE_CHECK_RST) $(SELF_TEST_DIR)/spare_cells_used.rst > $(SPARE_SELF_TEST_LOG) 2>&1 \
+	  && [ ! -s $(SPARE_SELF_TEST_LOG) ] || { cat $(SPARE_SELF_TEST_LOG); echo "self-test: spare page is not clean RST"; exit 1; }
+	@echo "self-test: spare_cells_used.rst is clean RST"
+	$(call spare_list_refuses,no_spares.def,$(SPARE_CASE)/no_spares.def,no spare cells \(spare_\*\) in the layout$$)
+	$(call spare_list_refuses,unparsed.def,$(SPARE_CASE)/unparsed.def,:13: unparsed line in COMPONENTS: FIXED )
+	$(call spare_used_refuses,used_unknown.txt,:2: spare_2_nand2_0 names no spare cell of the layout$$)
+	$(call spare_used_refuses,used_master.txt,:1: spare_1_nand2_0 is NOR2x1_ASAP7_75t_R$(comma) the layout.s is NAND2x1_ASAP7_75t_R$$)
+	$(call spare_used_refuses,used_place.txt,:2: spare_0_sdfh_0 is at \(6.642$(comma) 0.270\) um$(comma) the layout.s is at \(6.642$(comma) 0.000\) um$$)
+	$(call spare_used_refuses,used_unparsed.txt,:1: unparsed used-cells line: spare_1_nand2_0 NAND2x1_ASAP7_75t_R flag 7.560$$)
 	@echo "== self-test: cell classes on spares.def"
 	@$(CELLS) $(CELLS_CASE)/spares.def --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) > $(SPARE_SELF_TEST_LOG) 2>&1 \
 	  || { tail -5 $(SPARE_SELF_TEST_LOG); echo "self-test: cell classes failed spares.def"; exit 1; }
