@@ -331,3 +331,166 @@ the causes and the list of changes, and worked concrete cases through them.
      - None.
      - testbench runs freeze, axi, switch and resets; the four-state check;
        the latency check; make targets
+
+Release 1.2, fourth attempt
+---------------------------
+
+A fourth attempt at the three recovery goals that the release 1.2
+candidate left open was planned from the candidate's causes and reviewed
+before any work, against the requirements, the candidate's record and
+causes, the RTL of layer two, the history and the kernel bank, the flow's
+placement, clock tree and route scripts and the sign-off documentation.
+The review showed that the attempt could not reach the goals, so it was
+withdrawn. The goals stay open on the candidate with their best figures,
+and the pending rows state why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - serious
+     - The goals ask for 4,103 fewer buffers and 331.2 um2, and the
+       candidate's buffers average 0.085 um2. Removing every layer-two
+       buffer (2,395, 193.8 um2) and the 705 hold buffers at the kernel
+       bank's SRAM pins (about 58 um2) gives 3,100 buffers and about
+       252 um2. The other 1,003 would have to come from the partial sums,
+       the combiner and the history bus, where no working change is known
+       and attempt 3 moved them by less than the spread between two layouts
+       of one netlist.
+     - The pending rows state this bound, with every class and group of
+       the remaining buffers. Outcome: the attempt was withdrawn, and the
+       buffer and area goals stay open.
+     - pending rows ``buffers_peq_slice`` and
+       ``peq_slice:goals:cell_area_um2``; ``runs/recovery.rst``, sections
+       Changes and trials and The candidate run
+   * - DR-17
+     - serious
+     - The top's own cells must lose 1.28 mW (16.58 to 15.3 mW), and a
+       buffer takes only its own internal and leakage power with it. That
+       is 1.435 mW over the groups of the candidate's causes, of which the
+       groups within the plan's reach hold about 0.49 mW. The kernel bank's
+       buffers drive quiet nets (0.001 mW).
+     - As DR-16. The power row's reason states that removing buffers
+       cannot give the figure, and that the clock tree, the registers or
+       shorter bus wire would have to. Outcome: withdrawn with DR-16, and
+       the power goal stays open.
+     - pending row ``peq_slice:goals:top_cell_power_mw``;
+       ``runs/recovery.rst``, section Causes (Where the goals come from)
+   * - DR-18
+     - serious
+     - A write-data register beside each history SRAM adds 384 scan flops
+       (about 140 um2) to save at most the group's 125.8 um2. The bus wire
+       stays, because each bit still crosses both SRAM columns (at least
+       about 166 um) and the core's height leaves the macros no other
+       place. A copy beside its macro also needs an early clock or new hold
+       buffers at 512 pins.
+     - Copies of the write-data register and moved SRAMs are dropped as
+       options. Outcome: not taken.
+     - pending rows ``buffers_peq_slice`` and
+       ``peq_slice:goals:cell_area_um2`` (history SRAM pins)
+   * - DR-19
+     - serious
+     - Fanout built in synthesis turns repair buffers into synthesis
+       buffers, which the project's buffer count leaves out, so the count
+       falls while area and power stay. A copy of the requantizer for each
+       component costs about 390 um2, twice the layer-two group's area.
+     - Neither is used, and a later buffer goal counts buffers of every
+       origin. Outcome: not taken.
+     - pending row ``buffers_peq_slice`` (layer-two datapath);
+       ``runs/recovery.rst``, section The candidate run
+   * - DR-20
+     - minor
+     - Clocking the kernel bank early to meet its write hold spends skew at
+       SS, about 35 to 50 ps of lead with 37.9 ps left under the 100 ps
+       limit. The flow's only setting for it moves all five SRAMs by a
+       whole tree level (about 76 ps at SS).
+     - The bank's clock keeps its schedule. If it is taken up again, a
+       delay for that one macro is sized at FF and checked at SS. Outcome:
+       not taken, and the 705 hold buffers at the bank's pins stay.
+     - pending row ``buffers_peq_slice`` (kernel bank SRAM pins);
+       ``runs/recovery.rst``, section Release 1.2 against release 1.1
+
+Release 1.3
+-----------
+
+Release 1.3 adds a sticky read-only status flag, TRIGGER_MISSED, to the
+release 1.2 base as a change in the metal layers alone. The spare cells
+that release 1.2 placed take the new logic, and no cell is added, removed,
+moved or resized (the architecture, section Release 1.3). The plan was
+reviewed against the requirements, the interface document, the RTL of the
+history and the register file, the spare-cell list, the ECO of release
+1.1 and the sign-off documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - serious
+     - A flag set by a trigger while ARMED or FROZEN fails the locked
+       testbench, which holds fec_trigger high for three cycles. ARMED is
+       set after the first cycle, so the second sets the flag although the
+       ring freezes with that event's blocks, and the testbench's STATUS
+       read fails on its reserved-bit mask (bit 20). A RELEASE while ARMED
+       would also clear the flag, although RELEASE is ignored while the
+       ring is not FROZEN.
+     - The flag is set only by a trigger event (a rising edge of the
+       sampled trigger) while FROZEN. RELEASE, which acts only while
+       FROZEN, and core reset clear it, and the clear wins on a shared
+       edge, so the flag is 1 only while FROZEN. A second spare flop holds
+       the sampled trigger's previous value.
+     - +test=trigger_missed (``eco/bench.patch``), +test=freeze
+   * - DR-22
+     - serious
+     - The read term changes a released register, the chosen bit's
+       read-data register, which the cone copy does not produce. A plain
+       AND-OR term in front of its D loads 1 when the register file is idle
+       with STATUS still the held target and a trigger sets the flag, so
+       the equivalence and RTL checks fail on that register.
+     - A hand-written gate in front of D carries the RTL's whole read
+       qualification (state, target and both resets), about seven gates in
+       a cluster of their own, and the equivalence checker proves it.
+     - the read term of the ECO stage
+       (``flow/peq_slice/backend/meco.tcl``); sign-off's equiv check of
+       level peq_slice_meco
+   * - DR-23
+     - serious
+     - The read-data registers end the top's worst setup path (+49.8 ps at
+       SS, axi_clk to core_clk). The term adds about 45 to 50 ps (an
+       inverter, an OAI21, more load and wire), and no cell can be added or
+       resized afterwards, so the +10 ps goal can fail.
+     - The D pin of every reserved bit's read-data register is timed on
+       the base and the term is costed before the bit is chosen. The bit
+       with the most slack among STATUS [31:20] and the reserved bits of
+       HISTORY_CONTROL is taken, and the late signal takes the gate's
+       fastest input.
+     - slack table of the reserved bits' read-data registers in
+       ``runs/meco.rst`` (``make meco-slack``)
+   * - DR-24
+     - serious
+     - With only its own goals, the ECO's level would pass ``make
+       release`` on a layout with the base's 3,781.2 um2, 16.58 mW of the
+       top's own cells and 8,703 buffers, which release 1.2 left open.
+     - Level peq_slice_meco carries the three goals as pending rows.
+       Release 1.3 ends SIGNOFF OPEN on them alone and goes on from the
+       ECO's routed database, and the README states that it is not signed
+       off.
+     - pending rows of peq_slice_meco; the README's status
+   * - DR-25
+     - minor
+     - A nets_rerouted goal of twice the plan's count had no count.
+     - The change touches about 25 nets (released nets that it taps, the
+       tie nets of the used spares, the chosen bit's old D net and the new
+       nets), and the goal allows at most 60.
+     - goal nets_rerouted in ``signoff/peq_slice_meco.toml``
