@@ -114,7 +114,8 @@ Offset  Name             Type Fields
 0x000C  KERNEL_SELECT    RW   write [3:0]: set to load and switch to;
                               read [3:0] active set, [11:8] last requested set
 0x0010  HISTORY_CONTROL  RW   write 1 to [0] RELEASE; read [0] FROZEN, [1] ARMED,
-                              [7:4] LAST_SLOT, the ring slot (0 to 14) of the last block kept
+                              [7:4] LAST_SLOT, the ring slot (0 to 14) of the last block kept,
+                              [17] TRIGGER_MISSED (new in release 1.3, see History and freeze)
 0x0014  BANK_COMMIT      WO   write [5:0]: writes the staging row to that kernel-bank row;
                               reads return 0
 0x0018  CLIP             RW1C [3:0] OUTPUT_CLIP, [7:4] ACTIVATION_CLIP, each bit cleared
@@ -283,6 +284,17 @@ the slot after LAST_SLOT. If fewer than 15 blocks were recorded since the
 ring started, the slots after LAST_SLOT hold whatever they held before. A write of 1 to HISTORY_CONTROL.RELEASE clears
 FROZEN, and recording starts again at slot 0 with the next beat 0.
 
+TRIGGER_MISSED (HISTORY_CONTROL[17], new in release 1.3) tells you that the
+FEC asked for a freeze while the ring was already frozen, so the frozen blocks
+belong to an earlier event. A trigger event is a cycle with fec_trigger high
+after a cycle with it low, as the history unit samples it. An event while
+FROZEN sets TRIGGER_MISSED at the next core_clk edge, whether the lanes are
+aligned or not. An event while ARMED does not set it, because the ring still
+freezes with that event's blocks, and neither does the rest of a trigger that
+is held high across the freeze edge. A write of 1 to RELEASE clears it with
+FROZEN, and core reset clears it. axi_rst_n alone leaves it as it is.
+TRIGGER_MISSED is 1 only while FROZEN is 1.
+
 Where requests meet
 -------------------
 
@@ -299,7 +311,12 @@ BANK_COMMIT to a row of the set being loaded    As above: the load reads the old
 KERNEL_SELECT while LOADING or SWITCH_PENDING   SLVERR, and the request is dropped.
 HISTORY read while not FROZEN                   SLVERR, rdata 0.
 HISTORY read at p of 1020 or more               SLVERR, rdata 0.
-fec_trigger while ARMED or FROZEN               Ignored.
+fec_trigger while ARMED                         Ignored. The ring freezes with the blocks of
+                                                the event that armed it.
+Trigger event while FROZEN                      The ring stays frozen, and TRIGGER_MISSED is
+                                                set at the next core_clk edge.
+Trigger event at the edge at which RELEASE      TRIGGER_MISSED stays clear: the clear wins,
+clears FROZEN                                   since the ring records again.
 RELEASE while not FROZEN                        Ignored (OKAY).
 Lane reset while the other lanes run            The other lanes run on with unchanged latency.
                                                 The reset lane contributes zero samples until it
