@@ -143,6 +143,26 @@ meco-slack: $(SLICE_DIR)/final.odb
 	  $(PNR) $(FLOW_DIR)/peq_slice/backend/meco_slack.tcl > slack.log 2>&1 || { tail -20 slack.log; exit 1; }
 	@grep '^meco:' $(ECO_DIR)/slack.log | tee $(ECO_DIR)/slack.txt
 
+# Cost of the read term at each bit, from the slow corner's tables: an
+# inverter on the released D and the term's OAI21, whose fast B input takes
+# it, with the wire from the register to its nearest cluster. The wire
+# values are the kit's signal averages (setRC.tcl), in fF and kohm per um.
+MECO_WIRE_CAP = 0.173323
+MECO_WIRE_RES = 0.0323151
+MECO_COST = $(PYTHON) scripts/meco_cost.py --lib $(SLOW_LIBS) --inverter INVx2_ASAP7_75t_R \
+  --last-gate OAI21x1_ASAP7_75t_R --late-pin B --register SDFHx1_ASAP7_75t_L \
+  --wire-cap $(MECO_WIRE_CAP) --wire-res $(MECO_WIRE_RES)
+
+.PHONY: meco-cost
+meco-cost: meco-slack
+	@$(MECO_COST) $(ECO_DIR)/slack.txt | tee $(ECO_DIR)/cost.txt
+
+# The cost script must refuse a slack table with a line it can't read
+$(SELF_TEST_DIR)/meco_cost.failed: scripts/meco_cost.py tests/cases/meco_cost/unparsed.txt
+	$(call expect_failure,meco_cost,$(MECO_COST) tests/cases/meco_cost/unparsed.txt,:2: unparsed line)
+
+SELF_TESTS += $(SELF_TEST_DIR)/meco_cost.failed
+
 # The base must still rebuild byte for byte: its database, DEF, netlist and
 # parasitics against the digests of the release 1.2 base (the GDS holds the
 # date of its writing, and is left out)
