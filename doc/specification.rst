@@ -322,6 +322,29 @@ AXI reads of the HISTORY window are served only while FROZEN, because the
 single-port macros are written every cycle while the ring records. RELEASE
 clears FROZEN, and recording starts again at slot 0 with the next beat 0.
 
+Trigger missed
+~~~~~~~~~~~~~~
+
+Release 1.3 adds TRIGGER_MISSED, a sticky read-only flag at
+HISTORY_CONTROL[17] (interface document, History and freeze). It is made as a
+change in the metal layers alone on the release 1.2 layout, so the tree's RTL
+stays that of the base and the change is ``eco/rtl.patch``, which make
+applies to a copy. The history unit keeps the sampled trigger of the cycle
+before (one flop, with no reset, since it only feeds the flag), and a trigger
+event is a cycle in which the sampled trigger is high and that flop is low.
+The flag's next state is (flag or event) while FROZEN, with core reset
+released and no RELEASE request, so RELEASE, core reset and a clear FROZEN
+all clear it on the next edge, and a clear wins over an event on the same
+edge. Both flops are synchronous to core_clk and take their reset from the
+history unit's core reset in their next-state logic.
+
+The flag is read through the register file's HISTORY_CONTROL term, as bit 17
+of the read data. Bit 17 was chosen because its read-data register had the
+most setup slack at its D pin on the base among all reserved bits of STATUS
+and HISTORY_CONTROL, and the read term adds two gate stages in front of that
+register (the run record of release 1.3 gives the table). No port, pipeline
+stage, ring row, latency or port budget changes.
+
 Clocks, resets and modes
 ------------------------
 
@@ -868,6 +891,15 @@ stands, and its sign-off runs the workload run of the same testbench with
        marker errors until the lane's own reset or core reset clears them, and
        a reset of every lane. The other lanes keep their latency, and a reset
        lane contributes zero samples and rejoins at pair 0 of a later block.
+   * - +test=trigger_missed
+     - Release 1.3, in ``eco/bench.patch`` and run on the patched copy
+       (``designs/peq_slice_meco.json``). A trigger event while FROZEN sets
+       TRIGGER_MISSED, a trigger held high across the freeze edge and an event
+       while ARMED leave it clear, and a second event keeps it set. RELEASE
+       while ARMED changes nothing, RELEASE while FROZEN clears it with FROZEN,
+       an event on the clearing edge leaves it clear, core reset clears it and
+       axi_rst_n alone keeps it. Traffic, latency and CLIP stay as without the
+       flag.
 
 Other checks
 ~~~~~~~~~~~~

@@ -318,7 +318,20 @@ proc check_cells {stage} {
 }
 check_cells "edited"
 
+# Return the routed length of a list of nets, in um
+proc wire_length {nets} {
+  set length 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  return [ord::dbu_to_microns $length]
+}
+
 # Route the touched nets again from nothing, and the rest stays
+set base_length [wire_length [dict values $meco_touched]]
 dict for {name net} $meco_touched {
   set wire [$net getWire]
   if {$wire != "NULL"} {
@@ -337,6 +350,7 @@ if {$violations > 0 || $antennas > 0} {
   error "route: the ECO's routing left $violations violations and $antennas antenna violations, listed in $drc_report"
 }
 check_cells "routed"
+puts [format "meco: touched nets' wire %.1f um on the base, %.1f um routed" $base_length [wire_length [dict values $meco_touched]]]
 
 # List the used spares with their roles
 set stream [open $level_dir/eco_cells.txt w]
