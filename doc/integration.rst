@@ -25,6 +25,24 @@ power), and the hand-off below, now of the new base, was written and read
 back (record Release 1.2: area and power recovery). Release 1.1 stays the
 signed-off release.
 
+Release 1.3
+-----------
+
+Release 1.3 adds one register bit to release 1.2: TRIGGER_MISSED at
+HISTORY_CONTROL[17], read-only, which firmware reads with FROZEN (interface
+document, History and freeze). It is made in the metal layers alone on the
+release 1.2 layout, so nothing changes at the pins. What changes for you:
+
+- Nothing at the block's edge. The outline, every pin shape, the pin order
+  and the port budgets are those of release 1.2, which are those of release
+  1.1 (``make lef-pins`` compares the hand-off abstract with release 1.1's).
+- The timing views, netlists, parasitics and GDS are those of the ECO's
+  layout. Every cell keeps its master and place, and only the 29 nets that
+  the change touches are routed again, so the figures move by a few ps at
+  most. You take the views from the hand-off of the release 1.3 run.
+- 15 of the 252 spare cells are now in use (``doc/spare_cells.rst`` lists
+  them), so 237 stay free for a later change.
+
 Release 1.2
 -----------
 
@@ -226,7 +244,7 @@ VSS                inout  straps (32 shapes) M9                         supply
 ================== ====== ================== ===== ==================== =================================
 
 Written by ``scripts/handoff_pins.py`` from the layouts whose final DEF
-digests begin e9ee00c49047 (peq_slice) and 97267c6f0234 (peq_lane).
+digests begin 63f78ed39395 (peq_slice) and 97267c6f0234 (peq_lane).
 
 .. end of generated: pins
 
@@ -288,17 +306,17 @@ The figures of the final layouts are generated below. The lane skew report
 =========== ======================================================================== ======== ======== ========
 Clock       Figure (ps, from the block's pin)                                        SS       TT       FF
 =========== ======================================================================== ======== ======== ========
-core_clk    mean arrival at the top's registers, which the port budgets count from   333.4    247.2    198.6
+core_clk    mean arrival at the top's registers, which the port budgets count from   333.5    247.3    198.6
 core_clk    insertion to the latest register of any level                            397.9    not run  236.8
-core_clk    skew over the registers of all levels                                    62.1     not run  37.7
-axi_clk     mean arrival at its registers                                            349.4    255.4    200.1
+core_clk    skew over the registers of all levels                                    62.2     not run  37.7
+axi_clk     mean arrival at its registers                                            349.5    255.5    200.1
 fwd_clk0..3 insertion to the capture flops, worst lane                               135.1    not run  69.4
 fwd_clk0..3 lane data-to-clock spread over the 13 bits, worst lane                   1.0      not run  0.8
 scan_clk    mean arrival at the top's registers in shift                             425.5    319.0    258.8
 core_clk    mean arrival at a partition's registers from its own pin                 171.6    126.9    101.7
 =========== ======================================================================== ======== ======== ========
 
-Measured on the layouts whose final DEF digests begin e9ee00c49047 (peq_slice)
+Measured on the layouts whose final DEF digests begin 63f78ed39395 (peq_slice)
 and 97267c6f0234 (peq_lane) by ``make handoff``: the mean arrivals by
 ``scripts/handoff_arrivals.tcl``, the rest by the clock and lane skew reports
 of ``make targets`` (``scripts/clock_report.tcl`` and

@@ -1,6 +1,29 @@
 Springhare-PEQ release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 adds one read-only bit to release 1.2: TRIGGER_MISSED at
+HISTORY_CONTROL[17] tells firmware that the FEC asked for a freeze while the
+ring was already frozen, so the frozen blocks belong to an earlier event
+(interface document, History and freeze). RELEASE and core reset clear it,
+and it is 1 only while FROZEN is 1. No pin, port budget, pipeline stage,
+ring row or latency changes.
+
+The change is made in the metal layers alone on the release 1.2 layout:
+15 of its 252 spare cells take the flag, the sampled trigger's previous
+value and the read term, only the 29 nets that the change touches are
+routed again, and every cell keeps its master and place. The tree's
+sources stay those of the base. The RTL and testbench changes are
+``eco/rtl.patch`` and ``eco/bench.patch``, and the record is Release 1.3:
+TRIGGER_MISSED as a metal-only change (``runs/meco.rst``).
+
+The delivered top keeps the base's cells, so it also keeps the three goals
+that release 1.2 left open (standard-cell area, the top's own power and the
+timing, DRV and hold buffers). Release 1.3 is therefore not signed off, and
+release 1.1 stays the last signed-off release.
+
 Release 1.2
 -----------
 
