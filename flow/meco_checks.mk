@@ -1,5 +1,7 @@
 # Hand-written mutants of the ECO's new logic, each of which the testbench
-# must catch on the patched sources
+# must catch on the patched sources. Every mutant is compiled into one copy
+# and picked by a plusarg, so the bench is built once without probes and once
+# with them.
 
 MECO_SOURCES = build/peq_slice_meco/src
 MECO_MUTANT_DIR = build/meco_mutants
