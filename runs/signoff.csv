@@ -42,3 +42,18 @@ peq_slice_eco,setup_slack_ns,0.030259
 peq_slice_eco,synth_cells,17514
 peq_slice_eco,timed_endpoints,17372
 peq_slice_eco,wire_length_um,202941
+peq_slice_meco,bench_block_cycles,68
+peq_slice_meco,cell_area_um2,3781.16
+peq_slice_meco,core_area_um2,34975.7
+peq_slice_meco,die_area_um2,36391.7
+peq_slice_meco,excepted_endpoints,8
+peq_slice_meco,exceptions,13
+peq_slice_meco,hold_slack_ns,0.007735
+peq_slice_meco,max_delays_ns,0.888889
+peq_slice_meco,period_ns,0.888889
+peq_slice_meco,power_mw,62.981
+peq_slice_meco,setup_slack_ns,0.046903
+peq_slice_meco,synth_cells,17516
+peq_slice_meco,timed_endpoints,17470
+peq_slice_meco,top_cell_power_mw,16.5796
+peq_slice_meco,wire_length_um,222056
