@@ -449,8 +449,13 @@ history and the register file, the spare-cell list, the ECO of release
        sampled trigger) while FROZEN. RELEASE, which acts only while
        FROZEN, and core reset clear it, and the clear wins on a shared
        edge, so the flag is 1 only while FROZEN. A second spare flop holds
-       the sampled trigger's previous value.
-     - +test=trigger_missed (``eco/bench.patch``), +test=freeze
+       the sampled trigger's previous value. Outcome: built so in
+       ``eco/rtl.patch``. +test=trigger_missed passes with every case of
+       the flag, and the 12 hand-written mutants of the new logic are all
+       caught (three of them only by the probe build, since they differ
+       from the RTL only in the cycle after FROZEN falls).
+     - +test=trigger_missed (``eco/bench.patch``), +test=freeze, ``make
+       meco-mutants``
    * - DR-22
      - serious
      - The read term changes a released register, the chosen bit's
@@ -461,6 +466,13 @@ history and the register file, the spare-cell list, the ECO of release
      - A hand-written gate in front of D carries the RTL's whole read
        qualification (state, target and both resets), about seven gates in
        a cluster of their own, and the equivalence checker proves it.
+       Outcome: state, target and both resets were not enough. Sign-off's
+       equivalence check compares next states over every register value,
+       reachable or not, and failed on the read-data register with that
+       term. The term now also takes the CLIP target and the read-data
+       registers' load enable, which covers the AXI reset and the waiting
+       accesses, and equiv passes (``runs/meco.rst``, The first edit
+       failed equivalence).
      - the read term of the ECO stage
        (``flow/peq_slice/backend/meco.tcl``); sign-off's equiv check of
        level peq_slice_meco
@@ -474,9 +486,13 @@ history and the register file, the spare-cell list, the ECO of release
        the base and the term is costed before the bit is chosen. The bit
        with the most slack among STATUS [31:20] and the reserved bits of
        HISTORY_CONTROL is taken, and the late signal takes the gate's
-       fastest input.
+       fastest input. Outcome: bit 17 of HISTORY_CONTROL had the most
+       slack (+172.7 ps at SS on the base) and an estimated +122.0 ps
+       after the term. The ECO's layout gives +109.9 ps there on the flow's
+       extraction, and the top's worst setup at SS is +46.9 ps in
+       sign-off's timing.
      - slack table of the reserved bits' read-data registers in
-       ``runs/meco.rst`` (``make meco-slack``)
+       ``runs/meco.rst`` (``make meco-slack``, ``make meco-cost``)
    * - DR-24
      - serious
      - With only its own goals, the ECO's level would pass ``make
@@ -485,12 +501,14 @@ history and the register file, the spare-cell list, the ECO of release
      - Level peq_slice_meco carries the three goals as pending rows.
        Release 1.3 ends SIGNOFF OPEN on them alone and goes on from the
        ECO's routed database, and the README states that it is not signed
-       off.
+       off. Outcome: done so, and the other checks and the ECO's own goals
+       pass (``runs/meco.rst``).
      - pending rows of peq_slice_meco; the README's status
    * - DR-25
      - minor
      - A nets_rerouted goal of twice the plan's count had no count.
      - The change touches about 25 nets (released nets that it taps, the
        tie nets of the used spares, the chosen bit's old D net and the new
-       nets), and the goal allows at most 60.
+       nets), and the goal allows at most 60. Outcome: the change touched
+       29 nets, and sign-off counts 34 rerouted.
      - goal nets_rerouted in ``signoff/peq_slice_meco.toml``

@@ -37,7 +37,11 @@ recovery,peq_slice,trial x_f: setup repair behind the tree by sizing alone (atte
 recovery,peq_slice,trial y_a: SRAM clock gates (power 63.38 mW; routed),work,23.2,0,,0,0,3833.3
 recovery,peq_slice,trial y_e: combiner adds neighbouring lanes first (attempt 3; routed),work,46.3,0,,0,0,3775.9
 recovery,peq_slice,trial y_d: y_e with H0 and H2 mirrored (attempt 3; routed),work,35.0,0,,0,0,3791.2
-recovery,peq_slice,base1: chains stitched leaf by leaf and spare cells (whole sign-off run: levels, goals and record fail; the four-state check fails on scan_out),work,44.3,0,6.3,0,0,3758.4
+recovery,peq_slice,"base1: chains stitched leaf by leaf and spare cells (whole sign-off run: levels, goals and record fail; the four-state check fails on scan_out)",work,44.3,0,6.3,0,0,3758.4
 recovery,peq_slice,r2: east pins at the released places; chain ends on spare flops; recovery on global routes (record run),56102b6,49.8,0,7.7,0,0,3781.2
 recovery,peq_slice,make signoff from a clean clone (SIGNOFF OPEN on the goals cell_area_um2 and top_cell_power_mw),026743d,49.8,0,7.7,0,0,3781.2
 recovery,peq_lane,make signoff from a clean clone (PASS),026743d,84.7,0,5.6,0,0,1902.7
+meco,peq_slice_meco,first edit: read term of the state and target registers and both resets (equiv fails on ack_rdata[17]),work,47.0,0,7.7,0,0,3781.2
+meco,peq_slice_meco,read term with the load enable and the CLIP target (--only runs and the --record run),work,46.9,0,7.7,0,0,3781.2
+meco,peq_lane,make signoff from a clean clone (PASS),6b70737,84.7,0,5.6,0,0,1902.7
+meco,peq_slice_meco,make signoff from a clean clone (SIGNOFF OPEN on the goals cell_area_um2 and top_cell_power_mw),6b70737,46.9,0,7.7,0,0,3781.2

@@ -9,32 +9,69 @@ hardened lane partition, `peq_lane`, one kernel-bank SRAM and four history
 SRAMs. Kernels are loaded over AXI4-Lite and switched at block boundaries, and
 the last 15 blocks of input and output can be frozen for retraining.
 
-![The routed top of release 1.2, the new base, with its 252 spare cells in red](runs/pictures/peq_slice_base.png)
+![The routed top of release 1.3: the release 1.2 base with the 15 spare cells that TRIGGER_MISSED uses in red and the 237 free ones in blue](runs/pictures/peq_slice_meco.png)
 
-**Status: release 1.2 is a candidate; release 1.1 stays the signed-off
-release.** Release 1.2 implements the top again from RTL as a new base for
-the next tape-out, with the function of release 1.1, the same outline,
-pins and port budgets, less power and 252 spare cells. `make signoff` on
-commit 026743d, in a clean clone beside the locked limits with an empty
+**Status: release 1.3 is not signed off; release 1.1 stays the last
+signed-off release.** Release 1.3 adds TRIGGER_MISSED, a read-only flag at
+HISTORY_CONTROL[17], to the release 1.2 base as a change in the metal
+layers alone, on 15 of its spare cells. The delivered top keeps every cell
+of the base, so it keeps the three goals that release 1.2 left open after
+three attempts: the standard-cell area (3,781.2 um2 against 3,450), the
+top's own standard-cell power (16.58 mW against 15.3) and the timing, DRV
+and hold buffers (8,703 against 4,600, the project's own goal). They stand
+in `signoff/pending` for the ECO's level, peq_slice_meco. `make signoff`
+on commit 6b70737, in a clean clone beside the locked limits with an empty
 home and build folder, ended SIGNOFF PASS for `peq_lane` and SIGNOFF OPEN
-for `peq_slice`, open on two goals alone: the standard-cell area (3,781.2
-um2 against 3,450) and the top's own standard-cell power (16.58 mW against
-15.3). The third goal that three attempts missed, 8,703 timing, DRV and
-hold buffers against 4,600, is the project's own and stays open in `make
-targets`. All three stand in `signoff/pending`. The slice's power fell from
-76.30 to 62.98 mW, and the hand-off was written from the candidate and
+for `peq_slice_meco` on the two carried goal rows alone, with `[frozen]`
+and every goal of the ECO met: no cell added, removed, moved or resized,
+34 nets rerouted (at most 60), func setup +46.9 ps at SS and hold +7.7 ps
+at FF. The rebuilt base equalled the release 1.2 base's digests, the own
+checks passed on the ECO's layout, and the hand-off was written from it and
 read back, with the abstract's outline and pins equal to release 1.1's.
-The record is `runs/recovery.rst`. Release 1.1 is signed off on commit
-de8987b (`runs/eco.rst`) and release 1.0 on commit 8820f89
-(`runs/release.rst`); the earlier records are listed in `runs/index.rst`.
+The record is `runs/meco.rst`. Release 1.2 stays a candidate
+(`runs/recovery.rst`), release 1.1 is signed off on commit de8987b
+(`runs/eco.rst`) and release 1.0 on commit 8820f89 (`runs/release.rst`);
+the earlier records are listed in `runs/index.rst`.
 
-**Sources.** The sources hold release 1.1's function: the CLIP register's
-RTL, testbench and reference model are in `rtl/`, `tb/` and `model/`, and
-`eco/` holds no patch. `make` on this branch builds the new top base of
-release 1.2 from them, with the lane partition of release 1.0. Release 1.1
-(the 1.0 top with the CLIP register added as an ECO) and release 1.0 are
-rebuilt from their release commits, de8987b and 8820f89. The outlines are
-80.568 x 40.500 um for the partition and 175.50 x 207.36 um for the die.
+**Sources.** The sources hold the release 1.2 base: `make` builds it with
+the lane partition of release 1.0, and `make base-top` holds the rebuilt
+top to the base's digests (`eco/base_top.sha256`). Release 1.3's RTL
+change is `eco/rtl.patch` and its testbench change `eco/bench.patch`,
+which `make eco-sources` applies to a copy, and `make eco` makes the ECO's
+layout from the base's. Release 1.1 and release 1.0 are rebuilt from their
+release commits, de8987b and 8820f89. The outlines are 80.568 x 40.500 um
+for the partition and 175.50 x 207.36 um for the die.
+
+## Release 1.3
+
+TRIGGER_MISSED tells firmware that the FEC asked for a freeze while the
+ring was already frozen, so the frozen blocks belong to an earlier event
+(`doc/interface.rst`, section History and freeze). RELEASE and core reset
+clear it, and it is 1 only while FROZEN is 1. Its bit was chosen among the
+reserved bits of STATUS and HISTORY_CONTROL as the one whose read-data
+register had the most setup slack on the base (`make meco-slack`, `make
+meco-cost`). The cone copy gives the flag and the sampled trigger's last
+value from the patched RTL's synthesis, the ECO stage
+(`flow/peq_slice/backend/meco.tcl`) writes them and the read term in 15
+spare cells of clusters 6 and 13 (`doc/spare_cells.rst`), and only the
+nets that the change touches are routed again. `signoff/peq_slice_meco.toml`
+signs the result off with the base's limits, a `[frozen]` table and the
+ECO's goals, and carries the base's three open goals.
+
+| Figure of the top | Goal | Release 1.2 candidate | Release 1.3 |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 |
+| Nets rerouted | <= 60 | | 34 (29 touched by the change) |
+| func setup at SS, hold at FF | >= +10 / >= 0 ps | +49.8 / +7.7 ps | +46.9 / +7.7 ps |
+| Standard-cell area, spare cells included | <= 3,450 um2 | 3,781.2 um2 | 3,781.2 um2 (open) |
+| Slice power at the testbench's workload | <= 74.0 mW | 62.98 mW | 62.98 mW |
+| The top's own standard-cell power | <= 15.3 mW | 16.58 mW | 16.58 mW (open) |
+| Timing, DRV and hold buffers (`make cell-classes`) | <= 4,600 | 8,703 | 8,703 (open) |
+| Wire length | | 221,741 um | 222,056 um |
+| Spare cells | | 252 free | 15 used, 237 free |
+
+The slack table that chose the bit, the edit, the routing and the
+release run are in `runs/meco.rst`.
 
 ## Release 1.2
 
@@ -71,9 +108,9 @@ the routed top of release 1.0: at its release commit, `eco/rtl.patch` and
 hold them), the new registers' cones are copied from
 the patched RTL's synthesis onto the released database, and the ECO stage
 places, clocks, stitches, repairs and routes them with every released cell
-in place (`flow/peq_slice/backend/eco.tcl`). `signoff/peq_slice_eco.toml`
-signs the result off with the same limits, a `[frozen]` table and goals of
-its own. `make targets` and `make handoff` worked on the ECO's layout.
+in place (`flow/peq_slice/backend/eco.tcl` at de8987b). Its sign-off
+configuration, `signoff/peq_slice_eco.toml` at that commit, signed the
+result off with the same limits, a `[frozen]` table and goals of its own. `make targets` and `make handoff` worked on the ECO's layout.
 
 ## Release 1.0
 
@@ -128,23 +165,24 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
 
 ## Targets and results
 
-Figures come from the release 1.2 candidate run of `runs/recovery.rst`:
-the whole sign-off runs and `make targets` of `make signoff` on commit
-026743d in a clean clone. The top is the new base; the partition is
-unchanged since release 1.0. Slack is at the slow corner (SS, 0.63 V, 100
-C) unless stated; TNS is 0 wherever slack is positive. Release 1.1's
-figures are in `runs/eco.rst` and release 1.0's in `runs/release.rst`.
+Figures come from the release 1.3 run of `runs/meco.rst`: the whole
+sign-off runs and `make targets` of `make signoff` on commit 6b70737 in a
+clean clone. The top is the ECO's layout on the release 1.2 base; the
+partition is unchanged since release 1.0. Slack is at the slow corner (SS,
+0.63 V, 100 C) unless stated; TNS is 0 wherever slack is positive. Release
+1.2's figures are in `runs/recovery.rst`, release 1.1's in `runs/eco.rst`
+and release 1.0's in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +49.8 / +211.2 ps | whole sign-off runs |
+| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +46.9 / +211.2 ps | whole sign-off runs |
 | Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +29.3 / +7.7 ps | whole sign-off runs |
 | Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +830.8 / +859.7 ps | whole sign-off runs |
 | Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +29.3 / +7.7 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | setup +49.8 ps SS, hold +7.4 ps FF | own flat timing |
+| Flat timing across the hierarchy, func | >= 0 | | setup +46.9 ps SS, hold +7.4 ps FF | own flat timing |
 | Flat timing across the hierarchy, shift | >= 0 | | setup +830.8 ps SS, hold +7.4 ps FF | own flat timing |
 | core_clk insertion from the pin | <= 595 ps | | 397.9 ps (236.8 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 62.1 ps (37.7 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 62.2 ps (37.7 ps FF) | own clock report |
 | fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.4 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
 | scan_clk insertion and skew in shift, all levels | no budget | | 506.2 ps, 71.6 ps (307.2 ps, 42.1 ps FF) | own clock report |
@@ -159,8 +197,8 @@ figures are in `runs/eco.rst` and release 1.0's in `runs/release.rst`.
 | Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,404 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
-| Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 20 runs |
-| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,291 synthesized, 26,721 placed | whole sign-off runs |
+| Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 22 runs |
+| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,516 synthesized (the patched RTL), 26,721 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
@@ -173,23 +211,27 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants of both levels, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
+| `make ci` | the test command: lock, design, testbench and coverage of the partition and of the ECO's top on the patched copy, mutants of both, the hand-written mutants of the ECO's logic, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
 | `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level |
 | `make backend-lane`, `make backend-slice` | clock trees, routing, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
-| `make eco` | an ECO on the routed top: the patches of `eco/` (none now) applied to a copy of the sources, the patched RTL synthesized, and the ECO stage on the top's final database, into `build/peq_slice_eco` with a picture of the added cells |
-| `make signoff-quick-eco`, `make signoff-full-eco` | the ECO's `[frozen]`, slack and electrical checks, and its whole sign-off run |
-| `make targets` | the project's own checks on the top (`TOP_LAYOUT_DIR` names an ECO's layout instead) and the partition: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists, and the buffer goal |
+| `make eco` | release 1.3's metal-only ECO on the base: the patches of `eco/` applied to a copy of the sources, the patched RTL synthesized, the new registers' cones copied, and the ECO stage on the base's final database, into `build/peq_slice_meco` with a picture of the used spares |
+| `make base-top` | the rebuilt base's database, DEF, netlist and parasitics against the digests of the release 1.2 base |
+| `make meco-slack`, `make meco-cost` | the slack of every reserved bit's read-data register on the base at SS and FF, and the read term's cost at each from the cells' tables |
+| `make meco-mutants` | the hand-written mutants of the ECO's logic, each run against the testbench |
+| `make design-slice_meco`, `make mutants-slice_meco` | sign-off's lock, design, testbench and coverage checks, and its mutants, on the patched copy |
+| `make signoff-quick-eco`, `make signoff-full-eco` | the ECO's `[frozen]`, slack and electrical checks, and its whole sign-off run (level peq_slice_meco) |
+| `make targets` | the project's own checks on the delivered top, the ECO's (`TOP_LAYOUT_DIR=build/peq_slice` names the base instead), and the partition: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists, and the buffer goal |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
 | `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
 | `make cell-classes` | the placed cells of each level by class (part of `make targets`) |
 | `make trace-setup` | the worst core_clk setup path and the paths named in `TRACE_PAIRS`, launch and capture clocks expanded, flat at SS; `scripts/trace_table.py` sets two layouts side by side |
-| `make handoff` | every hand-off view of the delivered top and the partition into `build/handoff`, with a manifest |
+| `make handoff` | every hand-off view of the delivered top and the partition into `build/handoff_peq_slice_meco` (`build/handoff` for the base), with a manifest |
 | `make handoff-check`, `make handoff-self-test` | the read-back of every view, and each read-back on a broken view |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each, then `make targets` |
-| `make release` | the same steps with the whole runs under `--release`, where nothing may stay open, then `make handoff`, `make handoff-check` and `make lef-pins`; run it from a clean clone beside the locked limits with an empty build folder |
+| `make signoff` | the partition from a clean checkout to GDS and its whole sign-off run, the base top rebuilt and held to its digests, the ECO and its whole sign-off run, then `make targets` on the ECO's layout |
+| `make release` | the same steps with the whole runs under `--release`, where nothing may stay open, then `make handoff`, `make handoff-check`, `make lef-pins` and `make targets-self-test`; run it from a clean clone beside the locked limits with an empty build folder |
 | `make lef-pins` | the hand-off abstract's outline and pin shapes against release 1.1's (`flow/peq_slice/pins_release_1_1.csv`) |
-| `make spare-list` | the list of spare cells of the routed top, `doc/spare_cells.csv` |
+| `make spare-list` | the list and page of the spare cells of the delivered top, with the ones the ECO uses, `doc/spare_cells.csv` and `doc/spare_cells.rst` |
 | `make causes` | the top's power by group and its repair and hold buffers by net group, on a layout and its whole sign-off run (`runs/recovery.rst`) |
 
 Documents: `doc/specification.rst` (the specification, floorplan, budgets and
