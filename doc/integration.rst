@@ -22,7 +22,12 @@ CLIP register as an ECO). Release 1.2 is a candidate: on commit 026743d
 ``make signoff`` ended SIGNOFF PASS for the partition and SIGNOFF OPEN for
 the top on two goals of its own (standard-cell area and the top's own
 power), and the hand-off below, now of the new base, was written and read
-back (record Release 1.2: area and power recovery). Release 1.1 stays the
+back (record Release 1.2: area and power recovery). Release 1.3 is not
+signed off either: on commit 6b70737 ``make signoff`` ended SIGNOFF PASS for
+the partition and SIGNOFF OPEN for the ECO's top (peq_slice_meco) on the
+same two goals, which it keeps with the base's cells, and the hand-off
+below, now of the ECO's layout, was written and read back (record Release
+1.3: TRIGGER_MISSED as a metal-only change). Release 1.1 stays the last
 signed-off release.
 
 Release 1.3

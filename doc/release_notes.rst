@@ -22,7 +22,14 @@ TRIGGER_MISSED as a metal-only change (``runs/meco.rst``).
 The delivered top keeps the base's cells, so it also keeps the three goals
 that release 1.2 left open (standard-cell area, the top's own power and the
 timing, DRV and hold buffers). Release 1.3 is therefore not signed off, and
-release 1.1 stays the last signed-off release.
+release 1.1 stays the last signed-off release. On commit 6b70737, ``make
+signoff`` in a clean clone ended SIGNOFF PASS for the partition and SIGNOFF
+OPEN for the ECO's top on the two carried goal rows alone, with every goal
+of the change met: no cell added, removed, moved or resized, 34 nets
+rerouted, func setup +46.9 ps at SS and hold +7.7 ps at FF. The project's
+own checks passed on the ECO's layout, and the hand-off was written from it
+and read back, with the abstract's outline and pins equal to release
+1.1's.
 
 Release 1.2
 -----------
