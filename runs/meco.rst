@@ -111,7 +111,7 @@ spare_13_inv_0      INVx2          13      56.808, 197.100  neither WAIT nor CLI
 
 The gates are RVT. Each used spare flop keeps its clock leaf, its scan
 enable and its place on chain 7 (``spare_6_sdfh_0`` and ``spare_6_sdfh_2``
-are the chain's last flops but one), and only its D moves from the tie to
+are its third and second last flops), and only its D moves from the tie to
 the new logic. ``spare_6_sdfh_1`` stays the chain's end. Cluster 6 holds the
 trigger logic and the term's last gates beside the read-data registers, and
 cluster 13, the next one west, the read qualification beside the register
@@ -120,9 +120,9 @@ file's state and target registers.
 The first edit failed equivalence
 ---------------------------------
 
-The first edit qualified the read as the plan put it: the flag, target
-HISTORY_CONTROL, state EXECUTE and both resets released (six literals, the
-same gate count). Sign-off's equivalence check failed on that register
+The first edit qualified the read as design review DR-22 put it: the flag,
+target HISTORY_CONTROL, state EXECUTE and both resets released (six
+literals, in 14 spares). Sign-off's equivalence check failed on that register
 alone:
 
 .. code-block:: text
@@ -134,13 +134,14 @@ alone:
 The check compares each register's next state over every value of the
 registers, reachable or not. The RTL loads rdata_next only in EXECUTE, with
 no CLIP target and with the access finished, so a state that is never
-reached, such as a target code with two bits set, can tell the two apart. The term now takes the read-data
-registers' load enable, which the base already computes for all 32 bits (the
-select of the AO32 in front of each D pin), and the CLIP target: flag,
-target HISTORY_CONTROL, state EXECUTE (state[0] set, state[1] clear), no
-CLIP target, core reset released and the load enable. The enable covers the
-AXI reset and the accesses that wait. With it, equiv passed 6 of 6 items,
-at the cost of one more spare (15 against 14).
+reached, such as a target code with two bits set, can tell the two apart.
+The term now takes the read-data registers' load enable, which the base
+already computes for all 32 bits (the select of the AO32 in front of each D
+pin), and the CLIP target: flag, target HISTORY_CONTROL, state EXECUTE
+(state[0] set, state[1] clear), no CLIP target, core reset released and the
+load enable. The enable covers the AXI reset and the accesses that wait.
+With it, equiv passed 6 of 6 items, at the cost of one more spare (15
+against 14).
 
 Routing
 -------
