@@ -276,6 +276,16 @@ latency (cycles)                             11               11, in 22 runs
 spare cells                                  252 free         15 used, 237 free
 ============================================ ================ ================
 
+CI
+--
+
+``.ci/run`` in clean clones passed 11 of 11 steps on 6b70737 in 1,129 s
+(18.8 min, beside the partition's whole run of the release run) and on
+6d9179d in 1,256 s (20.9 min). The longest steps are sign-off's mutants and
+design checks of the ECO level on the patched copy (1,255 and about 1,060
+s). The hand-written mutants of the new logic took 236 s and killed 12 of
+12.
+
 What was not run or stays open
 ------------------------------
 
