@@ -7,3 +7,9 @@
 proc router_spend_slack {enabled} {
   set_opt_config -spend_slack $enabled
 }
+
+# Options that seed global placement's random choices, so that a trial can
+# be repeated at other seeds (laypnr's default seed is 1)
+proc router_place_seed_options {seed} {
+  list -random_seed $seed
+}
