@@ -178,24 +178,21 @@ signoff-design-slice:
 # What CI runs. Steps that share no build folder run side by side, the lane's
 # one after another, and every step runs even after one fails; the count decides.
 CI_DIR = build/ci
-# The delivered top is the metal-only ECO's, whose patched copy of the
-# sources holds the base's and the change, so its design and mutant runs
-# stand for the top's; the copy is made once, before the steps that read it.
 CI_STEPS = place-lane timing-lane equivalence-lane check-lane early-lane early-slice \
-  design-lane design-slice_meco mutants-lane mutants-slice_meco meco-mutants
+  design-lane design-slice mutants-lane mutants-slice flag-mutants
 # With more than four cores a design run builds its bench and its coverage
 # bench at once, and a mutant run tries more mutants at a time
 CI_SIGNOFF_CORES = 6
 CI_SUMMARY = ^(== |PASS |FAIL |SIGNOFF |setup:|hold:|Verdict|self-test:|check: .* meets)
 
-.PHONY: design-lane design-slice design-slice_meco mutants-lane mutants-slice mutants-slice_meco $(CI_STEPS:%=ci-%)
+.PHONY: design-lane design-slice mutants-lane mutants-slice $(CI_STEPS:%=ci-%)
 
 # Design and mutant runs of each level, apart so that they can run side by
-# side. An ECO's top runs on the patched copy of the sources (flow/eco.mk).
-design-lane design-slice design-slice_meco: design-%:
+# side
+design-lane design-slice: design-%:
 	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage --out build/peq_$*/design
 
-mutants-lane mutants-slice mutants-slice_meco: mutants-%:
+mutants-lane mutants-slice: mutants-%:
 	signoff run signoff/peq_$*.toml -j $(CI_SIGNOFF_CORES) --only mutants --out build/peq_$*/mutants
 
 # Lane steps in order
@@ -217,7 +214,6 @@ $(CI_STEPS:%=ci-%): ci-%:
 # A step without a result counts as failed
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/eco-sources.log 2>&1 || cat $(CI_DIR)/eco-sources.log
 	@echo "ci: $(words $(CI_STEPS)) steps, design and mutant runs on $(CI_SIGNOFF_CORES) cores each"
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) --output-sync=line $(CI_STEPS:%=ci-%) || true
 	@passed=0; failed=0; \
@@ -236,27 +232,22 @@ FORCE:
 -include flow/checks.mk
 -include flow/cells.mk
 -include flow/handoff.mk
--include flow/eco.mk
--include flow/eco_views.mk
 -include flow/recovery.mk
 -include flow/spares.mk
 -include flow/lef_pins.mk
--include flow/meco_checks.mk
+-include flow/flag_mutants.mk
 
 # Every level from a clean checkout to GDS: the partition and its whole
-# sign-off run, the base top rebuilt and held to its digests, the metal-only
-# ECO on it and the ECO's whole run, and the project's own checks on the
-# delivered top, which is the ECO's. Every step runs even after one fails,
-# and the count decides. The base keeps the whole run of release 1.2's
-# candidate, since it rebuilds byte for byte (make signoff-full-slice
-# repeats it).
-SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice base-top eco signoff-full-eco targets
+# sign-off run, the top and its whole run, the project's own checks on both,
+# the hand-off written and read back, its abstract's outline and pins
+# compared with the reviewed pin plan, and every own check shown to fail on
+# its bad input. Every step runs even after one fails, and the count decides.
+SIGNOFF_STEPS = backend-lane signoff-full-lane backend-slice signoff-full-slice targets \
+  handoff handoff-check lef-pins targets-self-test
 
 # A release: the same steps with the whole runs under --release, where
-# nothing may stay open, then the hand-off written and read back, its
-# abstract's outline and pins compared with release 1.1's, and every own
-# check shown to fail on its bad input
-RELEASE_STEPS = $(SIGNOFF_STEPS) handoff handoff-check lef-pins targets-self-test
+# nothing may stay open
+RELEASE_STEPS = $(SIGNOFF_STEPS)
 
 .PHONY: signoff release
 signoff release:

@@ -49,7 +49,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=lane_reset",
       "+test=clip",
-      "+test=clip_traffic"
+      "+test=clip_traffic",
+      "+test=trigger_missed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,7 +115,8 @@ Offset  Name             Type Fields
                               read [3:0] active set, [11:8] last requested set
 0x0010  HISTORY_CONTROL  RW   write 1 to [0] RELEASE; read [0] FROZEN, [1] ARMED,
                               [7:4] LAST_SLOT, the ring slot (0 to 14) of the last block kept,
-                              [17] TRIGGER_MISSED (new in release 1.3, see History and freeze)
+                              [17] TRIGGER_MISSED, read-only (new in release 1.3, see History
+                              and freeze)
 0x0014  BANK_COMMIT      WO   write [5:0]: writes the staging row to that kernel-bank row;
                               reads return 0
 0x0018  CLIP             RW1C [3:0] OUTPUT_CLIP, [7:4] ACTIVATION_CLIP, each bit cleared
@@ -255,7 +256,7 @@ read side and the output register inside the design, so it is built only
 where ``PEQ_TB_PROBES`` is defined on the RTL. Builds without it print that
 the latency was not measured. This applies to sign-off's bench, whose rules
 don't allow a bench to reach inside the design, and to every netlist run. The
-nine runs of ``design.json`` on the RTL with the probes all gave 11 cycles.
+twelve runs of ``design.json`` on the RTL with the probes all gave 11 cycles.
 Because the lane partition is tested inside the same testbench, the figure is
 the same for ``peq_lane``.
 
@@ -294,6 +295,12 @@ freezes with that event's blocks, and neither does the rest of a trigger that
 is held high across the freeze edge. A write of 1 to RELEASE clears it with
 FROZEN, and core reset clears it. axi_rst_n alone leaves it as it is.
 TRIGGER_MISSED is 1 only while FROZEN is 1.
+
+Bit 17 is read-only, and a write of 1 to it is ignored. It neither sets nor
+clears TRIGGER_MISSED. A write to HISTORY_CONTROL acts on bit 0 alone,
+whatever bit 17 holds, so the only write that clears the flag is a RELEASE,
+and you can't clear the flag and keep the ring frozen. The testbench has no
+case that writes bit 17, so this write is untested.
 
 Where requests meet
 -------------------

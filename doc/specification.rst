@@ -98,7 +98,8 @@ two                         requantization, 2 x 2 complex layer, overlap drop, o
                             clip detection (from release 1.1)
 Kernel bank           top   64 x 256 SRAM, 256-bit staging row, loader
 Block history         top   four 256 x 128 SRAMs as a ring of 1,020 rows, 10-stage delay
-                            of the 48-bit input record, freeze, read-out
+                            of the 48-bit input record, freeze, read-out, TRIGGER_MISSED
+                            (from release 1.3)
 AXI4-Lite slave       top   axi_clk front end, register file and memory windows
                             executed in core_clk, CLIP flags (from release 1.1)
 Clocking and reset    both  clock muxes for scan, reset synchronizers, registered reset
@@ -326,24 +327,23 @@ Trigger missed
 ~~~~~~~~~~~~~~
 
 Release 1.3 adds TRIGGER_MISSED, a sticky read-only flag at
-HISTORY_CONTROL[17] (interface document, History and freeze). It is made as a
-change in the metal layers alone on the release 1.2 layout, so the tree's RTL
-stays that of the base and the change is ``eco/rtl.patch``, which make
-applies to a copy. The history unit keeps the sampled trigger of the cycle
-before (one flop, with no reset, since it only feeds the flag), and a trigger
-event is a cycle in which the sampled trigger is high and that flop is low.
-The flag's next state is (flag or event) while FROZEN, with core reset
-released and no RELEASE request, so RELEASE, core reset and a clear FROZEN
-all clear it on the next edge, and a clear wins over an event on the same
-edge. Both flops are synchronous to core_clk and take their reset from the
-history unit's core reset in their next-state logic.
+HISTORY_CONTROL[17] (interface document, History and freeze). The history unit
+keeps the sampled trigger of the cycle before in one flop (fec_prev). This
+flop has no reset, because it only feeds the flag and follows the sampled
+trigger, which core reset holds at 0. A trigger event is a cycle in which the
+sampled trigger is high and fec_prev is low. The flag's next state is (flag or
+event) while FROZEN, with core reset released and no RELEASE request. RELEASE,
+core reset and a clear FROZEN therefore all clear it at the next edge, and a
+clear wins over an event at the same edge. The flag is synchronous to core_clk
+and takes the history unit's core reset in its next-state logic.
 
-The flag is read through the register file's HISTORY_CONTROL term, as bit 17
-of the read data. Bit 17 was chosen because its read-data register had the
-most setup slack at its D pin on the base among all reserved bits of STATUS
-and HISTORY_CONTROL, and the read term adds two gate stages in front of that
-register (the run record of release 1.3 gives the table). No port, pipeline
-stage, ring row, latency or port budget changes.
+The flag is read through the register file's HISTORY_CONTROL term as bit 17 of
+the read data. The register file decodes RELEASE from bit 0 of a write alone,
+so bit 17 of the write data reaches no logic. Release 1.3 placed the flag at
+bit 17 because that bit's read-data register had the most setup slack on the
+release 1.2 layout among all reserved bits of STATUS and HISTORY_CONTROL (the
+run record of release 1.3 gives the table). The flag adds two flops and
+changes no port, pipeline stage, ring row, latency or port budget.
 
 Clocks, resets and modes
 ------------------------
@@ -825,7 +825,7 @@ The self-checking testbench ``tb/peq_tb.sv`` must be written from this
 specification and the interface document by someone other than the RTL's
 author. It compares every kept beat with its own reference of the arithmetic
 (``tb/peq_ref_pkg.sv``) and ends each run with BENCH PASS only if every check
-held. The nine runs are listed in ``design.json`` and must together stay under
+held. The twelve runs are listed in ``design.json`` and must together stay under
 40 seconds. The partition has no testbench of its own. It is tested where it
 stands, and its sign-off runs the workload run of the same testbench with
 ``dut.u_lane0`` as its instance (``designs/peq_lane.json``).
@@ -891,15 +891,25 @@ stands, and its sign-off runs the workload run of the same testbench with
        marker errors until the lane's own reset or core reset clears them, and
        a reset of every lane. The other lanes keep their latency, and a reset
        lane contributes zero samples and rejoins at pair 0 of a later block.
+   * - +test=clip, +test=clip_traffic
+     - The cases of ``tests/cases/clip`` (one block each, with activations
+       and outputs at or one code inside full scale) against the CLIP bits
+       that each must set, reads swept across the edge of a full-scale beat
+       so that no read sees a beat after one that it missed, then random
+       reads and clears of CLIP in mid-traffic, with loud blocks, lone
+       full-scale beats and a set switch, against the reference.
    * - +test=trigger_missed
-     - Release 1.3, in ``eco/bench.patch`` and run on the patched copy
-       (``designs/peq_slice_meco.json``). A trigger event while FROZEN sets
-       TRIGGER_MISSED, a trigger held high across the freeze edge and an event
-       while ARMED leave it clear, and a second event keeps it set. RELEASE
-       while ARMED changes nothing, RELEASE while FROZEN clears it with FROZEN,
-       an event on the clearing edge leaves it clear, core reset clears it and
-       axi_rst_n alone keeps it. Traffic, latency and CLIP stay as without the
-       flag.
+     - A trigger event while FROZEN sets TRIGGER_MISSED, a trigger held high
+       across the freeze edge and an event while ARMED leave it clear, and a
+       second event keeps it set. RELEASE while ARMED changes nothing, RELEASE
+       while FROZEN clears it with FROZEN, an event on the clearing edge leaves
+       it clear, core reset clears it and axi_rst_n alone keeps it. Traffic,
+       latency and CLIP stay as without the flag.
+
+A write of 1 to HISTORY_CONTROL[17] is not tested. Every write of the
+testbench to HISTORY_CONTROL is 0x1 (RELEASE), so no run checks that bit 17
+of a write leaves TRIGGER_MISSED as it is (interface document, History and
+freeze).
 
 Other checks
 ~~~~~~~~~~~~

@@ -1,9 +1,8 @@
 # Targets that sign-off doesn't judge, on the current layouts
 
-# Top layout that the checks and the hand-off read: the delivered one, which
-# is the metal-only ECO's, or the base's (TOP_LAYOUT_DIR=build/peq_slice)
-ECO_LAYOUT_DIR = build/peq_slice_meco
-TOP_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
+# Top layout that the checks and the hand-off read (a trial's with
+# TOP_LAYOUT_DIR=FOLDER)
+TOP_LAYOUT_DIR ?= $(SLICE_DIR)
 TOP_LAYOUT_FILES = $(addprefix $(TOP_LAYOUT_DIR)/,final.odb final.def final.v final.spef scan_chains.txt)
 
 # Every other layout gets folders of its own, because the simulation checks
@@ -184,22 +183,12 @@ SIM_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
 SCAN_FILES = tools/scan_shift.sh tests/scan/scan_chains.py tests/scan/cell_models.py
 XCHECK_FILES = tools/xcheck.sh tests/scan/cell_models.py $(wildcard tests/xcheck/*.sv*)
 
-# Sources and synthesis that the top layout implements: the ECO's patched
-# copy, or the released ones
-ifeq ($(TOP_LAYOUT_DIR),$(ECO_LAYOUT_DIR))
-TOP_DESIGN = designs/peq_slice_meco.json
-TOP_SOURCE_PREFIX = $(ECO_LAYOUT_DIR)/src/
-# The copy is made whole, so its stamp stands for each of its files
-TOP_SIM_FILES = $(ECO_LAYOUT_DIR)/src/applied
-TOP_BENCH_FILES = $(ECO_LAYOUT_DIR)/src/applied
-TOP_SYNTH_NETLIST = $(ECO_LAYOUT_DIR)/synth/peq_slice.v
-else
+# Sources and synthesis that the top layout implements
 TOP_DESIGN = design.json
 TOP_SOURCE_PREFIX =
 TOP_SIM_FILES = $(SIM_MODELS) rtl/common/peq_pkg.sv
 TOP_BENCH_FILES = $(SLICE_RTL_FILES) $(SIM_MODELS) $(wildcard tb/*.sv)
 TOP_SYNTH_NETLIST = $(SLICE_NETLIST)
-endif
 TOP_SIM_MODELS = $(addprefix $(TOP_SOURCE_PREFIX),$(SIM_MODELS))
 TOP_PACKAGE = $(TOP_SOURCE_PREFIX)rtl/common/peq_pkg.sv
 

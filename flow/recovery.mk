@@ -5,9 +5,9 @@
 # are this build folder's. To measure a release build kept elsewhere, pass
 # its folders on the command line, as the release 1.1 figures of the record
 # Release 1.2: area and power recovery were measured.
-CAUSES_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
+CAUSES_LAYOUT_DIR ?= $(SLICE_DIR)
 CAUSES_LANE_DIR ?= $(LANE_DIR)
-CAUSES_SIGNOFF_DIR ?= build/signoff_eco_full
+CAUSES_SIGNOFF_DIR ?= build/signoff_slice_full
 CAUSES_LANE_SIGNOFF_DIR ?= build/signoff_lane_full
 CAUSES_CELLS ?= build/checks/targets$(if $(filter-out $(SLICE_DIR),$(CAUSES_LAYOUT_DIR)),_$(notdir \
   $(CAUSES_LAYOUT_DIR)))/cells_peq_slice.csv

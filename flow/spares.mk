@@ -1,15 +1,16 @@
 # Spare cells of the top
 
-# The delivered top is release 1.3, whose metal-only ECO uses some of the
-# spares. SPARE_USED may be empty for a layout without a change.
-SPARE_DEF ?= $(ECO_DIR)/final.def
-SPARE_USED ?= $(ECO_DIR)/eco_cells.txt
-SPARE_RELEASE ?= 1.3
-SPARE_CHANGE ?= TRIGGER_MISSED
+# SPARE_USED names the cells that a metal-only change uses, with its release
+# and change, and stays empty while every spare is free
+SPARE_DEF ?= $(SLICE_DIR)/final.def
+SPARE_USED ?=
+SPARE_RELEASE ?=
+SPARE_CHANGE ?=
 SPARE_CSV ?= doc/spare_cells.csv
 SPARE_RST ?= doc/spare_cells.rst
 SPARE_LIST = $(PYTHON) scripts/spare_list.py
-spare_used_options = $(if $(1),--used $(1) --release $(SPARE_RELEASE) --change $(SPARE_CHANGE))
+# (used-cells list, release, change)
+spare_used_options = $(if $(1),--used $(1) --release $(2) --change $(3))
 
 .PHONY: spare-list spare-list-self-test
 
@@ -17,12 +18,8 @@ spare_used_options = $(if $(1),--used $(1) --release $(SPARE_RELEASE) --change $
 # stage is rebuilt from here
 spare-list:
 	@echo "== spare cells of $(SPARE_DEF)$(if $(SPARE_USED), with the used ones of $(SPARE_USED))"
-	@$(SPARE_LIST) $(SPARE_DEF) $(call spare_used_options,$(SPARE_USED)) --lef $(SLICE_LEFS) \
+	@$(SPARE_LIST) $(SPARE_DEF) $(call spare_used_options,$(SPARE_USED),$(SPARE_RELEASE),$(SPARE_CHANGE)) --lef $(SLICE_LEFS) \
 	  --out $(SPARE_CSV) --rst $(SPARE_RST)
-
-# Free spare cells of the ECO's top, for its picture
-$(ECO_DIR)/spare_cells.txt: $(ECO_DIR)/final.def $(ECO_DIR)/eco_cells.txt scripts/spare_list.py
-	@$(SPARE_LIST) $(ECO_DIR)/final.def --used $(ECO_DIR)/eco_cells.txt --free $@
 
 # The list and page on small layouts, which must match, and on bad layouts
 # and used-cells lists, which the generator must refuse for the reason given
@@ -52,7 +49,7 @@ comma := ,
 
 # (used-cells list on used.def, expected message after the list's name)
 define spare_used_refuses
-$(call spare_list_refuses,$(1),$(SPARE_CASE)/used.def $(call spare_used_options,$(SPARE_CASE)/$(1)),$(1)$(2))
+$(call spare_list_refuses,$(1),$(SPARE_CASE)/used.def $(call spare_used_options,$(SPARE_CASE)/$(1),1.3,TRIGGER_MISSED),$(1)$(2))
 endef
 
 # (output, expected output)
@@ -66,7 +63,7 @@ spare-list-self-test: scripts/spare_list.py scripts/cell_classes.py
 	@$(SPARE_LIST) $(SPARE_CASE)/good.def --out $(SELF_TEST_DIR)/spare_cells.csv
 	$(call spare_list_matches,$(SELF_TEST_DIR)/spare_cells.csv,$(SPARE_CASE)/expected.csv)
 	@echo "== self-test: spare list and page on used.def with used.txt"
-	@$(SPARE_LIST) $(SPARE_CASE)/used.def $(call spare_used_options,$(SPARE_CASE)/used.txt) --lef $(CELL_LEFS) \
+	@$(SPARE_LIST) $(SPARE_CASE)/used.def $(call spare_used_options,$(SPARE_CASE)/used.txt,1.3,TRIGGER_MISSED) --lef $(CELL_LEFS) \
 	  --out $(SELF_TEST_DIR)/spare_cells_used.csv --rst $(SELF_TEST_DIR)/spare_cells_used.rst
 	$(call spare_list_matches,$(SELF_TEST_DIR)/spare_cells_used.csv,$(SPARE_CASE)/expected_used.csv)
 	$(call spare_list_matches,$(SELF_TEST_DIR)/spare_cells_used.rst,$(SPARE_CASE)/expected_used.rst)
@@ -100,9 +97,9 @@ SELF_TESTS += $(SELF_TEST_DIR)/spare_list.failed
 .PHONY: spare-picture
 spare-picture: $(SLICE_DIR)/final_spares.png
 
-$(SLICE_DIR)/final_spares.png: $(SLICE_DIR)/final.def $(SLICE_DIR)/spare_cells.txt flow/peq_slice/backend/eco_picture.py
+$(SLICE_DIR)/final_spares.png: $(SLICE_DIR)/final.def $(SLICE_DIR)/spare_cells.txt flow/peq_slice/backend/spare_picture.py
 	@echo "== picture of peq_slice with its spare cells"
-	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/peq_slice/backend/eco_picture.py --def $(SLICE_DIR)/final.def \
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/peq_slice/backend/spare_picture.py --def $(SLICE_DIR)/final.def \
 	  --lef $(SLICE_LEFS) --added $(SLICE_DIR)/spare_cells.txt --out $@
 
 $(SLICE_DIR)/spare_cells.txt: $(SLICE_DIR)/placed.odb

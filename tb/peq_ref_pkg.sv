@@ -266,4 +266,49 @@ package peq_ref_pkg;
     endfunction
   endclass
 
+  // TRIGGER_MISSED of the history ring
+
+  // The bench knows FROZEN only from register reads. An event seen before a read shows the ring frozen may have
+  // come before or after the freeze edge, so it leaves the flag open until a clear or a read of FROZEN as 0.
+  class trigger_missed_model;
+    bit value;
+    bit known;
+    bit frozen;
+    int open_events;
+
+    function new();
+      clear();
+    endfunction
+
+    // Core reset, or a RELEASE answered OKAY
+    function void clear();
+      value = 1'b0;
+      known = 1'b1;
+      frozen = 1'b0;
+      open_events = 0;
+    endfunction
+
+    // A rising edge of fec_trigger outside core reset
+    function void trigger_event();
+      if (frozen)
+        value = 1'b1;
+      else
+        open_events++;
+    endfunction
+
+    // FROZEN as a read of STATUS or HISTORY_CONTROL returned it
+    function void frozen_read(bit frozen_now);
+      if (!frozen_now) begin
+        value = 1'b0;
+        known = 1'b1;
+        frozen = 1'b0;
+        open_events = 0;
+      end else if (!frozen) begin
+        frozen = 1'b1;
+        known = open_events == 0;
+        open_events = 0;
+      end
+    endfunction
+  endclass
+
 endpackage

@@ -128,6 +128,7 @@ module peq_slice
   logic frozen;
   logic armed;
   logic [3:0] last_slot;
+  logic trigger_missed;
   logic [7:0] clip_set;
 
   // Select scan_clk at both clock roots in test mode
@@ -380,6 +381,7 @@ module peq_slice
     .frozen          (frozen),
     .armed           (armed),
     .last_slot       (last_slot),
+    .trigger_missed  (trigger_missed),
     .clip_set        (clip_set)
   );
 
@@ -431,7 +433,8 @@ module peq_slice
     .read_data   (hist_read_data),
     .frozen      (frozen),
     .armed       (armed),
-    .last_slot   (last_slot)
+    .last_slot   (last_slot),
+    .trigger_missed (trigger_missed)
   );
 
 endmodule

@@ -23,7 +23,8 @@ module peq_history
   output logic [31:0]                       read_data,
   output logic                              frozen,
   output logic                              armed,
-  output logic [3:0]                        last_slot
+  output logic [3:0]                        last_slot,
+  output logic                              trigger_missed
 );
 
   // S1 to the output register
@@ -37,6 +38,8 @@ module peq_history
   logic [PAIR_DELAY-1:0][LANES*PAIR_BITS-1:0] pair_delay;
 
   logic fec_seen;
+  logic fec_prev;
+  logic trigger_event;
   logic recording;
   logic [3:0] slot;
   logic [9:0] slot_base;
@@ -125,6 +128,23 @@ module peq_history
       end else if (release_req) begin
         frozen <= 1'b0;
       end
+    end
+  end
+
+  // A trigger event is the sampled trigger's rising edge. One while frozen
+  // sets TRIGGER_MISSED, which RELEASE and core reset clear (the clear wins)
+  // and which is 1 only while frozen.
+  assign trigger_event = fec_seen && !fec_prev;
+
+  always_ff @(posedge clk) begin
+    fec_prev <= fec_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || release_req || !frozen) begin
+      trigger_missed <= 1'b0;
+    end else if (trigger_event) begin
+      trigger_missed <= 1'b1;
     end
   end
 

@@ -53,6 +53,7 @@ module peq_regfile (
   input  logic        frozen,
   input  logic        armed,
   input  logic [3:0]  last_slot,
+  input  logic        trigger_missed,
 
   // Clip flags from the datapath
   input  logic [7:0]  clip_set
@@ -161,7 +162,7 @@ module peq_regfile (
                     | ({32{target_q[T_CONTROL]}} & {28'b0, lane_reset})
                     | ({32{target_q[T_STATUS]}} & status)
                     | ({32{target_q[T_SELECT]}} & {20'b0, requested_set, 4'b0, active_set})
-                    | ({32{target_q[T_HISTORY_CONTROL]}} & {24'b0, last_slot, 2'b0, armed, frozen})
+                    | ({32{target_q[T_HISTORY_CONTROL]}} & {14'b0, trigger_missed, 9'b0, last_slot, 2'b0, armed, frozen})
                     | ({32{target_q[T_STAGING]}} & staging_rdata);
 
   // Find the response
