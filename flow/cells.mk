@@ -53,6 +53,11 @@ cell-classes-self-test: scripts/cell_classes.py
 	@$(CELLS) $(CELLS_CASE)/good.def --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) > $(CELLS_SELF_TEST_LOG) 2>&1 \
 	  || { tail -5 $(CELLS_SELF_TEST_LOG); echo "self-test: cell classes failed good.def"; exit 1; }
 	@grep -E '^total +5 ' $(CELLS_SELF_TEST_LOG)
+	@echo "== self-test: cell classes on unlisted.def"
+	@$(CELLS) $(CELLS_CASE)/unlisted.def --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) > $(CELLS_SELF_TEST_LOG) 2>&1 \
+	  || { tail -5 $(CELLS_SELF_TEST_LOG); echo "self-test: cell classes failed unlisted.def"; exit 1; }
+	@grep -E '^inserted +no class +1$$' $(CELLS_SELF_TEST_LOG)
+	@grep -E '^inserted +total +2$$' $(CELLS_SELF_TEST_LOG)
 	$(call cells_expect_failure,$(CELLS_CASE)/count.def,COMPONENTS declares 6 components. 5 were read$$)
 	$(call cells_expect_failure,$(CELLS_CASE)/unparsed.def,:10: unparsed line in COMPONENTS: hold1 )
 	@echo "self-test: cell classes passed"
@@ -68,22 +73,54 @@ $(SELF_TEST_DIR)/cell_classes.failed: scripts/cell_classes.py $(wildcard $(CELLS
 target-results: $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
 SELF_TESTS += $(SELF_TEST_DIR)/cell_classes.failed
 
-# Timing, DRV and hold buffers of the top against release 1.2's goal
-SLICE_BUFFER_GOAL = 4600
+# Buffers and inverters of the top by master against the release 2.0 goals:
+# timing, DRV and hold buffers, whatever their names, and synthesis buffers
+SLICE_BUFFER_GOAL = 8703
+SLICE_SYNTHESIS_BUFFER_GOAL = 3537
 # Level of the top layout that the goal judges, which names its pending row
-BUFFER_LEVEL = $(if $(filter $(ECO_LAYOUT_DIR),$(TOP_LAYOUT_DIR)),peq_slice_meco,peq_slice)
+BUFFER_LEVEL = peq_slice
 
-$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py $(wildcard signoff/pending)
-	@echo "== buffer goal of peq_slice"
+$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py scripts/cell_classes.py \
+  $(wildcard signoff/pending)
+	@echo "== buffer goals of peq_slice"
 	@$(PYTHON) scripts/buffer_goal.py $(CELLS_DIR)/cells_peq_slice.csv --level $(BUFFER_LEVEL) \
-	  --key buffers_$(BUFFER_LEVEL) --max $(SLICE_BUFFER_GOAL) $(if $(wildcard signoff/pending),--pending signoff/pending) > $(CELLS_DIR)/buffers.log 2>&1; status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
+	  --key buffers_$(BUFFER_LEVEL) --max $(SLICE_BUFFER_GOAL) --synthesis-max $(SLICE_SYNTHESIS_BUFFER_GOAL) \
+	  $(if $(wildcard signoff/pending),--pending signoff/pending) > $(CELLS_DIR)/buffers.log 2>&1; \
+	  status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
 	@touch $@
 
 target-results: $(CELLS_DIR)/buffers.passed
 
-# A table without its hold row must fail
-$(SELF_TEST_DIR)/buffer_goal.failed: scripts/buffer_goal.py tests/cases/buffer_goal/no_hold.csv
-	$(call expect_failure,buffer_goal,$(PYTHON) scripts/buffer_goal.py tests/cases/buffer_goal/no_hold.csv \
-	  --level peq_slice --max $(SLICE_BUFFER_GOAL),has no class hold buffers)
+# A table without its buffers section, and one without its hold row, must fail
+BUFFER_CASE = tests/cases/buffer_goal
+buffer_goal_options = --level peq_slice --max $(SLICE_BUFFER_GOAL) --synthesis-max $(SLICE_SYNTHESIS_BUFFER_GOAL)
 
-SELF_TESTS += $(SELF_TEST_DIR)/buffer_goal.failed
+$(SELF_TEST_DIR)/buffer_goal.failed: scripts/buffer_goal.py scripts/cell_classes.py $(BUFFER_CASE)/no_buffers.csv
+	$(call expect_failure,buffer_goal,$(PYTHON) scripts/buffer_goal.py $(BUFFER_CASE)/no_buffers.csv \
+	  $(buffer_goal_options),has no buffers section$$)
+
+$(SELF_TEST_DIR)/buffer_goal_row.failed: scripts/buffer_goal.py scripts/cell_classes.py $(BUFFER_CASE)/no_hold.csv
+	$(call expect_failure,buffer_goal_row,$(PYTHON) scripts/buffer_goal.py $(BUFFER_CASE)/no_hold.csv \
+	  $(buffer_goal_options),has no buffers row inserted.hold buffers$$)
+
+# A buffer under a name of no class must count as inserted. good.def meets a
+# goal of one inserted buffer, and unlisted.def, which adds net_fix_1, must
+# miss it.
+BUFFER_SELF_TEST_CSV = $(SELF_TEST_DIR)/buffer_goal_unlisted.csv
+
+$(SELF_TEST_DIR)/buffer_goal_unlisted.failed: scripts/buffer_goal.py scripts/cell_classes.py \
+  $(CELLS_CASE)/good.def $(CELLS_CASE)/unlisted.def $(CELLS_CASE)/netlist.v
+	@mkdir -p $(@D)
+	@echo "== self-test: buffer goal on good.def"
+	@$(CELLS) $(CELLS_CASE)/good.def --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) \
+	  --csv $(BUFFER_SELF_TEST_CSV) > $(SELF_TEST_DIR)/buffer_goal_good.log 2>&1 \
+	  || { tail -5 $(SELF_TEST_DIR)/buffer_goal_good.log; exit 1; }
+	@$(PYTHON) scripts/buffer_goal.py $(BUFFER_SELF_TEST_CSV) --level tiny --max 1 --synthesis-max 1
+	@$(CELLS) $(CELLS_CASE)/unlisted.def --netlist $(CELLS_CASE)/netlist.v --lef $(CELL_LEFS) \
+	  --csv $(BUFFER_SELF_TEST_CSV) > $(SELF_TEST_DIR)/buffer_goal_unlisted_cells.log 2>&1 \
+	  || { tail -5 $(SELF_TEST_DIR)/buffer_goal_unlisted_cells.log; exit 1; }
+	$(call expect_failure,buffer_goal_unlisted,$(PYTHON) scripts/buffer_goal.py $(BUFFER_SELF_TEST_CSV) \
+	  --level tiny --max 1 --synthesis-max 1,^buffers: tiny 2 timing.*1 no class.*goal at most 1: missed$$)
+
+SELF_TESTS += $(SELF_TEST_DIR)/buffer_goal.failed $(SELF_TEST_DIR)/buffer_goal_row.failed \
+  $(SELF_TEST_DIR)/buffer_goal_unlisted.failed

@@ -11,6 +11,9 @@ FILL_MASTER = re.compile(r"^(FILLER|FILL|DECAP)")
 TAP_MASTER = re.compile(r"^TAPCELL")
 SEQUENTIAL_MASTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)")
+# The buffer goals count the clock inverters too, which repair can size a
+# synthesis inverter up to
+COUNTED_BUFFER_MASTER = re.compile(r"^(BUF|INV|HB|CKINV)")
 THRESHOLD = re.compile(r"^(.*)_ASAP7_75t_(L|R|SL)$")
 BIT = re.compile(r"\[\d+\]$")
 SIZE = re.compile(r"x\w+$")
@@ -52,6 +55,11 @@ CLASS_ORDER = [
     "fill and decap (not counted as cells)",
 ]
 INSERTED_CLASSES = CLASS_ORDER[CLASS_ORDER.index("clock tree"):CLASS_ORDER.index("other") + 1]
+
+# Buffers and inverters by master
+BUFFER_EXCLUDED = ["clock tree", "scan enable tree", "scan chain", "port buffers", "spare cells"]
+REPAIR_CLASSES = ["timing repair", "DRV repair", "hold buffers"]
+INSERTED_BUFFER_PARTS = REPAIR_CLASSES + ["no class"]
 
 
 class InputError(Exception):
@@ -430,6 +438,53 @@ def repair_breakdown(layout, classes):
     return table
 
 
+# Buffers and inverters by master
+
+def buffer_count(layout, classes):
+    """Synthesis and inserted buffers whatever their names, the trees, ports, scan and spares apart"""
+    count = collections.Counter()
+    for name, (master, _) in layout.components.items():
+        label = classes[name]
+        if label in ("fill and decap (not counted as cells)", "taps", "macros"):
+            continue
+        if label in REPAIR_CLASSES:
+            count[("repair by name", "total")] += 1
+        if not COUNTED_BUFFER_MASTER.match(master):
+            # Timing repair's remapped gates are logic, so the count by master
+            # leaves them out. The buffer goal was set on the name classes,
+            # which hold them, so the rows by name are written for comparison.
+            if label in REPAIR_CLASSES:
+                count[("repair by name", "other masters")] += 1
+            continue
+        count[("all", "")] += 1
+        if label in REPAIR_CLASSES:
+            count[("repair by name", "buffers and inverters")] += 1
+        if label in BUFFER_EXCLUDED:
+            count[("excluded", label)] += 1
+        elif layout.drives_clock(name):
+            count[("excluded", "clock tree")] += 1
+        elif label.startswith("synthesis"):
+            count[("synthesis", "")] += 1
+        elif label in REPAIR_CLASSES:
+            count[("inserted", label)] += 1
+        elif label == "other":
+            count[("inserted", "no class")] += 1
+        else:
+            raise InputError(f"buffer {name} ({master}) of class {label} fits no buffer group")
+    count[("inserted", "total")] = sum(count[("inserted", part)] for part in INSERTED_BUFFER_PARTS)
+
+    rows = [("synthesis", "")]
+    rows += [("inserted", part) for part in INSERTED_BUFFER_PARTS + ["total"]]
+    rows += [("excluded", label) for label in BUFFER_EXCLUDED]
+    rows += [("all", "")]
+    rows += [("repair by name", item) for item in ("buffers and inverters", "other masters", "total")]
+    parts = count[("synthesis", "")] + count[("inserted", "total")] \
+        + sum(count[("excluded", label)] for label in BUFFER_EXCLUDED)
+    if parts != count[("all", "")]:
+        raise InputError(f"the buffer groups hold {parts} cells, the layout {count[('all', '')]} buffers and inverters")
+    return [(group, item, count[(group, item)]) for group, item in rows]
+
+
 # Report
 
 def print_table(title, header, rows, out):
@@ -469,6 +524,7 @@ def main():
         print("cells: tracing hold buffers and timing repair", file=sys.stderr)
         by_load, load_pins, by_end = hold_breakdown(layout, classes)
         repair = repair_breakdown(layout, classes)
+        buffers = buffer_count(layout, classes)
     except (InputError, OSError, ValueError, IndexError) as error:
         print(f"cells: error: {error}", file=sys.stderr)
         return 1
@@ -502,6 +558,12 @@ def main():
     rows.append(["total", total, "100.00"])
     csv_rows.append(["class", "total", "", total])
     print_table("Components by class", ["class", "components", "%"], rows, out)
+
+    rows = []
+    for group, item, count in buffers:
+        rows.append([group, item, count])
+        csv_rows.append(["buffers", group, item, count])
+    print_table("Buffers and inverters by master", ["group", "class", "cells"], rows, out)
 
     rows = []
     for (label, pattern), count in sorted(patterns.items(), key=lambda item: (CLASS_ORDER.index(item[0][0]),
