@@ -69,7 +69,7 @@ module peq_history
   logic row_read;
   logic [1:0] row_macro;
   logic [1:0] row_word;
-  logic [ROW_BITS-1:0] row_data;
+  logic [1:0][31:0] side_word;
 
   // Delay the input pairs to line up with the output register
   always_ff @(posedge clk) begin
@@ -213,11 +213,16 @@ module peq_history
     row_word <= fetch_word;
   end
 
-  assign row_data = ram_rd[row_macro];
+  // Select the word on each side before the side
+  // Macros 0 and 1 sit north and 2 and 3 south, so only the two words cross
+  // between the SRAM pairs, not whole rows.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    assign side_word[side] = ram_rd[2*side + row_macro[0]][32*row_word +: 32];
+  end
 
   always_ff @(posedge clk) begin
     if (row_read) begin
-      read_data <= row_data[32*row_word +: 32];
+      read_data <= side_word[row_macro[1]];
     end
   end
 
