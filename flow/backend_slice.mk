@@ -2,7 +2,9 @@
 
 include tools/backend_slice.mk
 
-SLICE_BACKEND_THREADS = 8
+# Four threads, so that three trial layouts run side by side, and the
+# results repeat exactly at that count
+SLICE_BACKEND_THREADS = 4
 
 # Modes, corners and extraction
 SLICE_MODE_SDC_FILES = func=constraints/peq_slice_func.sdc shift=constraints/peq_slice_shift.sdc

@@ -1,17 +1,17 @@
-# The top's abstract keeps the outline and pins of the released tops
+# The top's abstract keeps the outline and pins of the reviewed pin plan
 
 LEF_PINS = $(PYTHON) scripts/lef_pins.py
-LEF_PINS_REFERENCE = flow/peq_slice/pins_release_1_1.csv
+LEF_PINS_REFERENCE = flow/peq_slice/pins_release_2_0.csv
 LEF_PINS_LEF ?= $(HANDOFF_DIR)/lef/peq_slice.lef
 
 .PHONY: lef-pins lef-pins-reference lef-pins-self-test
 
-# Compare the hand-off abstract with release 1.1's
+# Compare the hand-off abstract with the pin plan of release 2.0
 lef-pins: $(LEF_PINS_LEF)
-	@echo "== pins of $(LEF_PINS_LEF) against release 1.1"
+	@echo "== pins of $(LEF_PINS_LEF) against the pin plan of release 2.0"
 	@$(LEF_PINS) $(LEF_PINS_LEF) --macro peq_slice --compare $(LEF_PINS_REFERENCE)
 
-# Write the reference from a released abstract (LEF=...)
+# Write the reference from a reviewed abstract (LEF=...)
 lef-pins-reference:
 	@test -n "$(LEF)" || { echo "lef pins: give the released abstract as LEF=..."; exit 1; }
 	@$(LEF_PINS) $(LEF) --macro peq_slice --write $(LEF_PINS_REFERENCE)

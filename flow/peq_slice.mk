@@ -20,13 +20,22 @@ SLICE_TAP_DISTANCE = 25
 SLICE_SIGNAL_LAYERS = M2-M7
 SLICE_CLOCK_LAYERS = M4-M7
 
-# Orientations of the history SRAMs H0 to H3, all with their pins west
-SLICE_HISTORY_ORIENTS = R0 R0 R0 R0
+# Orientations of the history SRAMs H0 to H3: the west column mirrored, so
+# that both columns face one pin channel between them
+SLICE_HISTORY_ORIENTS = MY R0 MY R0
+
+# Placed utilization of the top's rows, taps and spare cells included, from
+# which the logic column's width is derived (in %)
+SLICE_TOP_UTILIZATION = 60
 
 # Placement
 # The top's rows are about a quarter full. A target density of 0.6 keeps
 # each unit's logic together near the macro pins that it serves.
 SLICE_PLACE_DENSITY = 0.6
+
+# Seed of global placement's random choices. Trials repeat at 1, 2 and 3,
+# and the release takes the best of the three (the derivative's run record).
+SLICE_PLACE_SEED = 2
 
 # The timing-driven placer weights nets by slack but keeps none of the
 # buffers and sizes of its own repair passes, which the repair behind the
@@ -74,12 +83,12 @@ SLICE_ENV = TOP=peq_slice THREADS=$(SLICE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) 
   SDC_FILES=$(SLICE_SDC) SITE=$(SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(SLICE_TAP_DISTANCE) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" PORT_BUFFER=$(PORT_BUFFER) LOCKUP_LATCH=$(LOCKUP_LATCH) \
   LOCKUP_LATCH_HIGH=$(LOCKUP_LATCH_HIGH) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) \
-  CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) PLACE_DENSITY=$(SLICE_PLACE_DENSITY) PLACE_KEEP_REPAIR=$(SLICE_PLACE_KEEP_REPAIR) \
+  CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) PLACE_DENSITY=$(SLICE_PLACE_DENSITY) PLACE_SEED=$(SLICE_PLACE_SEED) PLACE_KEEP_REPAIR=$(SLICE_PLACE_KEEP_REPAIR) \
   SPEND_SLACK=$(SLICE_SPEND_SLACK) ROUTER_SETTINGS=$(abspath $(ROUTER_SETTINGS)) PLACE_SETUP_REPAIR=$(SLICE_PLACE_SETUP_REPAIR) \
   SCAN_FIRST_PORT=$(SLICE_SCAN_FIRST_PORT) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
   SCAN_DOMAINS="$(SLICE_SCAN_DOMAINS)" SCAN_BAND=$(SLICE_SCAN_BAND) \
   SYNC_FIRST_STAGE="$(SLICE_SYNC_FIRST_STAGE)" WORST_PATHS=$(SLICE_WORST_PATHS) \
-  ASYNC_NAMES="$(SLICE_ASYNC_NAMES)" HISTORY_ORIENTS="$(SLICE_HISTORY_ORIENTS)" SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
+  ASYNC_NAMES="$(SLICE_ASYNC_NAMES)" HISTORY_ORIENTS="$(SLICE_HISTORY_ORIENTS)" TOP_UTILIZATION=$(SLICE_TOP_UTILIZATION) SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
   SPARE_CELLS="$(SLICE_SPARE_CELLS)" SPARE_TIE=$(SLICE_SPARE_TIE) \
   FLOW_DIR=$(FLOW_DIR) LEVEL=peq_slice LEVEL_DIR=$(abspath $(SLICE_DIR)) \
   SYNTH_NETLIST=$(abspath $(SLICE_NETLIST)) TRACKS_FILE=$(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -53,16 +53,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so synthesis and the RTL have no scan path"
 
-# Supply feed points on the M9 straps, about 50 um apart, each snapped to the nearest strap of its rail
+# Supply feed points on the M9 straps, four rows 44 um apart across the
+# 177.12 um die, each snapped to the nearest strap of its rail
 [power]
-sources.VDD = [["M9", 20.98, 28.68], ["M9", 20.98, 78.68], ["M9", 20.98, 128.68], ["M9", 20.98, 178.68],
-               ["M9", 69.58, 28.68], ["M9", 69.58, 78.68], ["M9", 69.58, 128.68], ["M9", 69.58, 178.68],
-               ["M9", 123.58, 28.68], ["M9", 123.58, 78.68], ["M9", 123.58, 128.68], ["M9", 123.58, 178.68],
-               ["M9", 166.78, 28.68], ["M9", 166.78, 78.68], ["M9", 166.78, 128.68], ["M9", 166.78, 178.68]]
-sources.VSS = [["M9", 23.68, 28.68], ["M9", 23.68, 78.68], ["M9", 23.68, 128.68], ["M9", 23.68, 178.68],
-               ["M9", 72.28, 28.68], ["M9", 72.28, 78.68], ["M9", 72.28, 128.68], ["M9", 72.28, 178.68],
-               ["M9", 120.88, 28.68], ["M9", 120.88, 78.68], ["M9", 120.88, 128.68], ["M9", 120.88, 178.68],
-               ["M9", 169.48, 28.68], ["M9", 169.48, 78.68], ["M9", 169.48, 128.68], ["M9", 169.48, 178.68]]
+sources.VDD = [["M9", 20.98, 22.68], ["M9", 20.98, 66.68], ["M9", 20.98, 110.68], ["M9", 20.98, 154.68],
+               ["M9", 69.58, 22.68], ["M9", 69.58, 66.68], ["M9", 69.58, 110.68], ["M9", 69.58, 154.68],
+               ["M9", 123.58, 22.68], ["M9", 123.58, 66.68], ["M9", 123.58, 110.68], ["M9", 123.58, 154.68],
+               ["M9", 166.78, 22.68], ["M9", 166.78, 66.68], ["M9", 166.78, 110.68], ["M9", 166.78, 154.68]]
+sources.VSS = [["M9", 23.68, 22.68], ["M9", 23.68, 66.68], ["M9", 23.68, 110.68], ["M9", 23.68, 154.68],
+               ["M9", 72.28, 22.68], ["M9", 72.28, 66.68], ["M9", 72.28, 110.68], ["M9", 72.28, 154.68],
+               ["M9", 120.88, 22.68], ["M9", 120.88, 66.68], ["M9", 120.88, 110.68], ["M9", 120.88, 154.68],
+               ["M9", 169.48, 22.68], ["M9", 169.48, 66.68], ["M9", 169.48, 110.68], ["M9", 169.48, 154.68]]
 
 # Scan lockup latches
 [[allow]]
@@ -76,24 +77,27 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is accessed as a full word, so the byte-address bits are ignored, as the interface document states"
 
-# Release 1.2 goals of the new top base, against release 1.1's whole run
-# on de8987b (3,850.0 um2, 76.30 mW, func setup +30.3 ps at SS and hold
-# +7.6 ps at FF). Cell area counts the spare cells.
+# Release 2.0 goals of the compact top: the smaller outline, and no loss
+# against the release 1.2 base (3,781.2 um2 with its spare cells, 62.98 mW,
+# 16.58 mW of the top's own cells, func setup +49.8 ps at SS). Cell area
+# counts the spare cells and the few cells of TRIGGER_MISSED.
+[[goal]]
+figure = "die_area_um2"
+max = 32000
+
 [[goal]]
 figure = "cell_area_um2"
-max = 3450
+max = 3785
 
 [[goal]]
 figure = "power_mw"
-max = 74.0
+max = 63.0
 
-# The top's own standard cells, about 2.3 mW under release 1.1's 17.61 mW.
-# The slice's figure alone would also fall with the SRAMs' clock gates, which
-# leave these cells as they are.
+# The top's own standard cells
 [[goal]]
 figure = "top_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 15.3
+max = 16.6
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

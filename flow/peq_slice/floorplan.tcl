@@ -38,17 +38,13 @@ puts [format "floorplan: partition %.3f x %.3f um, kernel bank %.3f x %.3f um, h
   $lane_w $lane_h $bank_w $bank_h $history_w $history_h]
 
 # Derive the outline
-# The width adds up the west strip (4.32 um), a partition, the logic column
-# (41 um), two history columns of a 7 um pin channel and a 16.72 um SRAM,
-# and 2.16 um to the east die edge. The core height is the larger of the
-# partition column (four partitions and three channels) and two 84 um
-# history SRAMs with the 34 um middle band, rounded up to 2.16 um, and the
-# die adds 2.16 um above and below. The core's north and south edges then
-# lie on multiples of 2.16 um (8 rows, 45 M4 tracks), so the M4 edge pins
-# of macros placed against them sit on the top's own tracks.
+# The core's north and south edges lie on multiples of 2.16 um (8 rows, 45
+# M4 tracks), so the M4 edge pins of macros placed against them sit on the
+# top's own tracks.
 set align 2.16
 set site_w 0.054
 set m4_pitch 0.048
+set halo 0.54
 
 # The west strip holds rows for the lane port buffers, from 1.08 um inside
 # the die edge up to the partitions at 4.32 um.
@@ -64,20 +60,93 @@ set lane_pitch [ceil_to [expr {$lane_h + $channel_min}] $m4_pitch]
 set channel [expr {$lane_pitch - $lane_h}]
 set lane_column_h [expr {3 * $lane_pitch + $lane_h}]
 
-# East of the partitions come the logic column (at least 41 um, with the
-# kernel bank and its 7 um pin channel), then two history columns, each an
-# SRAM with a 7 um pin channel in front of its west edge.
-set logic_min 41.0
+# The partition column sets the core height, and a history column of two
+# SRAMs must fit in it
+set core_h [ceil_to $lane_column_h $align]
+if {2 * $history_h > $core_h} {
+  error [format "floorplan: two history SRAMs (%.3f um) do not fit the %.3f um core" [expr {2 * $history_h}] $core_h]
+}
+
+# Find the pin sides of the history columns
+# An R0 SRAM has its pins on its west edge and an MY SRAM on its east edge.
+# H0 and H2 form the west column and H1 and H3 the east one.
+lassign $::env(HISTORY_ORIENTS) orient0 orient1 orient2 orient3
+if {$orient0 ne $orient2 || $orient1 ne $orient3 || [lsearch -exact {R0 MY} $orient0] < 0
+    || [lsearch -exact {R0 MY} $orient1] < 0} {
+  error "floorplan: history orientations $::env(HISTORY_ORIENTS) do not give two R0 or MY columns"
+}
+set west_pins_east [expr {$orient0 eq "MY"}]
+set east_pins_east [expr {$orient1 eq "MY"}]
+
+# Size the pin channels
+# An SRAM's pins face a channel of 7 um for its drivers and hold buffers.
+# Two columns whose pins face each other share one channel of 10 um, and a
+# column that shows its back to its west neighbour keeps only the two halos.
 set pin_channel 7.0
-set history_column_w [expr {$pin_channel + $history_w}]
+set shared_channel 10.0
+set back_gap [expr {2 * $halo}]
+set west_gap [expr {$west_pins_east ? $back_gap : $pin_channel}]
+if {$west_pins_east && !$east_pins_east} {
+  set middle_gap $shared_channel
+} elseif {!$east_pins_east} {
+  set middle_gap $pin_channel
+} else {
+  set middle_gap $back_gap
+}
+set east_gap [expr {$east_pins_east ? $pin_channel : 0.0}]
+set history_span [expr {$west_gap + $history_w + $middle_gap + $history_w + $east_gap}]
 
-# The history SRAMs sit flush with the north and south core edges and leave
-# a middle band of at least 34 um through which the layer-two datapath
-# reaches the east ports.
-set band_min 34.0
-set core_h [ceil_to [expr {max($lane_column_h, 2 * $history_h + $band_min)}] $align]
-set core_w [ceil_to [expr {$lane_x - $core_x0 + $lane_w + $logic_min + 2 * $history_column_w}] $site_w]
+# Add up the cells that the rows must hold
+# Flops count as the scan twins that replace them, and the spare cells of
+# every cluster are added. Taps take about 1.1 % of the rows (release 1.2:
+# 146.7 of 13,309 um2).
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin != "NULL"} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set spare_area 0.0
+foreach name [concat $::env(SPARE_CELLS) [list $::env(SPARE_TIE) $::env(SPARE_TIE)]] {
+  set master [[ord::get_db] findMaster $name]
+  set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set spare_area [expr {$spare_area * $::env(SPARE_CLUSTERS)}]
+set tap_share 0.011
+set utilization_target [expr {$::env(TOP_UTILIZATION) / 100.0}]
+set rows_needed [expr {($cell_area + $spare_area) / ($utilization_target - $tap_share)}]
 
+# Size the logic column
+# The column runs from the partitions to the west history column. The rows
+# outside it (west strip, pin channels, the gap between the SRAMs of a
+# column and the strips above and below the partitions) and the macros in
+# it are taken from the core, and the column is made wide enough for the
+# rest at the target. The kernel bank, with its 7 um pin channel towards the
+# partitions and its halo, sets the least width.
+proc footprint {w h} {
+  upvar halo halo
+  expr {($w + 2 * $halo) * ($h + 2 * $halo)}
+}
+set logic_x0 [expr {$lane_x + $lane_w}]
+set fixed_w [expr {$logic_x0 - $core_x0 + $history_span}]
+set blocked [expr {4 * [footprint $lane_w $lane_h] + 3 * ($lane_w + 2 * $halo) * $channel \
+  + [footprint $bank_w $bank_h] + 4 * [footprint $history_w $history_h]}]
+set utilization_w [expr {($rows_needed + $blocked) / $core_h - $fixed_w}]
+set bank_w_min [expr {$pin_channel + $bank_w + $halo}]
+set logic_w [ceil_to [expr {max($utilization_w, $bank_w_min)}] $site_w]
+puts [format "floorplan: cells %.1f um2 with scan flops, spares %.1f um2, rows needed %.1f um2 at %.0f %%" \
+  $cell_area $spare_area $rows_needed $::env(TOP_UTILIZATION)]
+puts [format "floorplan: logic column %.3f um (utilization %.3f um, kernel bank %.3f um)" \
+  $logic_w $utilization_w $bank_w_min]
+
+# Lay out the core
+set core_w [ceil_to [expr {$fixed_w + $logic_w}] $site_w]
 set core_y0 $edge_space
 set core_x1 [expr {$core_x0 + $core_w}]
 set core_y1 [expr {$core_y0 + $core_h}]
@@ -87,8 +156,8 @@ initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(TRACKS_FILE)
-puts [format "floorplan: die %.3f x %.3f um, core (%.3f %.3f) to (%.3f %.3f)" \
-  $die_w $die_h $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2), core (%.3f %.3f) to (%.3f %.3f)" \
+  $die_w $die_h [expr {$die_w * $die_h}] $core_x0 $core_y0 $core_x1 $core_y1]
 
 # Place the partitions
 # Lane 0 (XI) is at the north and lane 3 (YQ) at the south, all R0. The
@@ -99,16 +168,14 @@ foreach lane $lanes index {3 2 1 0} {
   set y [expr {$lane_y0 + $index * $lane_pitch}]
   place_macro -macro_name [$lane getName] -location [list $lane_x $y] -orientation R0 -exact
 }
-set logic_x0 [expr {$lane_x + $lane_w}]
-set history_x1 [expr {$core_x1 - $history_w}]
-set history_x0 [expr {$history_x1 - $history_column_w}]
-set logic_w [expr {$history_x0 - $pin_channel - $logic_x0}]
-puts [format "floorplan: channels between partitions %.3f um, logic column %.3f um" $channel $logic_w]
+puts [format "floorplan: channels between partitions %.3f um" $channel]
 
 # Place the history SRAMs
-# H0 and H1 take the north ends of the two history columns, H2 and H3 the
-# south ends, and H1 and H3 are flush with the east core edge. Their pins
-# face the orientations' sides, west in R0 and east in MY.
+# H0 and H1 take the north ends of the two columns and H2 and H3 the south
+# ends, flush with the core edges. The east column is flush with the east
+# core edge or its pin channel.
+set history_x0 [expr {$core_x1 - $history_span + $west_gap}]
+set history_x1 [expr {$history_x0 + $history_w + $middle_gap}]
 set north_y [expr {$core_y1 - $history_h}]
 foreach sram $history x [list $history_x0 $history_x1 $history_x0 $history_x1] \
     y [list $north_y $north_y $core_y0 $core_y0] orient $::env(HISTORY_ORIENTS) {
@@ -117,12 +184,13 @@ foreach sram $history x [list $history_x0 $history_x1 $history_x0 $history_x1] \
 
 # Place the kernel bank
 # It goes under a band of 32 rows that is kept along the north edge for the
-# AXI front end, whose pins are on that edge.
+# AXI front end, whose pins are on that edge, with its pins towards the
+# partitions.
 set axi_band [expr {4 * $align}]
 set bank_x [expr {$core_x0 + [ceil_to [expr {$logic_x0 + $pin_channel - $core_x0}] $site_w]}]
 set bank_y [expr {$core_y1 - $axi_band - $bank_h}]
 place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation R0 -exact
-puts [format "floorplan: middle band %.3f um" [expr {$core_h - 2 * $history_h}]]
+puts [format "floorplan: gap between the SRAMs of a column %.3f um" [expr {$core_h - 2 * $history_h}]]
 
 foreach inst [concat $lanes $bank $history] {
   $inst setPlacementStatus FIRM
@@ -135,7 +203,6 @@ foreach inst [concat $lanes $bank $history] {
 # Cut the rows around the macros
 # The halo is kept small, so the west strip and the pin channels keep
 # most of their width.
-set halo 0.54
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Cut the rows out of a box, keeping whole sites on either side

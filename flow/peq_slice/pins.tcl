@@ -16,8 +16,8 @@ set lane_boxes [macro_boxes peq_lane]
 set history_boxes [macro_boxes fakeram_256x128]
 set logic_x0 [ord::dbu_to_microns [[lindex $lane_boxes 0 1] xMax]]
 set history_x0 [ord::dbu_to_microns [[lindex $history_boxes 0 1] xMin]]
-set band_y0 [ord::dbu_to_microns [[lindex $history_boxes 3 1] yMax]]
-set band_y1 [ord::dbu_to_microns [[lindex $history_boxes 1 1] yMin]]
+set gap_y0 [ord::dbu_to_microns [[lindex $history_boxes 3 1] yMax]]
+set gap_y1 [ord::dbu_to_microns [[lindex $history_boxes 1 1] yMin]]
 
 # Place the lane pins on the west edge
 # Each top pin is put level with the partition pin that it feeds, so the
@@ -81,19 +81,26 @@ set north [ports s_axi_aw* s_axi_w* s_axi_b* axi_clk axi_rst_n core_clk core_rst
 set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $logic_x0 $history_x0]
 set_io_pin_constraint -pin_names $north -group -order
 
-# Put the output stream and FEC trigger on the east edge, in the middle band
-# They keep the places of the released tops, every second M4 track up from
-# 100.62 um, which the pin placer would otherwise move with the netlist.
+# Put the output stream and FEC trigger on the east edge
+# They go on M6, every second track, centred on the gap between the north
+# and south SRAMs. The SRAMs obstruct M1 to M4 only, so the wires reach the
+# pins over them.
 set east [ports fec_trigger out_valid out_data*]
-set east_first 100.62
-set east_pitch 0.096
+set m6_pitch 0.064
+set m6_offset 0.016
+set east_pitch [expr {2 * $m6_pitch}]
+set east_span [expr {([llength $east] - 1) * $east_pitch}]
+set east_middle [expr {($gap_y0 + $gap_y1) / 2}]
+set east_y [expr {$m6_offset + round(($east_middle - $east_span / 2 - $m6_offset) / $m6_pitch) * $m6_pitch}]
 set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
-if {$east_first < $band_y0 || $east_first + [llength $east] * $east_pitch > $band_y1} {
-  error "pins: the east pins do not fit between $band_y0 and $band_y1 um"
+set die_y [ord::dbu_to_microns [[$block getDieArea] yMax]]
+if {$east_y < 0 || $east_y + $east_span > $die_y} {
+  error "pins: the east pins do not fit the east edge"
 }
+puts [format "pins: %d east pins on M6 from %.3f to %.3f um" [llength $east] $east_y [expr {$east_y + $east_span}]]
 foreach port $east {
-  place_pin -pin_name $port -layer M4 -location [list $die_x $east_first] -force_to_die_boundary
-  set east_first [expr {$east_first + $east_pitch}]
+  place_pin -pin_name $port -layer M6 -location [list $die_x $east_y] -force_to_die_boundary
+  set east_y [expr {$east_y + $east_pitch}]
 }
 
 # Put scan on the south edge, under the logic column

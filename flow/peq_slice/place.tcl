@@ -48,7 +48,7 @@ set_dont_touch [get_nets [[[$block findBTerm scan_clk] getNet] getName]]
 
 # Place globally, driven by timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-  -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR)
+  -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR) {*}[router_place_seed_options $::env(PLACE_SEED)]
 report_row_use "global placement"
 write_db $level_dir/global_place.odb
 

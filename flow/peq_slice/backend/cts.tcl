@@ -285,6 +285,20 @@ foreach inst $enable_cells {
 set_dont_touch [get_cells [lmap inst $enable_cells {$inst getName}]]
 set_dont_touch [get_nets $enable_nets]
 
+# Buffer the ports that buffer_ports passed by
+# A port under case analysis, such as test_mode, is skipped by it, and
+# meets logic where placement left its net without a buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [port_buffered $bterm] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location [port_xy $bterm] \
+    -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_buffered
+  puts "cts: [$bterm getName] buffered at its pin"
+}
+detailed_placement
+
 # Check that every port now meets buffers alone
 set bare {}
 foreach bterm [$block getBTerms] {
@@ -306,7 +320,14 @@ set srams [instances_of fakeram*]
 # Each SRAM is clocked through a clock gate of its own, which stands in for
 # it on the tree. The gate is placed beside the SRAM's clock pin, in the
 # tree's faster cell, since its delay adds to the SRAM's clock arrival.
+# The pin is on the west edge of an R0 SRAM and on the east edge of an MY
+# one, and the gate goes on the pin's side.
+proc pin_faces_east {inst x} {
+  set box [$inst getBBox]
+  expr {[ord::microns_to_dbu $x] > ([$box xMin] + [$box xMax]) / 2}
+}
 set sram_gates {}
+set gate_east {}
 foreach sram $srams {
   set driver [net_driver [[$sram findITerm clk] getNet]]
   if {$driver == "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
@@ -315,7 +336,13 @@ foreach sram $srams {
   set gate [$driver getInst]
   $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
   lassign [pin_xy [$sram findITerm clk]] x y
-  set gate_x [expr {$x - 1.0 - [ord::dbu_to_microns [[$gate getMaster] getWidth]]}]
+  set gate_w [ord::dbu_to_microns [[$gate getMaster] getWidth]]
+  dict set gate_east [$gate getName] [pin_faces_east $sram $x]
+  if {[dict get $gate_east [$gate getName]]} {
+    set gate_x [expr {$x + 1.0}]
+  } else {
+    set gate_x [expr {$x - 1.0 - $gate_w}]
+  }
   $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $y]
   lappend sram_gates $gate
 }
@@ -416,7 +443,8 @@ foreach iterm $sram_clocks {
   $iterm connect $feed
   set name [string map {\\ {} [ _ ] {} . _} [regsub {\.u_gate\.u_icg$} [[$iterm getInst] getName] {}]]
   set buffer [db_inst [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list [pin_name $iterm]] \
-    -location [list [expr {$x - 1.0}] $y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock]]
+    -location [list [expr {$x + ([dict get $gate_east [[$iterm getInst] getName]] ? 1.0 : -1.0)}] $y] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock]]
   puts [format "cts: %s on %s, beside %s" [pin_name $iterm] [$buffer getName] [$leaf_buffer getName]]
 }
 detailed_placement
