@@ -230,6 +230,7 @@ FORCE:
 
 -include flow/backend_lane.mk
 -include flow/checks.mk
+-include flow/top_layout.mk
 -include flow/cells.mk
 -include flow/handoff.mk
 -include flow/recovery.mk
