@@ -512,3 +512,120 @@ history and the register file, the spare-cell list, the ECO of release
        nets), and the goal allows at most 60. Outcome: the change touched
        29 nets, and sign-off counts 34 rerouted.
      - goal nets_rerouted in ``signoff/peq_slice_meco.toml``
+
+In release 2.0 the change was folded into ``rtl/`` and ``tb/``. The ECO
+flow, its patch files, the peq_slice_meco level and ``make meco-mutants``
+left the tree, and the 12 hand-written mutants of the flag run on the
+repository's sources with ``make flag-mutants``. Release 1.3 is rebuilt from
+commit 6b70737.
+
+Release 2.0
+-----------
+
+Release 2.0 is a derivative of the top with a smaller outline, carrying
+release 1.3's function (the architecture, section Release 2.0). The
+partitions stay a column at the west edge and set the core height, the two
+history SRAMs of a column fit in it without a middle band, and the logic
+column's width is derived from a utilization target. The plan was reviewed
+against the requirements, the whole plan and the earlier findings, the
+floorplan, pin, clock-tree and placement scripts, the history and register
+file RTL, the recovery record of release 1.2, the SRAM abstracts and the
+sign-off documentation. With a 10 um channel the die is 171.5 x 177.12 um
+(30,376 um2), the 168 um history columns fit the 172.80 um core, and about
+2,600 M6 tracks over the SRAM columns serve the 82 east nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - serious
+     - The plan carried the release 1.2 recovery goals, which need 4,103
+       fewer buffers, 331.2 um2 and 1.28 mW. A smaller outline shortens
+       only the history nets (the history pins and u_history hold 1,779
+       buffers, 164.3 um2 and 1.30 mW with their nets). The partial sums and
+       the kernel load (1,064 buffers) run from the same partition column to
+       the same combiner. With all 2,843 of those buffers gone, 5,860
+       buffers and 3,525 um2 would remain.
+     - The goals of 2.0 are its own: the die area and no loss against the
+       release 1.2 base in cell area, power, buffers and setup. The 1.2
+       recovery goals stay missed and open in the records of releases 1.2
+       and 1.3, and the README says so.
+     - goals in ``signoff/peq_slice.toml``, ``make targets`` (buffer
+       goals), the README's status
+   * - DR-27
+     - serious
+     - A write-data copy costed at placement, before hold repair, would miss
+       its hold buffers, since each copy drives SRAM inputs about 10 um
+       away, like the kernel bank's staging row (705 hold buffers on 264
+       inputs). A copy per column would also put its two SRAMs' pins 88.8
+       um apart.
+     - The copy is one per north pair (H0, H1) and one per south pair (H2,
+       H3), is optional, and is judged on hold-repaired layouts over three
+       seeds with its hold buffers and input trunk counted. Outcome: not
+       tried, because the arrangement without it met the buffer goals.
+     - run record Compact top (release 2.0)
+   * - DR-28
+     - minor
+     - With the top's own power at 15.3 mW, the fixed 46.40 mW of the
+       partitions and SRAMs gives 61.70 mW, so a slice goal of 63.0 mW
+       would add nothing.
+     - Moot after DR-26: the power goals are the 1.2 base's figures, 63.0
+       mW for the slice and 16.6 mW for the top's own cells.
+     - goals power_mw and top_cell_power_mw
+   * - DR-29
+     - minor
+     - The rows fall from 13,309 to about 7,460 um2, and a 41 um logic
+       column taken from release 1.0 would not follow the cells.
+     - The logic column's width is derived by query from a placed
+       utilization target of 60 %, taps and spare cells included. Outcome:
+       the target asks for 27.95 um and the kernel bank with its pin channel
+       for 40.79 um, so the bank sets the column at 40.824 um, and the
+       placed rows are at 41.8 %.
+     - floorplan log, the specification (Sizes), ``make targets`` (row
+       utilization)
+   * - DR-30
+     - minor
+     - The history read selected the macro before the word, so 128 to 256
+       read nets, 128 write-data nets and 9 address and enable nets crossed
+       between the north and south SRAMs, against about 580 vertical tracks
+       on M3, M5 and M7 less straps.
+     - The word is selected on each side first, so 32 read nets cross. The
+       interface's read timing stays.
+     - +test=freeze, the whole run's equivalence and gate simulation
+   * - DR-31
+     - minor
+     - Eight supply feed points at y = 178.68 um lie outside a 177.12 um
+       die, so the IR check cannot run.
+     - The feed points are four rows 44 um apart, inside the new die.
+     - sign-off's ir check
+   * - DR-32
+     - minor
+     - make release's outline and pin step compared the abstract with
+       release 1.1's, which 2.0 changes by design.
+     - It compares with 2.0's own pin plan (``flow/peq_slice/pins_release_2_0.csv``),
+       written once from the 2.0 layout's abstract.
+     - ``make lef-pins``, ``make lef-pins-self-test``
+   * - DR-33
+     - minor
+     - The clock-tree script placed each SRAM clock gate just west of its
+       clock pin, which is over an MY macro, and the pin script required M4
+       east pins in the middle band that 2.0 removes.
+     - The gate and its leaf buffer go on the side of the SRAM's clock pin,
+       and the east pins go on M6 over the SRAMs.
+     - ``make targets`` (top layout, clock report), sign-off's placement
+       and drc checks
+   * - DR-34
+     - minor
+     - Cell classes are assigned by instance name, so a buffer that a script
+       adds under another name would count as neither repair nor synthesis.
+     - Buffers and inverters are counted by master on both layouts: an
+       inserted one counts whatever its name. Outcome: the release 1.2 base
+       has 8,636 inserted and 3,538 synthesis buffers by master, and the 67
+       remapped gates that its name classes counted are logic.
+     - ``make targets`` (buffer goals), ``make targets-self-test``

@@ -477,11 +477,12 @@ scan_out         out   4
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east. Its sizes are derived
-below from the first synthesis, and both levels were placed on it as described
-in the record Placement of both levels (commit 226987f). The pictures of the
-placed partition and top are ``runs/pictures/peq_lane_placed.png`` and
-``runs/pictures/peq_slice_placed.png``.
+The floorplan follows the data flow from west to east. The partition's sizes
+are derived below from the first synthesis, as described in the record
+Placement of both levels (commit 226987f). Release 2.0 derived the top's
+outline again, smaller, from the partition column and the macros, and the
+run record Compact top (release 2.0) holds its trials. The picture of the
+routed top is ``runs/pictures/peq_slice_2_0.png``.
 
 The four partitions form a column at the west edge, XI at the north and YQ at
 the south, all R0 at x = 4.32 um. Blocked channels of 3.04 um separate them.
@@ -499,17 +500,26 @@ cell was 15.7 um east of the fence (13.1 um on the first outline). The rest
 of the partition is placed freely. The lane pins are on the west edge and every other pin on the east
 edge, with the partial-sum bus across the middle.
 
-East of the partitions, the logic column is 41.01 um wide. The kernel bank
+East of the partitions, the logic column is 40.82 um wide. The kernel bank
 stands at its north end with a 7.02 um pin channel in front of its west edge,
 under a band of 8.64 um (32 rows) that is kept along the north edge for the
 AXI front end, whose pins are on that edge. The alignment control, the loader,
-the flight registers and the combiner are placed freely in the column and the
-middle band. East of the column, two columns of history SRAMs (H0 and H1 north,
-H2 and H3 south) each have a 7.0 um pin channel in front of them and leave a
-middle band of 35.04 um, through which the layer-two datapath reaches the
-output ports on the east edge. H1 and H3 sit flush with the east core edge.
-Every macro is R0 with its pins facing west. The east pins keep the places of
-the released tops, every second M4 track up from 100.62 um.
+the flight registers, the combiner and the output register are placed freely
+in the column. East of the column stand two columns of history SRAMs, H0 and
+H1 north and H2 and H3 south, each SRAM flush with the north or south core
+edge, so that a column leaves a gap of 4.8 um between its two SRAMs. The west
+column (H0, H2) is mirrored (MY) and the east column (H1, H3) is R0, so both
+columns show their pins to one 10 um channel between them, which holds the
+SRAMs' drivers and hold buffers. The west column's back stands 1.66 um from
+the kernel bank, and the east column is flush with the east core edge. The
+partitions and the kernel bank are R0.
+
+The SRAMs obstruct M1 to M4 only, so the output stream and fec_trigger reach
+the east edge over them, on M6 pins at every second M6 track (0.128 um),
+centred on the gap between the north and south SRAMs, from 83.41 to 93.78
+um. The history read selects its 32-bit word on each side of the columns
+before it selects the side, so only the two words cross between the north
+and south SRAMs (design review, DR-30).
 
 The top also carries 252 spare cells (34.7 um2) in 14 clusters spread over
 its rows, for later changes in the metal layers alone. They are described
@@ -527,9 +537,9 @@ Sizes
 The flow derives the partition outline from the cell area, and the top's
 outline from the partition and the macros. The floorplan scripts
 (``flow/peq_lane/floorplan.tcl`` and ``flow/peq_slice/floorplan.tcl``) compute
-the sizes below and print them in their logs. The placed figures are from the
-record Placement of both levels for the first outline, and from the record
-Resized partition and signed-off levels for the present one.
+the sizes below and print them in their logs. The partition's placed
+figures are from the record Resized partition and signed-off levels, and the
+top's from the run record Compact top (release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -554,24 +564,40 @@ Resized partition and signed-off levels for the present one.
        and channels of 3.036 um. The column is 3 x 43.536 + 40.5 = 171.108 um
        tall.
    * - Core height
-     - Two 84 um history SRAMs and a 34 um middle band need 202 um, more than
-       the partition column. Rounded up to 2.16 um (8 rows and 45 M4 tracks,
-       so that the macros' M4 pins sit on the top's tracks), this is 203.04 um,
-       and the middle band is 35.04 um. The partition column is centred in it.
+     - The partition column sets it. Rounded up to 2.16 um (8 rows and 45 M4
+       tracks, so that the macros' M4 pins sit on the top's tracks), 171.108
+       um becomes 172.80 um, and the partition column is centred in it. Two
+       84 um history SRAMs need 168 um, so a column of two fits with a gap
+       of 4.8 um and no middle band.
+   * - History columns
+     - An SRAM's pins face a channel of 7 um, and two columns whose pins
+       face each other share one of 10 um. With the west column mirrored,
+       the two columns take 16.72 + 10 + 16.72 = 43.44 um, and the west
+       column's back keeps two halos (1.08 um) to the logic column.
+   * - Logic column
+     - The floorplan counts 2,898.7 um2 of cells (the synthesized netlist,
+       each flop counted as its scan flop) and 34.7 um2 of spare cells.
+       Taps take about 1.1 % of the rows (146.7 of 13,308.9 um2 on release
+       1.2), so a placed utilization of 60 % needs 4,980.3 um2 of rows. The
+       rows outside the logic column and the macros in it leave a column
+       27.95 um wide for them. The kernel bank with its pin channel and halo
+       needs 40.79 um, so the bank sets the width, which rounds up to 40.824
+       um of whole sites.
    * - Core width
-     - 3.24 um of west-strip rows, an 80.568 um partition, a 41 um logic
-       column and two history columns of 7 + 16.72 um add up to 172.248 um,
-       which rounds up to 172.26 um of whole sites. The logic column comes out
-       at 41.012 um.
+     - 3.24 um of west-strip rows, an 80.568 um partition, the 40.824 um
+       logic column, 1.08 um and the 43.44 um of history columns give 169.152
+       um, which rounds up to 169.182 um of whole sites.
    * - Die
      - 2.16 um is added above, below and east of the core, and 1.08 um west of
-       it. The die is 175.50 x 207.36 um (36,391.7 um2), with the core from
-       (1.08, 2.16) to (173.34, 205.20).
+       it. The die is 172.422 x 177.12 um (30,539.4 um2), with the core from
+       (1.08, 2.16) to (170.262, 174.96). Release 1.3's die was 175.50 x
+       207.36 um (36,391.7 um2).
    * - Top logic
-     - The rows left beside the partitions, channels, macros and pin channels
-       cover 13,308.9 um2. The top's 16,987 cells placed in 3,418.7 um2
-       (26.8 %), which leaves room for the four 112-bit buses, the SRAMs' hold
-       buffers and the port buffers.
+     - The rows cover 7,514.6 um2. The placed top holds 3,011.2 um2 of cells
+       and 128.9 um2 of taps there (41.8 %), and the routed top 3,689.3 um2
+       of cells (50.8 % with taps). The kernel bank, not the target, sets the
+       logic column, so the placed rows stay under the 60 % that the column
+       was derived for.
 
 After the clock trees and repair, the routed partition holds 1,903 um2 of
 cells, 58.3 % of its core (58.8 % by sign-off's own figure). The layout
@@ -591,16 +617,17 @@ Straps           M5, 0.12 um at a 5.4 um pitch  M5 at a 2.16 um pitch, M8 and M9
 Supply pins      the M5 straps                  the M9 straps
 Signal layers    M2 to M5                       M2 to M7
 Clock layers     M4 and M5                      M4 to M7
-Pins             M4, west and east edges        M4 on the west and east edges,
-                                                M5 on the north and south edges
+Pins             M4, west and east edges        M4 on the west edge, M6 on the
+                                                east edge, M5 on the north and
+                                                south edges
 ================ ============================== ===================================
 
 The top's M8 straps reach its own M5 straps and the partitions' M5 straps
 through stacked vias with two rows of cuts, which keep the landings on M6 and
 M7 small so that those layers stay free for signals. The SRAMs' M4 supply pins
 are reached from the M5 straps that run over them. Sign-off feeds the M9
-straps at 16 points on each rail, about 50 um apart, which stands in for the
-chip's grid above.
+straps at 16 points on each rail, in four rows 44 um apart, which stands in
+for the chip's grid above.
 
 Budgets
 -------
