@@ -59,6 +59,12 @@ SLICE_SCAN_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 # 50 ps of hold is in their Liberty, so the margin is the same as elsewhere.
 SLICE_SETUP_MARGIN = 10
 SLICE_HOLD_MARGIN = 5
+
+# Hold margin of the ECO on the routed layout, and the setup slack at SS
+# that a pin must keep to take a buffer (ps)
+SLICE_ECO_HOLD_MARGIN = 10
+SLICE_ECO_SETUP_FLOOR = 40
+SLICE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 SLICE_ROUTE_SETUP_LIMIT = 20
 
 # Setup margin of the repair on global routes (ps): the 10 ps that the
@@ -98,7 +104,8 @@ SLICE_BACKEND_ENV = $(SLICE_ENV) THREADS=$(SLICE_BACKEND_THREADS) \
   SCAN_ENABLE_BUFFER=$(SLICE_SCAN_ENABLE_BUFFER) SCAN_ENABLE_ROOT_BUFFER=$(SLICE_SCAN_ENABLE_ROOT_BUFFER) \
   SETUP_MARGIN=$(SLICE_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(SLICE_ROUTE_SETUP_MARGIN) \
   RECOVER_SETUP_MARGIN=$(SLICE_RECOVER_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
-  ROUTE_SETUP_LIMIT=$(SLICE_ROUTE_SETUP_LIMIT) FILL_CELLS="$(SLICE_FILL_CELLS)"
+  ROUTE_SETUP_LIMIT=$(SLICE_ROUTE_SETUP_LIMIT) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+  ECO_SETUP_FLOOR=$(SLICE_ECO_SETUP_FLOOR) ECO_HOLD_BUFFER=$(SLICE_ECO_HOLD_BUFFER) FILL_CELLS="$(SLICE_FILL_CELLS)"
 SLICE_BACKEND_SETTINGS = "$(PNR_VERSION)" $(SLICE_BACKEND_ENV)
 SLICE_BACKEND_SCRIPTS = flow/common/setup.tcl flow/common/backend_setup.tcl flow/peq_slice/backend/common.tcl $(ROUTER_SETTINGS) \
   $(SLICE_MODE_SDCS)
@@ -138,9 +145,18 @@ $(SLICE_KEYS)/route.key: $(SLICE_DIR)/cts.odb FORCE
 $(SLICE_DIR)/routed.odb: $(SLICE_KEYS)/route.key
 	$(call slice_stage,route,route.tcl)
 
+# Hold buffers on the routed layout where its extracted wires leave less
+# than the ECO's margin
+$(SLICE_KEYS)/eco_hold.key: $(SLICE_DIR)/routed.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/routed.odb $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/eco_hold.tcl \
+	  -- $(SLICE_BACKEND_SETTINGS)
+
+$(SLICE_DIR)/routed_eco.odb: $(SLICE_KEYS)/eco_hold.key
+	$(call slice_stage,eco,eco_hold.tcl)
+
 # Fill, then the final database, DEF, netlist and parasitics
-$(SLICE_KEYS)/finish.key: $(SLICE_DIR)/routed.odb FORCE
-	@$(STAGE_KEY) $@ $(SLICE_DIR)/routed.odb $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/finish.tcl \
+$(SLICE_KEYS)/finish.key: $(SLICE_DIR)/routed_eco.odb FORCE
+	@$(STAGE_KEY) $@ $(SLICE_DIR)/routed_eco.odb $(SLICE_BACKEND_SCRIPTS) flow/peq_slice/backend/finish.tcl \
 	  -- $(SLICE_BACKEND_SETTINGS)
 
 $(SLICE_DIR)/final.odb: $(SLICE_KEYS)/finish.key

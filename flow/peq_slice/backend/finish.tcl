@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/peq_slice/backend/common.tcl
 
-read_db $::env(LEVEL_DIR)/routed.odb
+read_db $::env(LEVEL_DIR)/routed_eco.odb
 load_built_modes [mode_names]
 set_wire_values
 set_upper_layer_values
