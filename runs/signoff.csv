@@ -14,20 +14,20 @@ peq_lane,synth_cells,10881
 peq_lane,timed_endpoints,8894
 peq_lane,wire_length_um,64661.8
 peq_slice,bench_block_cycles,68
-peq_slice,cell_area_um2,3781.16
-peq_slice,core_area_um2,34975.7
-peq_slice,die_area_um2,36391.7
+peq_slice,cell_area_um2,3690.07
+peq_slice,core_area_um2,29234.6
+peq_slice,die_area_um2,30539.4
 peq_slice,excepted_endpoints,8
 peq_slice,exceptions,13
-peq_slice,hold_slack_ns,0.007735
+peq_slice,hold_slack_ns,0.004454
 peq_slice,max_delays_ns,0.888889
 peq_slice,period_ns,0.888889
-peq_slice,power_mw,62.9806
-peq_slice,setup_slack_ns,0.049775
-peq_slice,synth_cells,17291
-peq_slice,timed_endpoints,17466
-peq_slice,top_cell_power_mw,16.5792
-peq_slice,wire_length_um,221741
+peq_slice,power_mw,62.9154
+peq_slice,setup_slack_ns,0.0545
+peq_slice,synth_cells,17248
+peq_slice,timed_endpoints,17474
+peq_slice,top_cell_power_mw,16.5375
+peq_slice,wire_length_um,194986
 peq_slice_eco,bench_block_cycles,68
 peq_slice_eco,cell_area_um2,3849.98
 peq_slice_eco,core_area_um2,34975.7
