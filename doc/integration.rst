@@ -11,24 +11,34 @@ interface, and the design in Springhare-PEQ specification.
 Status
 ------
 
-Release 1.0 is signed off: on commit 8820f89 the sign-off command's whole
-runs under ``--release`` ended SIGNOFF PASS at both levels, with nothing
-open, and the hand-off below was written and read back in the same run
-(record Release 1.0). Release 1.1 is signed off too: on commit de8987b the
-whole runs of the partition and of the ECO's top (peq_slice_eco) under
-``--release`` ended SIGNOFF PASS, and the hand-off below, now of the ECO's
-layout, was written and read back in the same run (record Release 1.1: the
-CLIP register as an ECO). Release 1.2 is a candidate: on commit 026743d
-``make signoff`` ended SIGNOFF PASS for the partition and SIGNOFF OPEN for
-the top on two goals of its own (standard-cell area and the top's own
-power), and the hand-off below, now of the new base, was written and read
-back (record Release 1.2: area and power recovery). Release 1.3 is not
-signed off either: on commit 6b70737 ``make signoff`` ended SIGNOFF PASS for
-the partition and SIGNOFF OPEN for the ECO's top (peq_slice_meco) on the
-same two goals, which it keeps with the base's cells, and the hand-off
-below, now of the ECO's layout, was written and read back (record Release
-1.3: TRIGGER_MISSED as a metal-only change). Release 1.1 stays the last
-signed-off release.
+The hand-off below is release 2.0's, the compact top (record Compact top,
+release 2.0). Release 1.1 (commit de8987b) and release 1.0 (commit
+8820f89) are signed off, and each is handed off from its release commit.
+Releases 1.2 (commit 026743d) and 1.3 (commit 6b70737) stayed candidates,
+on the release 1.2 goals that they missed.
+
+Release 2.0
+-----------
+
+Release 2.0 is a derivative of the top with a smaller outline, 172.422 x
+177.12 um instead of 175.50 x 207.36 um, and the function of release 1.3.
+The partition is release 1.0's. What changes for you:
+
+- The outline and every pin's place. The pins keep their edges and their
+  order along each edge (lanes west, AXI4-Lite, clocks and resets north,
+  the output stream and fec_trigger east, scan south), but every place
+  moves with the new outline (see Pins and the pin table). The east pins
+  are now on M6, every second M6 track from 83.41 to 93.78 um, reached over
+  the SRAMs, which obstruct M1 to M4 only. ``make lef-pins`` compares the
+  hand-off abstract with the pin plan of release 2.0
+  (``flow/peq_slice/pins_release_2_0.csv``).
+- The timing views, netlists, parasitics and GDS are those of a new layout,
+  so you take them from the hand-off of the release 2.0 run, never mixed
+  with an earlier release's. The port budgets are unchanged.
+- The register map is release 1.3's: TRIGGER_MISSED at HISTORY_CONTROL[17]
+  is read-only, and a write of 1 to the bit is ignored (interface document,
+  History and freeze).
+- The top carries 252 spare cells, all free (``doc/spare_cells.rst``).
 
 Release 1.3
 -----------
@@ -85,13 +95,10 @@ Hand-off
 --------
 
 You build the hand-off with ``make handoff``. It reads the final routed
-layouts of the delivered top and of the partition and writes every view into
-``build/handoff``. From release 1.1 the delivered top is the ECO's layout in
-``build/peq_slice_eco``, which ``make handoff`` first builds with its timing
-views if they are missing or out of date. The views themselves are then
-written by a make that holds no layout rule, so a missing final file stops
-it with the file's name. ``make handoff TOP_LAYOUT_DIR=build/peq_slice``
-hands off the top of release 1.0 into a folder of its own. The tools that
+layouts of the top in ``build/peq_slice`` and of the partition and writes
+every view into ``build/handoff``. The views are written by a make that
+holds no layout rule, so a missing final file stops it with the file's
+name. Earlier releases are handed off from their release commits. The tools that
 run each step are listed in ``tools/README.rst``.
 
 =============== ================================================ ============================================
@@ -175,12 +182,12 @@ Outline and abutment
 ============ ============================ =========================================
 Level        Outline                      Core
 ============ ============================ =========================================
-peq_slice    175.50 x 207.36 um           (1.08, 2.16) to (173.34, 205.20)
+peq_slice    172.422 x 177.12 um          (1.08, 2.16) to (170.262, 174.96)
 peq_lane     80.568 x 40.500 um           the whole outline
 ============ ============================ =========================================
 
-The block's pins are on M4 on the west and east edges and on M5 on the
-north and south edges. Its abstract blocks M1 to M9 over the whole outline,
+The block's pins are on M4 on the west edge, on M6 on the east edge and on
+M5 on the north and south edges. Its abstract blocks M1 to M9 over the whole outline,
 so the chip's wires can't cross it below the pad layer. The partition's
 abstract blocks M1 to M5, and the top routes over the partitions on M6 and
 M7. The four partitions form a column at x = 4.32 um, XI at the north and YQ
@@ -199,57 +206,57 @@ at a 0.48 um pitch, with fwd_clk in the middle of its 13 data pins.
 ================== ====== ================== ===== ==================== =================================
 Pins               Dir    Edge               Layer Centres (um)         Clock or reset
 ================== ====== ================== ===== ==================== =================================
-lane0_frame        input  west               M4    y 172.092            fwd_clk0, both edges
-lane0_data[11:6]   input  west               M4    y 171.612 to 169.212 fwd_clk0, both edges
-fwd_clk0           input  west               M4    y 168.732            clock fwd_clk0
-lane0_data[5:0]    input  west               M4    y 168.252 to 165.852 fwd_clk0, both edges
-lane1_frame        input  west               M4    y 128.556            fwd_clk1, both edges
-lane1_data[11:6]   input  west               M4    y 128.076 to 125.676 fwd_clk1, both edges
-fwd_clk1           input  west               M4    y 125.196            clock fwd_clk1
-lane1_data[5:0]    input  west               M4    y 124.716 to 122.316 fwd_clk1, both edges
-lane2_frame        input  west               M4    y 85.020             fwd_clk2, both edges
-lane2_data[11:6]   input  west               M4    y 84.540 to 82.140   fwd_clk2, both edges
-fwd_clk2           input  west               M4    y 81.660             clock fwd_clk2
-lane2_data[5:0]    input  west               M4    y 81.180 to 78.780   fwd_clk2, both edges
-lane3_frame        input  west               M4    y 41.484             fwd_clk3, both edges
-lane3_data[11:6]   input  west               M4    y 41.004 to 38.604   fwd_clk3, both edges
-fwd_clk3           input  west               M4    y 38.124             clock fwd_clk3
-lane3_data[5:0]    input  west               M4    y 37.644 to 35.244   fwd_clk3, both edges
-s_axi_awaddr[0:15] input  north              M5    x 84.972 to 86.412   axi_clk
-s_axi_awready      output north              M5    x 86.508             axi_clk
-s_axi_awvalid      input  north              M5    x 86.604             axi_clk
-s_axi_wdata[0:31]  input  north              M5    x 86.700 to 89.676   axi_clk
-s_axi_wready       output north              M5    x 89.772             axi_clk
-s_axi_wstrb[0:3]   input  north              M5    x 89.868 to 90.156   axi_clk
-s_axi_wvalid       input  north              M5    x 90.252             axi_clk
-s_axi_bready       input  north              M5    x 90.348             axi_clk
-s_axi_bresp[0:1]   output north              M5    x 90.444 to 90.540   axi_clk
-s_axi_bvalid       output north              M5    x 90.636             axi_clk
-axi_clk            input  north              M5    x 90.732             clock axi_clk
-axi_rst_n          input  north              M5    x 90.828             reset, asynchronous to axi_clk
-core_clk           input  north              M5    x 90.924             clock core_clk
-core_rst_n         input  north              M5    x 91.020             reset, asynchronous to core_clk
-s_axi_araddr[0:15] input  north              M5    x 91.116 to 92.556   axi_clk
-s_axi_arready      output north              M5    x 92.652             axi_clk
-s_axi_arvalid      input  north              M5    x 92.748             axi_clk
-s_axi_rdata[0:31]  output north              M5    x 92.844 to 95.820   axi_clk
-s_axi_rready       input  north              M5    x 95.916             axi_clk
-s_axi_rresp[0:1]   output north              M5    x 96.012 to 96.108   axi_clk
-s_axi_rvalid       output north              M5    x 96.204             axi_clk
-out_data[79:0]     output east               M4    y 108.396 to 100.812 core_clk
-out_valid          output east               M4    y 100.716            core_clk
-fec_trigger        input  east               M4    y 100.620            core_clk
+lane0_frame        input  west               M4    y 156.972            fwd_clk0, both edges
+lane0_data[11:6]   input  west               M4    y 156.492 to 154.092 fwd_clk0, both edges
+fwd_clk0           input  west               M4    y 153.612            clock fwd_clk0
+lane0_data[5:0]    input  west               M4    y 153.132 to 150.732 fwd_clk0, both edges
+lane1_frame        input  west               M4    y 113.436            fwd_clk1, both edges
+lane1_data[11:6]   input  west               M4    y 112.956 to 110.556 fwd_clk1, both edges
+fwd_clk1           input  west               M4    y 110.076            clock fwd_clk1
+lane1_data[5:0]    input  west               M4    y 109.596 to 107.196 fwd_clk1, both edges
+lane2_frame        input  west               M4    y 69.900             fwd_clk2, both edges
+lane2_data[11:6]   input  west               M4    y 69.420 to 67.020   fwd_clk2, both edges
+fwd_clk2           input  west               M4    y 66.540             clock fwd_clk2
+lane2_data[5:0]    input  west               M4    y 66.060 to 63.660   fwd_clk2, both edges
+lane3_frame        input  west               M4    y 26.364             fwd_clk3, both edges
+lane3_data[11:6]   input  west               M4    y 25.884 to 23.484   fwd_clk3, both edges
+fwd_clk3           input  west               M4    y 23.004             clock fwd_clk3
+lane3_data[5:0]    input  west               M4    y 22.524 to 20.124   fwd_clk3, both edges
+s_axi_awaddr[0:15] input  north              M5    x 90.924 to 92.364   axi_clk
+s_axi_awready      output north              M5    x 92.460             axi_clk
+s_axi_awvalid      input  north              M5    x 92.556             axi_clk
+s_axi_wdata[0:31]  input  north              M5    x 92.652 to 95.628   axi_clk
+s_axi_wready       output north              M5    x 95.724             axi_clk
+s_axi_wstrb[0:3]   input  north              M5    x 95.820 to 96.108   axi_clk
+s_axi_wvalid       input  north              M5    x 96.204             axi_clk
+s_axi_bready       input  north              M5    x 96.300             axi_clk
+s_axi_bresp[0:1]   output north              M5    x 96.396 to 96.492   axi_clk
+s_axi_bvalid       output north              M5    x 96.588             axi_clk
+axi_clk            input  north              M5    x 96.684             clock axi_clk
+axi_rst_n          input  north              M5    x 96.780             reset, asynchronous to axi_clk
+core_clk           input  north              M5    x 96.876             clock core_clk
+core_rst_n         input  north              M5    x 96.972             reset, asynchronous to core_clk
+s_axi_araddr[0:15] input  north              M5    x 97.068 to 98.508   axi_clk
+s_axi_arready      output north              M5    x 98.604             axi_clk
+s_axi_arvalid      input  north              M5    x 98.700             axi_clk
+s_axi_rdata[0:31]  output north              M5    x 98.796 to 101.772  axi_clk
+s_axi_rready       input  north              M5    x 101.868            axi_clk
+s_axi_rresp[0:1]   output north              M5    x 101.964 to 102.060 axi_clk
+s_axi_rvalid       output north              M5    x 102.156            axi_clk
+out_data[79:0]     output east               M6    y 93.776 to 83.664   core_clk
+out_valid          output east               M6    y 83.536             core_clk
+fec_trigger        input  east               M6    y 83.408             core_clk
 scan_clk           input  south              M5    x 84.972             clock scan_clk (shift)
 test_mode          input  south              M5    x 85.068             static in each mode
 scan_en            input  south              M5    x 85.164             static in each mode
 scan_in[0:23]      input  south              M5    x 85.260 to 87.468   scan_clk (shift), core_clk (func)
 scan_out[0:23]     output south              M5    x 87.564 to 89.772   scan_clk (shift), core_clk (func)
-VDD                inout  straps (32 shapes) M9                         supply
+VDD                inout  straps (31 shapes) M9                         supply
 VSS                inout  straps (32 shapes) M9                         supply
 ================== ====== ================== ===== ==================== =================================
 
 Written by ``scripts/handoff_pins.py`` from the layouts whose final DEF
-digests begin 63f78ed39395 (peq_slice) and 97267c6f0234 (peq_lane).
+digests begin fba7c83c577e (peq_slice) and 97267c6f0234 (peq_lane).
 
 .. end of generated: pins
 
@@ -311,17 +318,17 @@ The figures of the final layouts are generated below. The lane skew report
 =========== ======================================================================== ======== ======== ========
 Clock       Figure (ps, from the block's pin)                                        SS       TT       FF
 =========== ======================================================================== ======== ======== ========
-core_clk    mean arrival at the top's registers, which the port budgets count from   333.5    247.3    198.6
-core_clk    insertion to the latest register of any level                            397.9    not run  236.8
-core_clk    skew over the registers of all levels                                    62.2     not run  37.7
-axi_clk     mean arrival at its registers                                            349.5    255.5    200.1
-fwd_clk0..3 insertion to the capture flops, worst lane                               135.1    not run  69.4
+core_clk    mean arrival at the top's registers, which the port budgets count from   311.3    228.4    182.0
+core_clk    insertion to the latest register of any level                            380.3    not run  225.0
+core_clk    skew over the registers of all levels                                    83.5     not run  54.8
+axi_clk     mean arrival at its registers                                            323.4    236.5    185.4
+fwd_clk0..3 insertion to the capture flops, worst lane                               135.1    not run  69.5
 fwd_clk0..3 lane data-to-clock spread over the 13 bits, worst lane                   1.0      not run  0.8
-scan_clk    mean arrival at the top's registers in shift                             425.5    319.0    258.8
+scan_clk    mean arrival at the top's registers in shift                             402.1    298.3    240.2
 core_clk    mean arrival at a partition's registers from its own pin                 171.6    126.9    101.7
 =========== ======================================================================== ======== ======== ========
 
-Measured on the layouts whose final DEF digests begin 63f78ed39395 (peq_slice)
+Measured on the layouts whose final DEF digests begin fba7c83c577e (peq_slice)
 and 97267c6f0234 (peq_lane) by ``make handoff``: the mean arrivals by
 ``scripts/handoff_arrivals.tcl``, the rest by the clock and lane skew reports
 of ``make targets`` (``scripts/clock_report.tcl`` and
