@@ -603,6 +603,8 @@ sign-off documentation. With a 10 um channel the die is 171.5 x 177.12 um
      - Eight supply feed points at y = 178.68 um lie outside a 177.12 um
        die, so the IR check cannot run.
      - The feed points are four rows 44 um apart, inside the new die.
+       Outcome: the static drop is 1.52 % on VDD and 1.45 % on VSS (at
+       most 2.5 %).
      - sign-off's ir check
    * - DR-32
      - minor
@@ -617,7 +619,9 @@ sign-off documentation. With a 10 um channel the die is 171.5 x 177.12 um
        clock pin, which is over an MY macro, and the pin script required M4
        east pins in the middle band that 2.0 removes.
      - The gate and its leaf buffer go on the side of the SRAM's clock pin,
-       and the east pins go on M6 over the SRAMs.
+       and the east pins go on M6 over the SRAMs. Outcome: the 82 east
+       pins route on M6 with no DRC marker, and the top's layout check
+       passes.
      - ``make targets`` (top layout, clock report), sign-off's placement
        and drc checks
    * - DR-34

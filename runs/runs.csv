@@ -45,3 +45,10 @@ meco,peq_slice_meco,first edit: read term of the state and target registers and 
 meco,peq_slice_meco,read term with the load enable and the CLIP target (--only runs and the --record run),work,46.9,0,7.7,0,0,3781.2
 meco,peq_lane,make signoff from a clean clone (PASS),6b70737,84.7,0,5.6,0,0,1902.7
 meco,peq_slice_meco,make signoff from a clean clone (SIGNOFF OPEN on the goals cell_area_um2 and top_cell_power_mw),6b70737,46.9,0,7.7,0,0,3781.2
+compact_top,peq_slice,"trial R0, seed 1, routed (flow's extraction)",work,18.4,0,9.5,0,0,3874.6
+compact_top,peq_slice,"trial R0, seed 2, routed (flow's extraction)",work,30.1,0,8.0,0,0,3816.3
+compact_top,peq_slice,"trial R0, seed 3, routed (flow's extraction)",work,40.9,0,7.8,0,0,3853.7
+compact_top,peq_slice,"trial MY, seed 1, routed (flow's extraction)",work,47.0,0,9.4,0,0,3732.7
+compact_top,peq_slice,"trial MY, seed 2, routed (flow's extraction)",work,48.8,0,7.9,0,0,3689.3
+compact_top,peq_slice,"trial MY, seed 3, routed (flow's extraction)",work,46.7,0,7.5,0,0,3788.5
+compact_top,peq_slice,"MY seed 2, slack and electrical (sign-off): hold -4.4 ps in shift at FF at scan_in[18]",98a9a90,54.5,0,-4.4,0,,3689.3
