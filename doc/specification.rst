@@ -594,7 +594,7 @@ top's from the run record Compact top (release 2.0).
        207.36 um (36,391.7 um2).
    * - Top logic
      - The rows cover 7,514.6 um2. The placed top holds 3,011.2 um2 of cells
-       and 128.9 um2 of taps there (41.8 %), and the routed top 3,689.3 um2
+       and 128.9 um2 of taps there (41.8 %), and the routed top 3,690.1 um2
        of cells (50.8 % with taps). The kernel bank, not the target, sets the
        logic column, so the placed rows stay under the 60 % that the column
        was derived for.
