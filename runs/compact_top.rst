@@ -137,6 +137,55 @@ at FF went from +3.3 to +10.4 ps. A margin of 15 ps would have taken 1,233
 pins, and legalizing them moved 690 routed cells, which the stage refused.
 The same slack run on the result passed (setup +54.5 ps at SS, hold +4.5 ps).
 
+Release run
+-----------
+
+``make release`` ran in a clean clone beside the locked limits, with an
+empty home and build folder and 6 sign-off cores (``SIGNOFF_CORES=6``),
+from 20:11 to 22:23 (131 min). It began at aa48339 and was fast-forwarded
+to 5e49f21 during the partition's whole run, before any top step. The
+difference is the runs table of sign-off's figures, a line of the scan
+tests' README and the integration notes, none of which the partition's run
+reads. A ``make signoff`` begun earlier in another clean clone (98a9a90)
+was stopped during the partition's whole run, so that the whole runs under
+``--release`` could follow in the time left; the steps of ``make signoff``
+are those of ``make release`` without ``--release`` and were not run apart.
+
+=========================== ======= =====================================================
+Step                        Result  Figures
+=========================== ======= =====================================================
+backend-lane                passed  final DEF 97267c6f, as the working tree's
+signoff-full-lane           PASS    28 passed under --release
+backend-slice               passed  final DEF fba7c83c, as the working tree's
+signoff-full-slice          PASS    30 passed under --release, in 61 min; every goal met
+targets                     passed  every own check of both levels
+handoff                     passed  MANIFEST.txt of 5e49f21, tree clean
+handoff-check               passed  every view read back, the integration tables match
+lef-pins                    passed  outline and 307 pins equal the 2.0 pin plan
+targets-self-test           passed  every own check failed its bad input
+=========================== ======= =====================================================
+
+The excerpts are ``runs/excerpts/peq_slice_release_2_0.txt``,
+``runs/excerpts/peq_lane_release_2_0.txt`` and
+``runs/excerpts/targets_release_2_0.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS peq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peq_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   goal die_area_um2 | 30539 (at most 32000)
+   goal cell_area_um2 | 3690.1 (at most 3785)
+   goal power_mw | 62.915 (at most 63)
+   goal top_cell_power_mw | 16.537 (at most 16.6)
+   goal setup_slack_func_SS_ns | 0.0545 (at least 0.01)
+   goal hold_slack_func_FF_ns | 0.008877 (at least 0)
+   buffers: peq_slice 7636 timing, DRV and hold buffers by master (1079 timing repair, 5600 DRV repair, 957 hold buffers, 0 no class), goal at most 8703: met
+   buffers: peq_slice 3533 synthesis buffers, goal at most 3537: met
+   layout (top): die 172.422 x 177.120 um, 30539.4 um2 (limit 32000 um2)
+   clock: slow, core_clk insertion 380.3 ps (limit 595), skew 83.5 ps (limit 100), early spread 64.0 ps
+   lef pins: PASS outline and 307 pins of peq_slice (307 shapes) equal flow/peq_slice/pins_release_2_0.csv
+   release: 9 passed, 0 failed
+
 Figures
 -------
 

@@ -52,3 +52,6 @@ compact_top,peq_slice,"trial MY, seed 1, routed (flow's extraction)",work,47.0,0
 compact_top,peq_slice,"trial MY, seed 2, routed (flow's extraction)",work,48.8,0,7.9,0,0,3689.3
 compact_top,peq_slice,"trial MY, seed 3, routed (flow's extraction)",work,46.7,0,7.5,0,0,3788.5
 compact_top,peq_slice,"MY seed 2, slack and electrical (sign-off): hold -4.4 ps in shift at FF at scan_in[18]",98a9a90,54.5,0,-4.4,0,,3689.3
+compact_top,peq_slice,"MY seed 2 with the hold ECO, sign-off run with --record (every goal met)",aa48339,54.5,0,4.5,0,,3690.1
+compact_top,peq_lane,make release from a clean clone (SIGNOFF PASS under --release),5e49f21,84.7,0,5.6,0,0,1902.7
+compact_top,peq_slice,make release from a clean clone (SIGNOFF PASS under --release),5e49f21,54.5,0,4.5,0,0,3690.1

@@ -9,69 +9,91 @@ hardened lane partition, `peq_lane`, one kernel-bank SRAM and four history
 SRAMs. Kernels are loaded over AXI4-Lite and switched at block boundaries, and
 the last 15 blocks of input and output can be frozen for retraining.
 
-![The routed top of release 1.3: the release 1.2 base with the 15 spare cells that TRIGGER_MISSED uses in red and the 237 free ones in blue](runs/pictures/peq_slice_meco.png)
+![The routed top of release 2.0: four lane partitions at the west, the kernel bank and the logic column, and the two history columns facing one pin channel, with the 252 spare cells in red](runs/pictures/peq_slice_2_0.png)
 
-**Status: release 1.3 is not signed off; release 1.1 stays the last
-signed-off release.** Release 1.3 adds TRIGGER_MISSED, a read-only flag at
-HISTORY_CONTROL[17], to the release 1.2 base as a change in the metal
-layers alone, on 15 of its spare cells. The delivered top keeps every cell
-of the base, so it keeps the three goals that release 1.2 left open after
-three attempts: the standard-cell area (3,781.2 um2 against 3,450), the
-top's own standard-cell power (16.58 mW against 15.3) and the timing, DRV
-and hold buffers (8,703 against 4,600, the project's own goal). They stand
-in `signoff/pending` for the ECO's level, peq_slice_meco. `make signoff`
-on commit 6b70737, in a clean clone beside the locked limits with an empty
-home and build folder, ended SIGNOFF PASS for `peq_lane` and SIGNOFF OPEN
-for `peq_slice_meco` on the two carried goal rows alone, with `[frozen]`
-and every goal of the ECO met: no cell added, removed, moved or resized,
-34 nets rerouted (at most 60), func setup +46.9 ps at SS and hold +7.7 ps
-at FF. The rebuilt base equalled the release 1.2 base's digests, the own
-checks passed on the ECO's layout, and the hand-off was written from it and
-read back, with the abstract's outline and pins equal to release 1.1's.
-The record is `runs/meco.rst`. Release 1.2 stays a candidate
-(`runs/recovery.rst`), release 1.1 is signed off on commit de8987b
-(`runs/eco.rst`) and release 1.0 on commit 8820f89 (`runs/release.rst`);
-the earlier records are listed in `runs/index.rst`.
+**Status: release 2.0 is signed off on commit 5e49f21.** `make release`
+ran in a clean clone beside the locked limits with an empty home and build
+folder and 6 sign-off cores, from 20:11 to 22:23 (131 min). It began at
+aa48339 and was fast-forwarded to 5e49f21 during the partition's whole run,
+before any top step; the difference is the runs table of sign-off's figures,
+a line of the scan tests' README and the integration notes. All 9 steps
+passed: both whole sign-off runs under `--release` ended SIGNOFF PASS
+(`peq_lane` 28 passed, `peq_slice` 30 passed, nothing open), with every goal
+of release 2.0 met; `make targets`, `make handoff`, `make handoff-check`,
+`make lef-pins` (the outline and 307 pins equal the 2.0 pin plan) and `make
+targets-self-test` passed. The top and the partition rebuilt byte for byte
+to the layouts of the working tree. The steps of `make signoff` are those of
+`make release` without `--release`, and were not run apart. The record is
+`runs/compact_top.rst`. Release 1.1 (de8987b) and release 1.0 (8820f89)
+are signed off too; releases 1.2 and 1.3 stayed candidates (`runs/recovery.rst`,
+`runs/meco.rst`), and the earlier records are listed in `runs/index.rst`.
 
-**Sources.** The sources hold the release 1.2 base: `make` builds it with
-the lane partition of release 1.0, and `make base-top` holds the rebuilt
-top to the base's digests (`eco/base_top.sha256`). Release 1.3's RTL
-change is `eco/rtl.patch` and its testbench change `eco/bench.patch`,
-which `make eco-sources` applies to a copy, and `make eco` makes the ECO's
-layout from the base's. Release 1.1 and release 1.0 are rebuilt from their
-release commits, de8987b and 8820f89. The outlines are 80.568 x 40.500 um
-for the partition and 175.50 x 207.36 um for the die.
+**Sources.** The sources hold release 2.0: `make` builds it with the lane
+partition of release 1.0. Release 1.3 (TRIGGER_MISSED as a metal-only
+change on the release 1.2 base) is rebuilt from commit 6b70737 with `make
+signoff`, release 1.1 from de8987b and release 1.0 from 8820f89. The
+outlines are 80.568 x 40.500 um for the partition and 172.422 x 177.12 um
+for the die (175.50 x 207.36 um up to release 1.3).
+
+## Release 2.0
+
+Release 2.0 is a derivative with a smaller top. It carries release 1.3's
+function, with TRIGGER_MISSED now in `rtl/` and `tb/`, and the lane
+partition of release 1.0. The partition column sets the core height
+(172.80 um), the two history SRAMs of a column fit in it without a middle
+band, and the logic column's width is derived from a utilization target,
+which the kernel bank overrides (`doc/specification.rst`, sections
+Floorplan and Sizes). The west history column is mirrored so that both
+columns face one pin channel, the east pins are on M6 over the SRAMs, and
+the history read selects its word on each side of the columns before the
+side. The goals are the die area and no loss against the release 1.2 base;
+they stand in `signoff/peq_slice.toml` and in the project's buffer check.
+
+| Figure of the top | Goal | Release 1.2 base (1.3) | Release 2.0 |
+|---|---|---|---|
+| Die area | <= 32,000 um2 | 36,391.7 um2 | 30,539.4 um2 |
+| Standard-cell area, spare cells included | <= 3,785 um2 | 3,781.2 um2 | 3,690.1 um2 |
+| Slice power at the testbench's workload | <= 63.0 mW | 62.98 mW | 62.92 mW |
+| The top's own standard-cell power | <= 16.6 mW | 16.58 mW | 16.54 mW |
+| func setup at SS, hold at FF | >= +10 / >= 0 ps | +49.8 / +7.7 ps (+46.9 / +7.7 ps) | +54.5 / +8.9 ps |
+| Timing, DRV and hold buffers, by master | <= 8,703 | 8,636 | 7,636 |
+| Synthesis buffers, by master | <= 3,537 | 3,538 | 3,533 |
+| core_clk skew and insertion across the hierarchy, SS | <= 100 / <= 595 ps | 62.2 / 397.9 ps (1.3) | 83.5 / 380.3 ps |
+| Wire length | | 221,741 um (222,056 um) | 194,986 um |
+| Synthesized cells | | 17,291 (17,516) | 17,248 |
+| Spare cells | about 1 % | 252 (15 used in 1.3) | 252, all free |
+
+The outline derivation, the trials of both history arrangements at three
+placement seeds, and the release run are in `runs/compact_top.rst`.
+
+Open points of release 2.0, each with its figure in the record:
+
+- The goals sit within the layout-to-layout spread. The release takes the
+  best of three placement seeds; seeds 1 and 3 of the same floorplan miss
+  the synthesis buffer goal (3,565 and 3,550 against 3,537), and seed 3
+  the area goal (3,788.5 against 3,785 um2). The power goals are met by
+  0.085 and 0.063 mW.
+- The kernel bank sets the logic column, so the top's placed rows are at
+  41.8 %, not the 60 % that the plan derived the column from.
+- The write-data copy per SRAM pair (design review, DR-27) was not tried.
+- A write of 1 to HISTORY_CONTROL[17] is ignored and untested.
+
+The release 1.2 recovery goals (3,450 um2 of standard cells, 15.3 mW of
+the top's own cells and 4,600 timing, DRV and hold buffers) were missed
+after three attempts and are not goals of release 2.0: a smaller outline
+shortens only the history nets, and cannot reach them (design review,
+DR-26). They stay open in the records of releases 1.2 and 1.3
+(`runs/recovery.rst`, `runs/meco.rst`).
 
 ## Release 1.3
 
-TRIGGER_MISSED tells firmware that the FEC asked for a freeze while the
-ring was already frozen, so the frozen blocks belong to an earlier event
-(`doc/interface.rst`, section History and freeze). RELEASE and core reset
-clear it, and it is 1 only while FROZEN is 1. Its bit was chosen among the
-reserved bits of STATUS and HISTORY_CONTROL as the one whose read-data
-register had the most setup slack on the base (`make meco-slack`, `make
-meco-cost`). The cone copy gives the flag and the sampled trigger's last
-value from the patched RTL's synthesis, the ECO stage
-(`flow/peq_slice/backend/meco.tcl`) writes them and the read term in 15
-spare cells of clusters 6 and 13 (`doc/spare_cells.rst`), and only the
-nets that the change touches are routed again. `signoff/peq_slice_meco.toml`
-signs the result off with the base's limits, a `[frozen]` table and the
-ECO's goals, and carries the base's three open goals.
-
-| Figure of the top | Goal | Release 1.2 candidate | Release 1.3 |
-|---|---|---|---|
-| Cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 |
-| Nets rerouted | <= 60 | | 34 (29 touched by the change) |
-| func setup at SS, hold at FF | >= +10 / >= 0 ps | +49.8 / +7.7 ps | +46.9 / +7.7 ps |
-| Standard-cell area, spare cells included | <= 3,450 um2 | 3,781.2 um2 | 3,781.2 um2 (open) |
-| Slice power at the testbench's workload | <= 74.0 mW | 62.98 mW | 62.98 mW |
-| The top's own standard-cell power | <= 15.3 mW | 16.58 mW | 16.58 mW (open) |
-| Timing, DRV and hold buffers (`make cell-classes`) | <= 4,600 | 8,703 | 8,703 (open) |
-| Wire length | | 221,741 um | 222,056 um |
-| Spare cells | | 252 free | 15 used, 237 free |
-
-The slack table that chose the bit, the edit, the routing and the
-release run are in `runs/meco.rst`.
+Release 1.3 added TRIGGER_MISSED, a read-only flag at HISTORY_CONTROL[17],
+to the release 1.2 base as a change in the metal layers alone, on 15 of its
+spare cells (`runs/meco.rst`). It was not signed off: the delivered top
+kept every cell of the base and so the base's three open goals. `make
+signoff` on commit 6b70737 ended SIGNOFF PASS for `peq_lane` and SIGNOFF
+OPEN for its top on those goals alone. Release 2.0 folds the change into
+the sources.
 
 ## Release 1.2
 
@@ -144,61 +166,58 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
   the release 1.2 candidate's top.
 - scan_en reaches the partitions' flops through their own trees, 263 ps
   after the top's first flop at SS. It is held through each shift of 10 ns.
-- The new base's goals for the standard-cell area, the top's own power and
-  the buffer count are open after three attempts each: most repeaters serve
-  the long nets between the partitions, the combiner, the history SRAMs and
-  the east ports, which the fixed outline, SRAM places and pins set
-  (`runs/recovery.rst`, section Changes and trials).
+- The release 1.2 goals for the standard-cell area, the top's own power
+  and the buffer count stay open after three attempts each in the records
+  of releases 1.2 and 1.3 (`runs/recovery.rst`, section Changes and
+  trials); release 2.0 has goals of its own.
 - The SRAMs' clock gates take the slice's power down by what their typical
   views charge to each clock edge; the power at every corner, like every
   SRAM figure, is an estimate.
 - Two layouts of one netlist that differ in a small setting differ by up
   to about 80 um2 and 1,000 buffers, so trial figures are compared only
   where they differ by more.
-- The ECO stage has not been run on the new base. Its cone copy was run on
-  the base's final netlist against its own synthesis and reports no new
-  register; the next ECO, a metal-only change with the spare cells, tries
-  the stage itself.
 - The hold buffers on the kernel bank's write data vary from layout to
   layout (149 to 715 in the trials), with the arrival of the SRAM's clock
   that the nearest leaf gives.
 
 ## Targets and results
 
-Figures come from the release 1.3 run of `runs/meco.rst`: the whole
-sign-off runs and `make targets` of `make signoff` on commit 6b70737 in a
-clean clone. The top is the ECO's layout on the release 1.2 base; the
-partition is unchanged since release 1.0. Slack is at the slow corner (SS,
-0.63 V, 100 C) unless stated; TNS is 0 wherever slack is positive. Release
-1.2's figures are in `runs/recovery.rst`, release 1.1's in `runs/eco.rst`
-and release 1.0's in `runs/release.rst`.
+Figures come from the release 2.0 run of `runs/compact_top.rst`: the whole
+sign-off runs under `--release` and `make targets` of `make release` on
+commit 5e49f21 in a clean clone. The partition is unchanged since release 1.0.
+Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated; TNS is 0
+wherever slack is positive. Release 1.3's figures are in `runs/meco.rst`,
+release 1.2's in `runs/recovery.rst`, release 1.1's in `runs/eco.rst` and
+release 1.0's in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +46.9 / +211.2 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +29.3 / +7.7 ps | whole sign-off runs |
-| Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +830.8 / +859.7 ps | whole sign-off runs |
-| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +29.3 / +7.7 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | setup +46.9 ps SS, hold +7.4 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | setup +830.8 ps SS, hold +7.4 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 397.9 ps (236.8 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 62.2 ps (37.7 ps FF) | own clock report |
-| fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.4 ps FF) | own clock report |
+| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +54.5 / +246.3 ps | whole sign-off runs |
+| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +32.4 / +8.9 ps | whole sign-off runs |
+| Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +826.8 / +857.9 ps | whole sign-off runs |
+| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +32.4 / +4.5 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func | >= 0 | | setup +54.5 ps SS, hold +7.4 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +826.8 ps SS, hold +7.4 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 380.3 ps (225.0 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 83.5 ps (54.8 ps FF) | own clock report |
+| fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.5 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
-| scan_clk insertion and skew in shift, all levels | no budget | | 506.2 ps, 71.6 ps (307.2 ps, 42.1 ps FF) | own clock report |
-| scan_en in shift, worst slew and arrival spread | no budget | | 189.7 ps, 265.0 ps (156.0 ps, 185.4 ps FF) | own clock report |
-| Die area (outline goal) | 3,264 / 36,392 um2 | 3,263.0 um2 | 36,391.7 um2 | whole sign-off runs (goal die_area_um2) |
+| scan_clk insertion and skew in shift, all levels | no budget | | 489.6 ps, 91.5 ps (298.1 ps, 62.3 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 165.5 ps, 255.9 ps (110.6 ps, 168.9 ps FF) | own clock report |
+| Die area (outline goal) | 3,264 / 32,000 um2 | 3,263.0 um2 | 30,539.4 um2 | whole sign-off runs (goal die_area_um2) |
 | Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
+| Top rows, placed and routed | 60 % target, 70 % at most | | 41.8 % placed, 50.8 % routed | floorplan log, own layout targets |
+| Pin sides, macro orientations, layers | the pin order, R0 or MY, M7 | pass | pass | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % | | 1.1 % of 74,189 cells | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.50 % | whole sign-off runs |
+| SLVT share | <= 35 % | | 1.8 % of 73,256 cells | own layout targets |
+| Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.52 % | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
-| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,404 flops | own scan shift check, routed netlists |
+| Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,406 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload |
 | Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 22 runs |
-| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,516 synthesized (the patched RTL), 26,721 placed | whole sign-off runs |
+| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,248 synthesized, 25,788 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
@@ -211,27 +230,22 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and coverage of the partition and of the ECO's top on the patched copy, mutants of both, the hand-written mutants of the ECO's logic, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
-| `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level |
-| `make backend-lane`, `make backend-slice` | clock trees, routing, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
-| `make eco` | release 1.3's metal-only ECO on the base: the patches of `eco/` applied to a copy of the sources, the patched RTL synthesized, the new registers' cones copied, and the ECO stage on the base's final database, into `build/peq_slice_meco` with a picture of the used spares |
-| `make base-top` | the rebuilt base's database, DEF, netlist and parasitics against the digests of the release 1.2 base |
-| `make meco-slack`, `make meco-cost` | the slack of every reserved bit's read-data register on the base at SS and FF, and the read term's cost at each from the cells' tables |
-| `make meco-mutants` | the hand-written mutants of the ECO's logic, each run against the testbench |
-| `make design-slice_meco`, `make mutants-slice_meco` | sign-off's lock, design, testbench and coverage checks, and its mutants, on the patched copy |
-| `make signoff-quick-eco`, `make signoff-full-eco` | the ECO's `[frozen]`, slack and electrical checks, and its whole sign-off run (level peq_slice_meco) |
-| `make targets` | the project's own checks on the delivered top, the ECO's (`TOP_LAYOUT_DIR=build/peq_slice` names the base instead), and the partition: flat timing, clock and lane skew reports, layout targets, scan shift and four-state checks on the routed netlists, and the buffer goal |
+| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants of both, the hand-written mutants of TRIGGER_MISSED, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
+| `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level (`SLICE_PLACE_SEED` and `SLICE_HISTORY_ORIENTS` set the top's trials) |
+| `make backend-lane`, `make backend-slice` | clock trees, routing, the top's hold ECO on the routed layout, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
+| `make flag-mutants` | the hand-written mutants of TRIGGER_MISSED, each run against the testbench |
+| `make targets` | the project's own checks on the top and the partition: flat timing, clock and lane skew reports, layout targets of both levels, scan shift and four-state checks on the routed netlists, latency, and the buffer goals by master |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
 | `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
-| `make cell-classes` | the placed cells of each level by class (part of `make targets`) |
+| `make cell-classes` | the placed cells of each level by class, and their buffers and inverters by master (part of `make targets`) |
 | `make trace-setup` | the worst core_clk setup path and the paths named in `TRACE_PAIRS`, launch and capture clocks expanded, flat at SS; `scripts/trace_table.py` sets two layouts side by side |
-| `make handoff` | every hand-off view of the delivered top and the partition into `build/handoff_peq_slice_meco` (`build/handoff` for the base), with a manifest |
+| `make handoff` | every hand-off view of the top and the partition into `build/handoff`, with a manifest |
 | `make handoff-check`, `make handoff-self-test` | the read-back of every view, and each read-back on a broken view |
-| `make signoff` | the partition from a clean checkout to GDS and its whole sign-off run, the base top rebuilt and held to its digests, the ECO and its whole sign-off run, then `make targets` on the ECO's layout |
-| `make release` | the same steps with the whole runs under `--release`, where nothing may stay open, then `make handoff`, `make handoff-check`, `make lef-pins` and `make targets-self-test`; run it from a clean clone beside the locked limits with an empty build folder |
-| `make lef-pins` | the hand-off abstract's outline and pin shapes against release 1.1's (`flow/peq_slice/pins_release_1_1.csv`) |
-| `make spare-list` | the list and page of the spare cells of the delivered top, with the ones the ECO uses, `doc/spare_cells.csv` and `doc/spare_cells.rst` |
+| `make signoff` | the partition from a clean checkout to GDS and its whole sign-off run, the top and its whole sign-off run, `make targets`, `make handoff`, `make handoff-check`, `make lef-pins` and `make targets-self-test` |
+| `make release` | the same steps with the whole runs under `--release`, where nothing may stay open; run it from a clean clone beside the locked limits with an empty build folder |
+| `make lef-pins` | the hand-off abstract's outline and pin shapes against the pin plan of release 2.0 (`flow/peq_slice/pins_release_2_0.csv`) |
+| `make spare-list` | the list and page of the top's spare cells, `doc/spare_cells.csv` and `doc/spare_cells.rst` |
 | `make causes` | the top's power by group and its repair and hold buffers by net group, on a layout and its whole sign-off run (`runs/recovery.rst`) |
 
 Documents: `doc/specification.rst` (the specification, floorplan, budgets and
