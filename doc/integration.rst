@@ -11,8 +11,10 @@ interface, and the design in Springhare-PEQ specification.
 Status
 ------
 
-The hand-off below is release 2.0's, the compact top (record Compact top,
-release 2.0). Release 1.1 (commit de8987b) and release 1.0 (commit
+Release 2.0 is signed off: on commit 5e49f21 ``make release`` ended
+SIGNOFF PASS at both levels under ``--release``, with nothing open, and the
+hand-off below was written and read back in the same run (record Compact
+top, release 2.0). Release 1.1 (commit de8987b) and release 1.0 (commit
 8820f89) are signed off, and each is handed off from its release commit.
 Releases 1.2 (commit 026743d) and 1.3 (commit 6b70737) stayed candidates,
 on the release 1.2 goals that they missed.
