@@ -994,6 +994,23 @@ fails on each of them.
      - ``make targets`` (``scripts/check_targets.py``)
      - The routed partition's utilization, the channels between partitions and
        the SLVT share over both levels.
+   * - Top layout targets
+     - ``make targets`` (``scripts/check_top_layout.py``)
+     - The routed top against this floorplan: pin sides and the east pins on
+       M6, the partitions' column, the kernel bank and history SRAM
+       orientations and places, signal wiring at most M7, the die area goal
+       and the row utilization.
+   * - Buffer goals
+     - ``make targets`` (``scripts/cell_classes.py``,
+       ``scripts/buffer_goal.py``)
+     - The top's buffers and inverters by master: inserted ones (timing,
+       DRV and hold) at most 8,703 and synthesis ones at most 3,537,
+       against the release 1.2 base (design review, DR-34).
+   * - Hand-written mutants of TRIGGER_MISSED
+     - ``make flag-mutants`` (``scripts/flag_mutants.py``)
+     - Twelve faults of the flag's logic, each of which the testbench must
+       catch; three differ only in the cycle after FROZEN falls and are
+       caught by the probe build. It runs in CI.
 
 The limits that ``make targets`` applies are set in ``flow/checks.mk`` from the
 Budgets above. The clock-path slew target is not measured yet, because no SDC
@@ -1004,14 +1021,15 @@ the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
 both modes at the slow and fast corners with the port budgets above,
 placement, routing, the power grid, IR drop, DRC and LVS. It requires 90 % of
 the RTL's lines and branches to be covered, and the runs to catch 26 of 30
-mutants over all modules and 14 of 20 more in control logic. At the testbench
-commit 979c30f the runs cover 99.4 % of the lines and 99.5 % of the branches,
-and catch the following mutants. The five that survive are discussed in the
-record Resized partition and signed-off levels.
+mutants over all modules and 14 of 20 more in control logic. In release 2.0's
+run the top's runs cover 99.5 % of the lines and 99.6 % of the branches,
+and the runs catch the following mutants. The survivors of the first
+signed-off levels are discussed in the record Resized partition and
+signed-off levels.
 
 ============ ====================== ======================
 Level        Over all modules       In control logic
 ============ ====================== ======================
-peq_slice    28 of 30               17 of 20
+peq_slice    28 of 30               19 of 20
 peq_lane     30 of 30               19 of 20
 ============ ====================== ======================
