@@ -249,3 +249,11 @@ What failed or went unchecked
   ``make eco-sources`` step, which no longer exist, so ``make_cases.py
   --check`` cannot run from a clean checkout. The generated cases are
   unchanged and the bench reads them.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 7de3c13 with an empty home passed 11 of 11
+steps in 17.4 minutes (the longest step, the top's mutants, 1,045 s).
+On 1e3def2 it had passed 11 of 11 in 20 minutes beside the working runs.
+Later commits change only documents and records.
