@@ -18,7 +18,7 @@ FLOW_DIR = $(CURDIR)/flow
 
 # Lane partition
 
-LANE_DIR = build/peq_lane
+LANE_DIR ?= build/peq_lane
 LANE_KEYS = $(LANE_DIR)/keys
 LANE_NETLIST = $(LANE_DIR)/synth/$(TOP).v
 LANE_SCRIPTS = $(wildcard flow/peq_lane/*.tcl)
@@ -26,13 +26,13 @@ LANE_SCRIPTS = $(wildcard flow/peq_lane/*.tcl)
 # Settings that the lane's stage scripts read
 LANE_VARIABLES = TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS RC_FILE SLOW_LIBS SDC_FILES \
   SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS PORT_BUFFER LOCKUP_LATCH LOCKUP_LATCH_HIGH \
-  SIGNAL_LAYERS CLOCK_LAYERS UTILIZATION FLOORPLAN_UTILIZATION ASPECT_RATIO STRAP_PITCH STRAP_OFFSET \
+  SIGNAL_LAYERS CLOCK_LAYERS UTILIZATION DIE_WIDTH DIE_HEIGHT STRAP_PITCH STRAP_OFFSET \
   CAPTURE_CELLS CAPTURE_FLOPS FENCE_WIDTH FENCE_MARGIN MULTIPLIER_CELLS MULTIPLIER_KEEPOUT \
-  PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_BAND SYNC_FIRST_STAGE WORST_PATHS
+  PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_DOMAINS SCAN_BAND SYNC_FIRST_STAGE WORST_PATHS
 LANE_SETTINGS = "$(PNR_VERSION)" $(foreach name,$(LANE_VARIABLES),"$(name)=$($(name))")
 LANE_ENV = $(foreach name,$(LANE_VARIABLES),$(name)="$($(name))") FLOW_DIR=$(FLOW_DIR) \
   LEVEL=peq_lane LEVEL_DIR=$(abspath $(LANE_DIR)) SYNTH_NETLIST=$(abspath $(LANE_NETLIST)) \
-  TRACKS_FILE=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  TRACKS_FILE=$(PLATFORM_DIR)/openRoad/make_tracks.tcl ROUTER_SETTINGS=$(abspath $(ROUTER_SETTINGS))
 LANE_PNR = cd $(LANE_DIR) && $(LANE_ENV) $(PNR)
 
 .PHONY: synth-lane floorplan-lane place-lane timing-lane picture-lane equivalence-lane check-lane
@@ -71,7 +71,7 @@ $(LANE_DIR)/floorplan.odb: $(LANE_KEYS)/floorplan.key
 # Global placement, scan chains, repair and detailed placement
 $(LANE_KEYS)/place.key: $(LANE_DIR)/floorplan.odb FORCE
 	@$(STAGE_KEY) $@ $(LANE_DIR)/floorplan.odb $(SDC_FILES) $(LANE_SCRIPTS) flow/common/setup.tcl \
-	  flow/common/place.tcl flow/common/scan_stitch.tcl -- $(LANE_SETTINGS)
+	  flow/common/place.tcl flow/common/scan_stitch.tcl $(ROUTER_SETTINGS) -- $(LANE_SETTINGS)
 
 $(LANE_DIR)/placed.odb: $(LANE_KEYS)/place.key
 	@echo "== placement of $(TOP)"
@@ -113,13 +113,16 @@ $(LANE_DIR)/equivalence/passed: $(LANE_KEYS)/equivalence.key
 	  EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" $(EQUIV)
 	@touch $@
 
-# Floorplan and scan targets of the placed layout, and a run on planted faults
+# Floorplan and scan targets of the placed layout, its outline and pins
+# against release 2.0's, and a run on planted faults
+LANE_PIN_PLAN = flow/peq_lane/pins_release_2_0.csv
+
 check-lane: $(LANE_DIR)/placed.odb
 	@echo "== layout check of $(TOP)"
 	@$(PYTHON) scripts/check_layout.py --def $(LANE_DIR)/placed.def --settings flow/peq_lane.mk \
-	  --limits signoff/peq_lane.limits.toml --lef $(TECH_LEF) $(CELL_LEFS)
+	  --limits signoff/peq_lane.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) --pins $(LANE_PIN_PLAN)
 	@$(PYTHON) scripts/check_layout.py --def $(LANE_DIR)/placed.def --settings flow/peq_lane.mk \
-	  --limits signoff/peq_lane.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) --self-test
+	  --limits signoff/peq_lane.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) --pins $(LANE_PIN_PLAN) --self-test
 
 # Top level
 
@@ -179,13 +182,18 @@ signoff-design-slice:
 # one after another, and every step runs even after one fails; the count decides.
 CI_DIR = build/ci
 CI_STEPS = place-lane timing-lane equivalence-lane check-lane early-lane early-slice \
-  design-lane design-slice mutants-lane mutants-slice flag-mutants
+  design-lane design-slice mutants-lane mutants-slice flag-mutants own-tests
 # With more than four cores a design run builds its bench and its coverage
 # bench at once, and a mutant run tries more mutants at a time
 CI_SIGNOFF_CORES = 6
 CI_SUMMARY = ^(== |PASS |FAIL |SIGNOFF |setup:|hold:|Verdict|self-test:|check: .* meets)
 
-.PHONY: design-lane design-slice mutants-lane mutants-slice $(CI_STEPS:%=ci-%)
+.PHONY: design-lane design-slice mutants-lane mutants-slice own-tests $(CI_STEPS:%=ci-%)
+
+# The project's own directed tests and generated cases, each with its run on
+# a bad input
+own-tests:
+	@$(MAKE) --no-print-directory history-control history-control-self-test clip-cases-check clip-cases-self-test
 
 # Design and mutant runs of each level, apart so that they can run side by
 # side
@@ -237,6 +245,8 @@ FORCE:
 -include flow/spares.mk
 -include flow/lef_pins.mk
 -include flow/flag_mutants.mk
+-include flow/history_control.mk
+-include flow/clip_cases.mk
 
 # Every level from a clean checkout to GDS: the partition and its whole
 # sign-off run, the top and its whole run, the project's own checks on both,

@@ -13,12 +13,12 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "axi_clk", "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "fwd_clk0", "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "fwd_clk1", "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "fwd_clk2", "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "fwd_clk3", "period_ns": 1.7778, "target_ns": 1.7778},
+    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "axi_clk", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "fwd_clk0", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "fwd_clk1", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "fwd_clk2", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "fwd_clk3", "period_ns": 1.6, "target_ns": 1.6},
     {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
@@ -57,7 +57,7 @@
   "model": "model/peq_model.py",
   "macros": ["fakeram7_64x256", "fakeram_256x128", "peq_lane"],
   "platform": "asap7",
-  "flow": {"config": "flow/peq_slice.mk", "sdc": ["constraints/peq_slice_func.sdc"]},
+  "flow": {"config": "flow/peq_slice.mk", "sdc": ["constraints/peq_slice_func_1250.sdc"]},
   "goal": {"figure": "bench_block_cycles", "claimed": 68},
   "lineage": {"kind": "own", "documents": []}
 }

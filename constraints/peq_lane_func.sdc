@@ -1,4 +1,4 @@
-# Lane partition, functional mode
+# Lane partition, functional mode of the 1.125 GHz grade (func)
 #
 # The partition's port budgets are derived from the top's and are given as
 # shares of the clock period, counted from the mean clock arrival at the

@@ -1,4 +1,4 @@
-# Springhare-PEQ top, functional mode
+# Springhare-PEQ top, functional mode of the 1.125 GHz grade (func)
 
 # Core and AXI clocks
 set core_period 888.889
@@ -40,9 +40,14 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 source /opt/signoff/sdc.tcl
 
-# Lanes, against the pins on both edges
-set lane_min 300
-set lane_max 588.9
+# Lanes, against the pins on both edges. Data is valid 300 ps either side of
+# every fwd_clk edge at the pins, so the latest arrival after an edge is the
+# half period less that window.
+set lane_window 300
+set lane_min $lane_window
+# Round the late edge of the window up to 0.1 ps, so the budget is never
+# easier than the one written in the sign-off configuration
+set lane_max [expr {ceil(10 * ($fwd_period / 2 - $lane_window)) / 10.0}]
 foreach lane $lanes {
   set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_frame]]
   set_input_delay -clock fwd_clk$lane -min $lane_min $lane_inputs

@@ -10,8 +10,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "fwd_clk", "period_ns": 1.7778, "target_ns": 1.7778}
+    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "fwd_clk", "period_ns": 1.6, "target_ns": 1.6}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
@@ -33,7 +33,7 @@
   "model": "model/peq_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/peq_lane.mk", "sdc": ["constraints/peq_lane_func.sdc"]},
+  "flow": {"config": "flow/peq_lane.mk", "sdc": ["constraints/peq_lane_func_1250.sdc"]},
   "goal": {"figure": "bench_block_cycles", "claimed": 68},
   "lineage": {"kind": "own", "documents": []}
 }

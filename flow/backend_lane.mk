@@ -3,7 +3,8 @@
 include tools/backend_lane.mk
 
 # Modes, corners and extraction
-MODE_SDC_FILES = func=constraints/peq_lane_func.sdc shift=constraints/peq_lane_shift.sdc
+MODE_SDC_FILES = func_1250=constraints/peq_lane_func_1250.sdc func=constraints/peq_lane_func.sdc \
+  shift=constraints/peq_lane_shift.sdc
 MODE_SDCS = $(foreach entry,$(MODE_SDC_FILES),$(word 2,$(subst =, ,$(entry))))
 TYPICAL_LIBS = $(call kit_libs,TT)
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -26,9 +27,11 @@ SCAN_ENABLE_BRANCHES = 8
 SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 SCAN_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 
-# Repair margins and the setup miss that stops routing (ps)
+# Repair margins and the setup miss that stops routing (ps). Sign-off's
+# extraction gave up to 8 ps less hold than the flow's on a scan input's
+# first flop, so hold is repaired to 10 ps.
 SETUP_MARGIN = 10
-HOLD_MARGIN = 5
+HOLD_MARGIN = 10
 ROUTE_SETUP_LIMIT = 20
 
 # Fill in every threshold flavour, which the rows mix

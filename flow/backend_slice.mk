@@ -7,7 +7,8 @@ include tools/backend_slice.mk
 SLICE_BACKEND_THREADS = 4
 
 # Modes, corners and extraction
-SLICE_MODE_SDC_FILES = func=constraints/peq_slice_func.sdc shift=constraints/peq_slice_shift.sdc
+SLICE_MODE_SDC_FILES = func_1250=constraints/peq_slice_func_1250.sdc func=constraints/peq_slice_func.sdc \
+  shift=constraints/peq_slice_shift.sdc
 SLICE_MODE_SDCS = $(foreach entry,$(SLICE_MODE_SDC_FILES),$(word 2,$(subst =, ,$(entry))))
 SLICE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -61,9 +62,11 @@ SLICE_SETUP_MARGIN = 10
 SLICE_HOLD_MARGIN = 5
 
 # Hold margin of the ECO on the routed layout, and the setup slack at SS
-# that a pin must keep to take a buffer (ps)
+# that a pin must keep to take a buffer (ps). The floor is the setup goal's
+# 10 ps and the 15 ps that a BUFx2 with its short wire adds at SS, so that
+# a buffered pin still meets the goal.
 SLICE_ECO_HOLD_MARGIN = 10
-SLICE_ECO_SETUP_FLOOR = 40
+SLICE_ECO_SETUP_FLOOR = 25
 SLICE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 SLICE_ROUTE_SETUP_LIMIT = 20
 

@@ -21,9 +21,10 @@ LANE_SPREAD_LIMIT = 60
 CHANNEL_LIMIT = 10
 SLVT_LIMIT = 35
 
-FLAT_MODES = func shift
+FLAT_MODES = func func_1250 shift
 FLAT_CORNERS = slow fast
 FLAT_SDC_func = constraints/peq_slice_func.sdc
+FLAT_SDC_func_1250 = constraints/peq_slice_func_1250.sdc
 FLAT_SDC_shift = constraints/peq_slice_shift.sdc constraints/peq_slice_shift_flat.sdc
 FLAT_NETLISTS = $(LANE_DIR)/final.v $(TOP_LAYOUT_DIR)/final.v
 
@@ -53,7 +54,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_REPORT=$(4) FLAT
 define flat_session
 	@echo "== $(notdir $(basename $(2)))"
 	@$(3) $(STA) scripts/$(1) > $(2) 2>&1; status=$$?; \
-	  grep -E '^(flat|clock|lane|scan_en|worst|trace)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|shift mode)'; \
+	  grep -E '^(flat|clock|lane|scan_en|worst|trace)' $(2) | grep -vE '^flat: (partitions|loaded|func mode|func_1250 mode|shift mode)'; \
 	  if [ $$status -ne 0 ]; then grep -E '^Error' $(2); fi; exit $$status
 endef
 
@@ -124,6 +125,7 @@ $(CHECK_DIR)/lane_skew.txt: $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/lane_s
 # the top flat with its partitions, each mode at each corner
 WORST_SEARCH_COUNT = 200
 LANE_SDC_func = constraints/peq_lane_func.sdc
+LANE_SDC_func_1250 = constraints/peq_lane_func_1250.sdc
 LANE_SDC_shift = constraints/peq_lane_shift.sdc
 
 # Settings of a session on the partition alone (mode, corner, SDC, report)

@@ -3,7 +3,7 @@
 SLICE_DIR = build/peq_slice
 SLICE_KEYS = $(SLICE_DIR)/keys
 SLICE_NETLIST ?= $(SLICE_DIR)/synth/peq_slice.v
-SLICE_SDC = constraints/peq_slice_func.sdc
+SLICE_SDC = constraints/peq_slice_func_1250.sdc
 SLICE_LANE_LEF ?= build/peq_lane/views/peq_lane.lef
 SLICE_LANE_LIB ?= build/peq_lane/views/peq_lane_slow.lib
 SLICE_SCRIPTS = $(wildcard flow/peq_slice/*.tcl) $(ROUTER_SETTINGS)

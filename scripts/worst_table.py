@@ -7,7 +7,7 @@ import sys
 
 CHECKS = ("setup", "hold")
 CLASSES = ("sram", "boundary", "crossing", "datapath")
-SESSION = re.compile(r"^session (\S+(?: flat)?) (func|shift) (slow|fast)$")
+SESSION = re.compile(r"^session (\S+(?: flat)?) (func|func_1250|shift) (slow|fast)$")
 PATH = re.compile(r"^(setup|hold) ([1-9]\d*|class) (sram|boundary|crossing|datapath) (-?\d+\.\d)(\*?) (\S+) (\S+) (\S.*)$")
 ABSENT = re.compile(r"^(setup|hold) class (sram|boundary|crossing|datapath) (none\b.*)$")
 

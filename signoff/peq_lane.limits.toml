@@ -16,6 +16,19 @@ modes = ["func"]
 period_ns = 1.7778                 # 562.5 MHz, data on both edges
 uncertainty_ns = [0.010, 0.025]
 
+# The 1.25 GHz grade
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func_1250"]
+period_ns = 0.8                    # 1.25 GHz
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["fwd_clk"]
+modes = ["func_1250"]
+period_ns = 1.6                    # 625 MHz, data on both edges
+uncertainty_ns = [0.010, 0.025]
+
 [[timing.clock]]
 name = ["scan_clk"]
 modes = ["shift"]
@@ -27,6 +40,9 @@ ir_drop_pct = 0.5                  # the partition's share of the 3 % per rail
 
 [routing]
 top_layer = "M5"
+
+[power]
+mode = "func_1250"                 # the grade with the most power
 
 # Outline: 58 % utilization after routing (80.568 x 40.500 um)
 [[goal]]

@@ -22,6 +22,25 @@ modes = ["func"]
 period_ns = 1.7778                 # 562.5 MHz, data on both edges
 uncertainty_ns = [0.010, 0.025]
 
+# The 1.25 GHz grade
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func_1250"]
+period_ns = 0.8                    # 1.25 GHz
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func_1250"]
+period_ns = 1.6                    # 625 MHz, 1:2 with core_clk
+uncertainty_ns = [0.010, 0.045]
+
+[[timing.clock]]
+name = ["fwd_clk*"]
+modes = ["func_1250"]
+period_ns = 1.6                    # 625 MHz, data on both edges
+uncertainty_ns = [0.010, 0.025]
+
 [[timing.clock]]
 name = ["scan_clk"]
 modes = ["shift"]
@@ -36,17 +55,24 @@ input_ns = [0.300, 0.5889]
 both_edges = true
 against = "pin"
 
+[[timing.port]]
+name = ["lane*"]
+modes = ["func_1250"]
+input_ns = [0.300, 0.500]
+both_edges = true
+against = "pin"
+
 # East output stream and FEC trigger
 [[timing.port]]
 name = ["out_*", "fec_*"]
-modes = ["func"]
+modes = ["func", "func_1250"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 # AXI4-Lite on axi_clk
 [[timing.port]]
 name = ["s_axi_*"]
-modes = ["func"]
+modes = ["func", "func_1250"]
 input_ns = [0.0, 0.710]
 output_ns = [0.0, 0.710]
 
@@ -60,7 +86,7 @@ output_pct = [0.0, 40.0]
 # Every other port, drivers and loads
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "func_1250", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
@@ -74,6 +100,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+mode = "func_1250"                 # the grade with the most power
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 1.0 }
 
 # Throughput: one block of 128 output samples every 68 core cycles

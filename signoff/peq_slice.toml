@@ -20,6 +20,10 @@ name = "func"
 sdc = ["constraints/peq_slice_func.sdc"]
 
 [[mode]]
+name = "func_1250"
+sdc = ["constraints/peq_slice_func_1250.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/peq_slice_shift.sdc"]
 
@@ -43,7 +47,7 @@ lib = { slow = "$lane_views/peq_lane_slow.lib", typical = "$lane_views/peq_lane_
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "func_1250"]
 reason = "both resets are asynchronous to their clocks and each enters through a two-flop reset synchronizer in its own domain"
 
 # Scan
@@ -77,32 +81,47 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is accessed as a full word, so the byte-address bits are ignored, as the interface document states"
 
-# Release 2.0 goals of the compact top: the smaller outline, and no loss
-# against the release 1.2 base (3,781.2 um2 with its spare cells, 62.98 mW,
-# 16.58 mW of the top's own cells, func setup +49.8 ps at SS). Cell area
-# counts the spare cells and the few cells of TRIGGER_MISSED.
+# Release 2.1 goals of the 1.25 GHz grade on release 2.0's outline. The
+# cell area is release 2.0's worst seed (3,788.5 um2) and 3 %. Power is
+# judged in func_1250: release 2.0's 62.92 mW less the SRAMs' fixed 13.0 mW,
+# scaled by 1250/1125, with 3 % for the threshold mix and sizing and one
+# pipeline stage at each level (4 x 0.37 mW in the partitions, 0.48 mW in
+# the combiner); the top's own cells likewise from 16.54 mW.
 [[goal]]
 figure = "die_area_um2"
-max = 32000
+max = 30540
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3785
+max = 3900
 
 [[goal]]
 figure = "power_mw"
-max = 63.0
+max = 72.5
 
 # The top's own standard cells
 [[goal]]
 figure = "top_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 16.6
+max = 19.5
 
+# Setup at SS in both grades, hold at FF in every mode
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
 
 [[goal]]
+figure = "setup_slack_func_1250_SS_ns"
+min = 0.010
+
+[[goal]]
 figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_1250_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
 min = 0.0

@@ -106,3 +106,33 @@ proc report_scene_slack {label} {
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
 }
+
+# Count the instances of each threshold flavour among the standard cells
+proc report_threshold_share {label} {
+  array set count {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      incr count($flavour)
+    }
+  }
+  set total [expr {$count(L) + $count(R) + $count(SL)}]
+  puts [format "threshold: %s, %d cells, LVT %.1f %%, RVT %.1f %%, SLVT %.1f %%" $label $total \
+    [expr {100.0 * $count(L) / $total}] [expr {100.0 * $count(R) / $total}] [expr {100.0 * $count(SL) / $total}]]
+}
+
+# Repair setup in the current mode. Cells on the failing cones first swap
+# to their LVT twins, and to SLVT only where LVT leaves the path failing;
+# sizing and buffering then take what is left. The twins share a footprint,
+# so a swap moves no cell.
+proc repair_setup_by_threshold {margin} {
+  report_threshold_share "before setup repair"
+  set_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -setup_margin $margin -sequence vt_swap
+  report_threshold_share "after the LVT swap"
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -setup_margin $margin -sequence vt_swap
+  report_threshold_share "after the SLVT swap"
+  repair_timing -setup -setup_margin $margin
+  report_threshold_share "after sizing and buffering"
+}

@@ -7,7 +7,8 @@ read_constraints
 set_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $::env(ROUTER_SETTINGS)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}[router_place_seed_options $::env(PLACE_SEED)]
 
 # Add the level's keep-outs, which global placement would take for fences
 set keepout $::env(FLOW_DIR)/$::env(LEVEL)/keepout.tcl

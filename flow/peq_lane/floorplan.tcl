@@ -24,13 +24,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Size a 2:1 core for the floorplan's utilization, whole rows and sites
-set core_area [expr {$cell_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
-set height [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
-set rows [expr {int(ceil($height / $row_height))}]
-set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $height / $site_width))}]
-set width [expr {$sites * $site_width}]
+# Take release 2.0's outline in whole rows and sites
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
+set sites [expr {round($width / $site_width)}]
+set rows [expr {round($height / $row_height)}]
+if {abs($sites * $site_width - $width) > 1e-6 || abs($rows * $row_height - $height) > 1e-6} {
+  error "floorplan: $width x $height um is not a whole number of sites and rows"
+}
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um (%d rows, %d sites), utilization %.1f %%" \
   $cell_area $width $height $rows $sites [expr {100.0 * $cell_area / ($width * $height)}]]
 

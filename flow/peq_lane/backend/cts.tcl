@@ -208,14 +208,14 @@ estimate_parasitics -placement
 report_latency_range "fwd_clk to the capture flops" fwd_clk ${func_mode}_slow *u_capture.*
 report_latency_range "core_clk" core_clk ${func_mode}_slow *
 
-# Repair setup in the functional mode
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Repair setup in the functional mode of the faster grade
+repair_setup_by_threshold $::env(SETUP_MARGIN)
 
 # Repair hold in every mode
-set shift_modes [lrange [mode_names] 1 end]
-define_mode_scenes $shift_modes
-read_mode_constraints $shift_modes
-foreach mode $shift_modes {
+set other_modes [lrange [mode_names] 1 end]
+define_mode_scenes $other_modes
+read_mode_constraints $other_modes
+foreach mode $other_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/backend_setup.tcl
 # Read the functional mode first, so that setup repair sees it alone
 read_db $::env(LEVEL_DIR)/cts.odb
 set func_mode [lindex [mode_names] 0]
-set shift_modes [lrange [mode_names] 1 end]
+set other_modes [lrange [mode_names] 1 end]
 define_mode_scenes $func_mode
 set ::clock_tree_built 1
 read_mode_constraints $func_mode
@@ -26,9 +26,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold in every mode
-define_mode_scenes $shift_modes
-read_mode_constraints $shift_modes
-foreach mode $shift_modes {
+define_mode_scenes $other_modes
+read_mode_constraints $other_modes
+foreach mode $other_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

@@ -499,8 +499,8 @@ estimate_parasitics -placement
 puts [format "cts: axi_clk delayed by %d buffers, %.1f ps ahead of core_clk at the slow corner and %.1f ps at the fast" \
   [llength $delay_buffers] [clock_gap ${func_mode}_slow] [clock_gap ${func_mode}_fast]]
 
-# Repair setup in the functional mode
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Repair setup in the functional mode of the faster grade
+repair_setup_by_threshold $::env(SETUP_MARGIN)
 
 # Repair hold in every mode
 load_built_modes [mode_names]
