@@ -51,7 +51,8 @@ include flow/common/asap7.mk
 H = $(HANDOFF_DIR)
 WORK = $(H)/work
 LEVELS = peq_slice peq_lane
-MODES = func shift
+MODES = func func_1250 shift
+FUNC_MODES = $(filter-out shift,$(MODES))
 CORNERS = ss tt ff
 DIR_peq_slice = $(HANDOFF_SLICE_DIR)
 DIR_peq_lane = $(HANDOFF_LANE_DIR)
@@ -157,13 +158,17 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
   $(eval $(call sdc_rules,$(level),$(mode),$(corner))))))
 
-# Additions for flat timing
+# Additions for flat timing: the shift file as it is, and the crossing
+# bounds of each functional mode
+FUNC_FLAT_FILES = $(foreach mode,$(FUNC_MODES),$(H)/sdc/peq_slice_$(mode)_flat.sdc)
+FLAT_FILES = $(H)/sdc/peq_slice_shift_flat.sdc $(FUNC_FLAT_FILES)
+
 $(H)/sdc/peq_slice_shift_flat.sdc: constraints/peq_slice_shift_flat.sdc scripts/handoff_sdc.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/handoff_sdc.py --lint $<
 	@cp $< $@
 
-$(H)/sdc/peq_slice_func_flat.sdc: constraints/peq_slice_func.sdc scripts/handoff_sdc.py
+$(FUNC_FLAT_FILES): $(H)/sdc/peq_slice_%_flat.sdc: constraints/peq_slice_%.sdc scripts/handoff_sdc.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/handoff_sdc.py --flat-crossings --source $< --run "$(HANDOFF_RUN)" --out $@
 
@@ -200,16 +205,16 @@ HANDOFF_FILES = $(foreach level,$(LEVELS),$(H)/gds/$(level).gds $(H)/lef/$(level
     $(H)/netlist/$(level).v $(H)/netlist/$(level)_pg.v \
     $(foreach corner,$(CORNERS),$(H)/lib/$(level)_$(corner).lib $(H)/spef/$(level)_$(corner).spef \
       $(foreach mode,$(MODES),$(H)/sdc/$(level)_$(mode)_$(corner).sdc))) \
-  $(H)/sdc/peq_slice_shift_flat.sdc $(H)/sdc/peq_slice_func_flat.sdc $(H)/pins/pins.csv $(H)/pins/pins.rst $(REPORTS)
+  $(FLAT_FILES) $(H)/pins/pins.csv $(H)/pins/pins.rst $(REPORTS)
 
 # The manifest is written again on every run, so that it gives the commit
 handoff-files: $(HANDOFF_FILES)
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(H) --slice-dir $(HANDOFF_SLICE_DIR) --lane-dir $(HANDOFF_LANE_DIR) \
-	  --checks $$(cat $(WORK)/reports_from.txt) --out $(H)/MANIFEST.txt
+	  --modes $(MODES) --checks $$(cat $(WORK)/reports_from.txt) --out $(H)/MANIFEST.txt
 
 # Tables of the integration notes, written from this hand-off
 DOC_TABLES = --doc doc/integration.rst --pins $(WORK)/pins_summary.rst --work $(WORK) --reports $(H)/reports \
-  --layouts "$(HANDOFF_LAYOUTS)"
+  --functional-modes $(FUNC_MODES) --layouts "$(HANDOFF_LAYOUTS)"
 
 handoff-doc-run: $(WORK)/pins_summary.rst $(REPORTS)
 	@$(PYTHON) scripts/handoff_doc.py $(DOC_TABLES)
@@ -324,6 +329,15 @@ $(SELF_DIR)/doc.failed: scripts/handoff_doc.py $(CASES)/handoff_doc/integration.
 	$(call expect_failure,doc,$(PYTHON) scripts/handoff_doc.py $(subst doc/integration.rst,$(CASES)/handoff_doc/integration.rst,$(DOC_TABLES)) \
 	  --check,^handoff doc: FAIL .*not those of this hand-off)
 
+# Notes from arrivals in which func_1250 and func disagree
+DOC_MODES_CASE = $(CASES)/handoff_doc/arrivals_peq_slice_func_1250_slow.txt
+$(SELF_DIR)/doc_modes.failed: scripts/handoff_doc.py $(DOC_MODES_CASE)
+	@mkdir -p $(SELF_DIR)/arrivals
+	@cp $(WORK)/arrivals_*.txt $(SELF_DIR)/arrivals
+	@cp $(DOC_MODES_CASE) $(SELF_DIR)/arrivals
+	$(call expect_failure,doc_modes,$(PYTHON) scripts/handoff_doc.py \
+	  $(subst --work $(WORK),--work $(SELF_DIR)/arrivals,$(DOC_TABLES)) --check,^handoff doc: FAIL .*functional modes differ)
+
 $(SELF_DIR)/spef.failed: $(HANDOFF_FILES) $(CHECK_SEQ_LIBS) scripts/handoff_check.tcl $(CASES)/handoff_spef/peq_lane.spef
 	$(call expect_failure,spef,$(call check_env,peq_lane,func,ss,spef self-test,,,$(CASES)/handoff_spef/peq_lane.spef) \
 	  CHECK_REPORT=$(SELF_DIR)/spef.txt $(OPENROAD) scripts/handoff_check.tcl,^handoff check spef self-test: FAIL .*unannotated nets with loads)
@@ -356,7 +370,7 @@ $(SELF_DIR)/pins.failed: scripts/handoff_pins.py $(CASES)/handoff_pins/peq_lane.
 	  --csv $(SELF_DIR)/pins.csv --rst $(SELF_DIR)/pins.rst --summary $(SELF_DIR)/pins_summary.rst --run self-test,^handoff pins: FAIL .*no clock or reset rule)
 
 SELF_TESTS = $(foreach test,lef_timing lef_outline liberty_timing liberty_corner liberty_origin spef spef_missing \
-  sdc_unmatched sdc_unconstrained sdc_sourcing sdc_unresolved gds pins doc,$(SELF_DIR)/$(test).failed)
+  sdc_unmatched sdc_unconstrained sdc_sourcing sdc_unresolved gds pins doc doc_modes,$(SELF_DIR)/$(test).failed)
 
 handoff-self-test-run:
 	@rm -f $(SELF_TESTS)

@@ -32,6 +32,15 @@ def arrival(work, level, mode, corner, clock):
     return f"{float(match.group(1)):.1f}"
 
 
+def functional_arrival(work, modes, level, corner, clock):
+    """The mean arrival that every functional mode shares, since one row stands for them all"""
+    figures = {mode: arrival(work, level, mode, corner, clock) for mode in modes}
+    if len(set(figures.values())) > 1:
+        listed = ", ".join(f"{figure} ps in {mode}" for mode, figure in figures.items())
+        fail(f"{clock} arrives at {level} {corner} at {listed}, so the functional modes differ")
+    return figures[modes[0]]
+
+
 def clock_figures(reports, corner):
     text = read(pathlib.Path(reports) / f"clocks_{corner}.txt")
     core = re.search(r"^core_clk insertion ([0-9.]+) ps, skew ([0-9.]+) ps", text, re.M)
@@ -57,7 +66,7 @@ def lane_spreads(reports):
     return spreads
 
 
-def clocks_table(work, reports, layouts):
+def clocks_table(work, modes, reports, layouts):
     reported = {corner: clock_figures(reports, corner) for corner in ("slow", "fast")}
     for corner, spread in lane_spreads(reports).items():
         reported[corner]["spread"] = spread
@@ -67,17 +76,17 @@ def clocks_table(work, reports, layouts):
 
     rows = [
         ("core_clk", "mean arrival at the top's registers, which the port budgets count from",
-         [arrival(work, "peq_slice", "func", corner, "core_clk") for corner, _ in CORNERS]),
+         [functional_arrival(work, modes, "peq_slice", corner, "core_clk") for corner, _ in CORNERS]),
         ("core_clk", "insertion to the latest register of any level", by_report("insertion")),
         ("core_clk", "skew over the registers of all levels", by_report("skew")),
-        ("axi_clk", "mean arrival at its registers", [arrival(work, "peq_slice", "func", corner, "axi_clk")
-                                                      for corner, _ in CORNERS]),
+        ("axi_clk", "mean arrival at its registers",
+         [functional_arrival(work, modes, "peq_slice", corner, "axi_clk") for corner, _ in CORNERS]),
         ("fwd_clk0..3", "insertion to the capture flops, worst lane", by_report("fwd")),
         ("fwd_clk0..3", "lane data-to-clock spread over the 13 bits, worst lane", by_report("spread")),
         ("scan_clk", "mean arrival at the top's registers in shift",
          [arrival(work, "peq_slice", "shift", corner, "scan_clk") for corner, _ in CORNERS]),
         ("core_clk", "mean arrival at a partition's registers from its own pin",
-         [arrival(work, "peq_lane", "func", corner, "core_clk") for corner, _ in CORNERS]),
+         [functional_arrival(work, modes, "peq_lane", corner, "core_clk") for corner, _ in CORNERS]),
     ]
     widths = [11, 72, 8, 8, 8]
     rule = " ".join("=" * width for width in widths)
@@ -96,7 +105,7 @@ def blocks(args):
     pins = read(args.pins).rstrip("\n").splitlines()
     pins += [""] + textwrap.wrap(f"Written by ``scripts/handoff_pins.py`` from {args.layouts}.", 78,
                                  break_on_hyphens=False)
-    return {"pins": pins, "clocks": clocks_table(args.work, args.reports, args.layouts)}
+    return {"pins": pins, "clocks": clocks_table(args.work, args.functional_modes, args.reports, args.layouts)}
 
 
 def replace(text, name, lines):
@@ -113,6 +122,8 @@ def main():
     parser.add_argument("--pins", required=True, help="the top's pin summary")
     parser.add_argument("--work", required=True, help="folder of the measured clock arrivals")
     parser.add_argument("--reports", required=True, help="folder of the clock reports")
+    parser.add_argument("--functional-modes", nargs="+", required=True, metavar="MODE",
+                        help="modes whose clock arrivals the table gives, which must agree")
     parser.add_argument("--layouts", required=True, help="the layouts that the figures come from")
     parser.add_argument("--check", action="store_true", help="compare only")
     args = parser.parse_args()

@@ -8,8 +8,8 @@ import pathlib
 import subprocess
 import sys
 
-# How each file was made, by path pattern; {slice} and {lane} are the final
-# layouts' folders and {checks} the folder of the clock and lane skew checks
+# How each file was made, by path pattern; {level_dir} is the final layout's
+# folder and {checks} the folder of the clock and lane skew checks
 ORIGINS = [
     ("gds/*.gds", "copied from {level_dir}/final.gds once KLayout finds its top cell and placed blocks "
                   "(scripts/handoff_views.py gds)"),
@@ -25,8 +25,9 @@ ORIGINS = [
                     "(scripts/handoff_layout.tcl)"),
     ("spef/*.spef", "copied from {level_dir}/final.spef, the parasitics that the stage writing "
                     "{level_dir}/final.odb extracted with the kit's rcx_patterns.rules"),
-    ("sdc/*_flat.sdc", "additions for flat timing: the shift file copied from constraints/, the functional "
-                       "one written by scripts/handoff_sdc.py --flat-crossings"),
+    ("sdc/*_shift_flat.sdc", "additions for flat timing in shift, copied from constraints/{level}_shift_flat.sdc"),
+    ("sdc/*_flat.sdc", "additions for flat timing in {mode}, written by scripts/handoff_sdc.py --flat-crossings "
+                       "from constraints/{level}_{mode}.sdc"),
     ("sdc/*.sdc", "scripts/handoff_sdc.py from constraints/{level}_{mode}.sdc and the clock arrivals that "
                   "scripts/handoff_arrivals.tcl measured on {level_dir}/final.odb with the {tag} views"),
     ("pins/*", "scripts/handoff_pins.py from the final DEF of each level"),
@@ -54,16 +55,20 @@ def git(*words):
     return result.stdout.strip()
 
 
-def origin(relative, dirs):
+def origin(relative, dirs, modes):
     name = pathlib.PurePath(relative).stem
     level = "peq_lane" if name.startswith("peq_lane") else "peq_slice"
     parts = name.split("_")
     corner = next((part for part in parts if part in TAGS), "ss")
-    mode = next((part for part in parts if part in ("func", "shift")), "func")
+    # The longest mode that the name holds, as func is part of func_1250
+    named = [mode for mode in modes if f"_{mode}_" in f"_{name}_"]
+    mode = max(named, key=len) if named else None
     fields = {"level": level, "level_dir": dirs[level], "view": TAGS[corner][0], "tag": TAGS[corner][1],
               "mode": mode, "checks": dirs["checks"]}
     for pattern, text in ORIGINS:
         if fnmatch.fnmatch(relative, pattern):
+            if "{mode}" in text and mode is None:
+                return None
             return text.format(**fields)
     return None
 
@@ -73,6 +78,7 @@ def main():
     parser.add_argument("--dir", required=True, help="the hand-off folder")
     parser.add_argument("--slice-dir", required=True)
     parser.add_argument("--lane-dir", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--checks", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -102,7 +108,7 @@ def main():
     unknown = []
     for path in files:
         relative = str(path.relative_to(root))
-        made = origin(relative, dirs)
+        made = origin(relative, dirs, args.modes)
         if made is None:
             unknown.append(relative)
             continue

@@ -105,22 +105,25 @@ def convert(text, arrivals, corner, run, source_name, title):
     return "\n".join(out) + "\n"
 
 
-def flat_crossings(source_text, run):
+def flat_crossings(source_text, source_name, run):
     """The crossing bounds that flat timing adds between each lane clock and core_clk"""
+    title = source_text.splitlines()[0] if source_text.startswith("#") else None
     match = re.search(r"^set core_period ([0-9.]+)", source_text, re.M)
     lanes = re.search(r"^set lanes \{([0-9 ]+)\}", source_text, re.M)
+    if not title:
+        fail(f"{source_name} has no title line")
     if not match or not lanes:
-        fail("the top's functional constraints give no core_period or lanes")
+        fail(f"{source_name} gives no core_period or lanes")
     lines = [
-        "# Springhare-PEQ top, functional mode: additions for flat timing",
+        f"{title}: additions for flat timing",
         "#",
-        f"# Written by scripts/handoff_sdc.py for the hand-off, {run}.",
-        "# Read after the functional constraints wherever the partitions are timed",
-        "# as netlists. Each partition's own constraints bound its fwd_clk to",
-        "# core_clk crossings, which reach only its two-flop synchronizers, and",
+        f"# Written by scripts/handoff_sdc.py from {source_name} for the hand-off, {run}.",
+        f"# Read after the {pathlib.Path(source_name).stem} constraints wherever the partitions",
+        "# are timed as netlists. Each partition's own constraints bound its fwd_clk",
+        "# to core_clk crossings, which reach only its two-flop synchronizers, and",
         "# the partition's timing view already holds them. Timed flat, they are",
         "# repeated here for each forwarded clock with the same bound, one core_clk",
-        "# period, and no hold check.",
+        "# period of this mode, and no hold check.",
         f"set crossing_bound {match.group(1)}",
         f"foreach lane {{{lanes.group(1)}}} {{",
         "  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks fwd_clk$lane] -to [get_clocks core_clk]",
@@ -174,7 +177,7 @@ def main():
     if not source.is_file():
         fail(f"missing {source}")
     if args.flat_crossings:
-        text = flat_crossings(source.read_text(), args.run)
+        text = flat_crossings(source.read_text(), args.source, args.run)
     else:
         text = convert(source.read_text(), read_arrivals(args.arrivals), args.corner, args.run, args.source, args.title)
     problems = lint(text, args.out)
