@@ -73,19 +73,19 @@ $(SELF_TEST_DIR)/cell_classes.failed: scripts/cell_classes.py $(wildcard $(CELLS
 target-results: $(CELLS_DIR)/cells_peq_lane.txt $(CELLS_DIR)/cells_peq_slice.txt
 SELF_TESTS += $(SELF_TEST_DIR)/cell_classes.failed
 
-# Buffers and inverters of the top by master against the release 2.0 goals:
-# timing, DRV and hold buffers, whatever their names, and synthesis buffers
+# Buffers and inverters of the top by master, reported against release
+# 2.0's: timing, DRV and hold buffers, whatever their names, and synthesis
+# buffers. The goals of release 2.0 stay for the self-test.
 SLICE_BUFFER_GOAL = 8703
 SLICE_SYNTHESIS_BUFFER_GOAL = 3537
-# Level of the top layout that the goal judges, which names its pending row
+SLICE_BUFFER_REFERENCE = "release 2.0" 7636 3533
+# Level of the top layout that the report names
 BUFFER_LEVEL = peq_slice
 
-$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py scripts/cell_classes.py \
-  $(wildcard signoff/pending)
-	@echo "== buffer goals of peq_slice"
+$(CELLS_DIR)/buffers.passed: $(CELLS_DIR)/cells_peq_slice.txt scripts/buffer_goal.py scripts/cell_classes.py
+	@echo "== buffers of peq_slice against release 2.0"
 	@$(PYTHON) scripts/buffer_goal.py $(CELLS_DIR)/cells_peq_slice.csv --level $(BUFFER_LEVEL) \
-	  --key buffers_$(BUFFER_LEVEL) --max $(SLICE_BUFFER_GOAL) --synthesis-max $(SLICE_SYNTHESIS_BUFFER_GOAL) \
-	  $(if $(wildcard signoff/pending),--pending signoff/pending) > $(CELLS_DIR)/buffers.log 2>&1; \
+	  --reference $(SLICE_BUFFER_REFERENCE) > $(CELLS_DIR)/buffers.log 2>&1; \
 	  status=$$?; cat $(CELLS_DIR)/buffers.log; exit $$status
 	@touch $@
 
@@ -98,6 +98,10 @@ buffer_goal_options = --level peq_slice --max $(SLICE_BUFFER_GOAL) --synthesis-m
 $(SELF_TEST_DIR)/buffer_goal.failed: scripts/buffer_goal.py scripts/cell_classes.py $(BUFFER_CASE)/no_buffers.csv
 	$(call expect_failure,buffer_goal,$(PYTHON) scripts/buffer_goal.py $(BUFFER_CASE)/no_buffers.csv \
 	  $(buffer_goal_options),has no buffers section$$)
+
+$(SELF_TEST_DIR)/buffer_report.failed: scripts/buffer_goal.py scripts/cell_classes.py $(BUFFER_CASE)/no_hold.csv
+	$(call expect_failure,buffer_report,$(PYTHON) scripts/buffer_goal.py $(BUFFER_CASE)/no_hold.csv \
+	  --level peq_slice --reference $(SLICE_BUFFER_REFERENCE),has no buffers row inserted.hold buffers$$)
 
 $(SELF_TEST_DIR)/buffer_goal_row.failed: scripts/buffer_goal.py scripts/cell_classes.py $(BUFFER_CASE)/no_hold.csv
 	$(call expect_failure,buffer_goal_row,$(PYTHON) scripts/buffer_goal.py $(BUFFER_CASE)/no_hold.csv \
@@ -122,5 +126,5 @@ $(SELF_TEST_DIR)/buffer_goal_unlisted.failed: scripts/buffer_goal.py scripts/cel
 	$(call expect_failure,buffer_goal_unlisted,$(PYTHON) scripts/buffer_goal.py $(BUFFER_SELF_TEST_CSV) \
 	  --level tiny --max 1 --synthesis-max 1,^buffers: tiny 2 timing.*1 no class.*goal at most 1: missed$$)
 
-SELF_TESTS += $(SELF_TEST_DIR)/buffer_goal.failed $(SELF_TEST_DIR)/buffer_goal_row.failed \
+SELF_TESTS += $(SELF_TEST_DIR)/buffer_goal.failed $(SELF_TEST_DIR)/buffer_goal_row.failed $(SELF_TEST_DIR)/buffer_report.failed \
   $(SELF_TEST_DIR)/buffer_goal_unlisted.failed

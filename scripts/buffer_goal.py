@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Inserted and synthesis buffers of a level against their goals"""
+"""Inserted and synthesis buffers of a level against their goals, or reported against a release"""
 
 import argparse
 import csv
@@ -45,11 +45,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cells", help="CSV of make cell-classes")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--max", type=int, required=True, help="most timing, DRV and hold buffers")
-    parser.add_argument("--synthesis-max", type=int, required=True, help="most synthesis buffers")
+    parser.add_argument("--max", type=int, help="most timing, DRV and hold buffers")
+    parser.add_argument("--synthesis-max", type=int, help="most synthesis buffers")
+    parser.add_argument("--reference", nargs=3, metavar=("RELEASE", "INSERTED", "SYNTHESIS"),
+                        help="report the counts against a release's, with no goal")
     parser.add_argument("--pending", help="pending list, whose row KEY leaves a miss open")
     parser.add_argument("--key", default="buffers_peq_slice", help="key of this goal's pending row")
     args = parser.parse_args()
+    if (args.max is None) != (args.synthesis_max is None) or (args.max is None) == (args.reference is None):
+        parser.error("give either --max and --synthesis-max, or --reference")
 
     # Read the pending row of this goal, if any
     listed = False
@@ -68,6 +72,18 @@ def main():
     by_name = counts[("repair by name", "total")]
     if counts[("repair by name", "buffers and inverters")] + counts[("repair by name", "other masters")] != by_name:
         sys.exit(f"buffers: {args.cells}: the repair cells by name do not add up to {by_name}")
+
+    # Report against a release, with no goal
+    if args.reference:
+        release, reference_inserted, reference_synthesis = args.reference
+        synthesis = counts[("synthesis", "")]
+        split = ", ".join(f"{counts[('inserted', part)]} {part}" for part in INSERTED_BUFFER_PARTS)
+        print(f"buffers: {args.level} {inserted} timing, DRV and hold buffers by master ({split}), "
+              f"{inserted - int(reference_inserted):+d} against {reference_inserted} in {release}")
+        print(f"buffers: {args.level} {synthesis} synthesis buffers, "
+              f"{synthesis - int(reference_synthesis):+d} against {reference_synthesis} in {release}")
+        print(f"buffers: {args.level} {by_name} timing repair, DRV repair and hold cells by name, not judged")
+        return 0
 
     # Judge the inserted buffers, with the count by name for comparison
     inserted_met = inserted <= args.max

@@ -67,6 +67,13 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getLocation]
 }
 
+# Fix every routed cell, so that legalizing moves the new buffers alone
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus FIRM
+}
+
 # Put a hold buffer in front of each pin
 global_route -start_incremental
 set touched {}
@@ -86,6 +93,9 @@ dict for {name hold} $targets {
   puts [format "eco: %s, hold %.1f ps, buffered by %s" $name $hold [$inst getName]]
 }
 detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
 
 # Check that only the new buffers moved
 set moved {}
