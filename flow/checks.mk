@@ -245,7 +245,7 @@ targets: $(TOP_LAYOUT_FILES)
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
 	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency|buffers)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops|[0-9]+ recorded)' \
-	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|shift mode)|lane: table in|worst: .* loaded)'; \
+	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|func_1250 mode|shift mode)|lane: table in|worst: .* loaded)'; \
 	  exit $$status
 
 target-results: $(TARGET_RESULTS)

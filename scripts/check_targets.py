@@ -151,8 +151,9 @@ def check_threshold_mix(arguments, masters, failures):
     if copies == 0:
         raise TargetError(f"{arguments.top_netlist}: no instance of {arguments.partition}")
 
-    counts = {name: 0 for name in VT_NAMES.values()}
-    for cells, weight in ((top, 1), (partition, copies)):
+    # Count each level's own cells, then the hierarchy with every partition copy
+    def threshold_counts(cells):
+        counts = {name: 0 for name in VT_NAMES.values()}
         for master, number in cells.items():
             if master not in masters:
                 continue
@@ -161,16 +162,23 @@ def check_threshold_mix(arguments, masters, failures):
             vt = VT_PATTERN.search(master)
             if not vt:
                 raise TargetError(f"{master} has no threshold flavour in its name")
-            counts[VT_NAMES[vt.group(1)]] += number * weight
-    total = sum(counts.values())
-    if total == 0:
-        raise TargetError("no standard cells in the netlists")
-    shares = ", ".join(f"{name} {number} ({100.0 * number / total:.1f} %)" for name, number in counts.items())
-    print(f"layout: {total} cells over the top and {copies} partitions: {shares}")
-    slvt = 100.0 * counts["SLVT"] / total
-    print(f"layout: SLVT share {slvt:.1f} % (limit {arguments.slvt_limit:g} %)")
-    if slvt > arguments.slvt_limit:
-        failures.append(f"SLVT share {slvt:.1f} %")
+            counts[VT_NAMES[vt.group(1)]] += number
+        if sum(counts.values()) == 0:
+            raise TargetError("a level has no standard cells in its netlist")
+        return counts
+
+    top_counts = threshold_counts(top)
+    partition_counts = threshold_counts(partition)
+    hierarchy = {name: top_counts[name] + copies * partition_counts[name] for name in top_counts}
+    for label, counts in ((f"the top's own cells", top_counts), (f"{arguments.partition}", partition_counts),
+                          (f"the top and {copies} partitions", hierarchy)):
+        total = sum(counts.values())
+        shares = ", ".join(f"{name} {number} ({100.0 * number / total:.1f} %)" for name, number in counts.items())
+        slvt = 100.0 * counts["SLVT"] / total
+        print(f"layout: {total} cells of {label}: {shares}")
+        print(f"layout: SLVT share of {label} {slvt:.1f} % (limit {arguments.slvt_limit:g} %)")
+        if slvt > arguments.slvt_limit:
+            failures.append(f"SLVT share of {label} {slvt:.1f} %")
 
 
 def check_clock_slew(arguments, failures):
