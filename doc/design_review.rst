@@ -633,3 +633,140 @@ sign-off documentation. With a 10 um channel the die is 171.5 x 177.12 um
        has 8,636 inserted and 3,538 synthesis buffers by master, and the 67
        remapped gates that its name classes counted are logic.
      - ``make targets`` (buffer goals), ``make targets-self-test``
+
+Release 2.1
+-----------
+
+Release 2.1 adds a 1.25 GHz grade to release 2.0 on the same outline and
+pins. It is timed as the functional mode func_1250 at both levels, with
+core_clk at 800 ps, axi_clk and the forwarded clocks at 1600 ps and the
+uncertainties of func. The 1.125 GHz grade stays as func, and shift is
+unchanged. Synthesis and layout close at func_1250 and repair hold in every
+mode. The plan was reviewed against the requirements, release 2.0's
+layouts, constraints, flow settings and run record, and the sign-off
+documentation. Where a row needs a figure of the 2.1 layouts, the run
+record of the 1.25 GHz grade gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-35
+     - serious
+     - The plan derived the partition's outline from the synthesized area at
+       55.5 %, which gives release 2.0's 1,492 sites only for 1,809.75 to
+       1,810.97 um2 of cells. An 800 ps synthesis, or a stage that adds
+       1.1 um2, would widen the partition by a site to 3,265.2 um2, over the
+       locked 3,264 um2, take the top to 30,548.9 um2 and fail ``make
+       lef-pins``. The lane check in CI tested only the 2:1 aspect.
+     - The outline is fixed at release 2.0's 80.568 x 40.500 um
+       (``DIE_WIDTH`` and ``DIE_HEIGHT`` in the partition's settings). The
+       layout check compares the outline and all 193 signal pins exactly
+       with release 2.0's pin plan (``flow/peq_lane/pins_release_2_0.csv``).
+       Outcome: the 800 ps synthesis counts 1,813.2 um2 of cells, which
+       would have moved the outline.
+     - ``make check-lane`` in CI, whose self-test plants a wider outline and
+       a pin one track up; sign-off goal die_area_um2 of both levels;
+       ``make lef-pins``
+   * - DR-36
+     - serious
+     - A cell area goal of 3,800 um2 for the top was release 2.0's best seed
+       and 3 %, but the three seeds gave 3,732.7, 3,689.3 and 3,788.5 um2, so
+       another layout of the same netlist could miss it. The power goals
+       were rounded down.
+     - The cell area goal is 3,900 um2, release 2.0's worst seed and 3 %.
+       The power goals are rounded up and count one pipeline stage at each
+       level (DR-40). The README states whether the released figures lie
+       within the seeds' spread, and the run record of the 1.25 GHz grade
+       gives each seed's figures.
+     - sign-off goals cell_area_um2, power_mw and top_cell_power_mw; the
+       README's status
+   * - DR-37
+     - minor
+     - One constraints file with the period as a variable serves sign-off
+       alone, and the top's lane input delay was a literal 588.9 ps, which
+       holds at 1.125 GHz only.
+     - Each mode of each level has a self-contained constraints file, in
+       which every figure taken from a period is derived from that mode's
+       periods. The top's lane input delay is 300 to 588.9 ps in func and
+       300 to 500 ps in func_1250, and the partition's 270 to 618.9 ps and
+       270 to 530 ps. Flat timing, the worst-path tables and the hand-off
+       cover func, func_1250 and shift.
+     - sign-off's sdc and slack checks in the three modes; ``make targets``
+       (flat timing and worst paths); ``make handoff-check``, which times
+       each level in the three modes at three corners
+   * - DR-38
+     - minor
+     - The partition's hold at FF was +5.6 ps, on the first flop behind a
+       scan input, and sign-off's extraction gives up to 8 ps less hold
+       there than the flow's. The partition has no hold ECO stage to add
+       margin after routing.
+     - The partition's hold repair keeps a margin of 10 ps. Outcome: the run
+       record of the 1.25 GHz grade gives the hold slack at FF in each mode.
+     - sign-off goals hold_slack_func_FF_ns, hold_slack_func_1250_FF_ns and
+       hold_slack_shift_FF_ns of peq_lane
+   * - DR-39
+     - minor
+     - The top's hold ECO buffered a pin only where it kept 40 ps of setup
+       slack at SS, 30 ps more than the +10 ps goal needs, so pins that
+       could take a buffer and still meet the goal were left unfixed.
+     - The floor is 25 ps: the goal's 10 ps and the 15 ps that a BUFx2 with
+       its short wire adds at SS.
+     - sign-off goals setup_slack_func_1250_SS_ns, setup_slack_func_SS_ns
+       and the hold goals of peq_slice
+   * - DR-40
+     - minor
+     - The power goals left out the cost of a pipeline stage (0.37 mW in a
+       partition, 0.48 mW in the combiner), which the latency budget allows.
+     - The goals count one stage at each level. The slice's 72.5 mW is
+       release 2.0's 62.92 mW with everything but the SRAMs' fixed 13.0 mW
+       scaled by 1250/1125 (68.47 mW), 3 % for the threshold mix and sizing
+       (70.52 mW) and 4 x 0.37 + 0.48 mW for the stages (72.48 mW). The
+       top's own cells get 18.93 + 0.48 mW, rounded up to 19.5 mW, and the
+       partition 8.48 + 0.37 mW, rounded up to 8.9 mW.
+     - sign-off goals power_mw of both levels and top_cell_power_mw
+   * - DR-41
+     - minor
+     - Power is judged in func_1250, so the 1.125 GHz grade's power is never
+       measured.
+     - The grade table of the integration notes gives it as an estimate
+       scaled by frequency, marked as such.
+     - the integration notes (Grades)
+   * - DR-42
+     - minor
+     - The plan judged its trials on power after the clock trees, but the
+       power figure needs the routed netlist and the workload's activity.
+     - Trials are judged on setup, buffers by master and cell area, and
+       power only on routed layouts.
+     - the trial tables of the run record of the 1.25 GHz grade; ``make
+       targets`` (buffers by master against release 2.0's 7,636 inserted
+       and 3,533 synthesis buffers)
+   * - DR-43
+     - minor
+     - The plan called the grade a drop-in, which holds for the outline and
+       pins alone, since an added stage changes the latency.
+     - The grade table of the integration notes and the interface document
+       state each grade's latency, 11 cycles at both.
+     - the integration notes (Grades); the interface document (Latency);
+       the latency monitor of the testbench (``FIGURE latency_cycles``)
+   * - DR-44
+     - minor
+     - The SLVT share of 1.8 % was counted over all 73,256 cells of the
+       hierarchy, not over the top's own cells.
+     - The layout targets check counts the share of the top's own cells, of
+       the partition and over the hierarchy, each against 35 %.
+     - ``make targets`` (layout targets)
+   * - DR-45
+     - minor
+     - At 625 MHz the lanes' window of 300 ps either side of each edge
+       leaves 200 ps of each unit interval for the transition, against
+       289 ps at 562.5 MHz.
+     - The integration notes state the window as a requirement on the chip.
+       With 256 ps a side, which keeps the 289 ps of transition, the capture
+       flops would still keep about 170 ps a side.
+     - the integration notes (Grades); sign-off's lane budgets of func_1250

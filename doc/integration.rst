@@ -19,6 +19,47 @@ top, release 2.0). Release 1.1 (commit de8987b) and release 1.0 (commit
 Releases 1.2 (commit 026743d) and 1.3 (commit 6b70737) stayed candidates,
 on the release 1.2 goals that they missed.
 
+Grades
+------
+
+Release 2.1 adds a 1.25 GHz grade to the 1.125 GHz grade of release 2.0. Both
+grades share one layout with release 2.0's outline, pins and pin order, so you
+place the block as you placed release 2.0. You time it with the constraints of
+the grade that you run it at, mode func for 1.125 GHz or func_1250 for
+1.25 GHz, and the timing views, netlists and parasitics serve both. The run
+record of the 1.25 GHz grade gives the sign-off figures of the release 2.1
+layouts.
+
+=================================== ============================== ==============================
+Item                                1.125 GHz grade                1.25 GHz grade
+=================================== ============================== ==============================
+Mode                                func                           func_1250
+core_clk period                     888.889 ps                     800 ps
+axi_clk period                      1777.778 ps                    1600 ps
+fwd_clk0..3 period                  1777.778 ps                    1600 ps
+Lane window at the pins             300 ps either side of each     300 ps either side of each
+                                    edge                           edge
+Lane input delay at the pin         300 to 588.9 ps, both edges    300 to 500 ps, both edges
+Transition time left in each UI     289 ps                         200 ps
+Budget of out_*, fec_trigger        400 ps                         400 ps
+Budget of s_axi_*                   710 ps                         710 ps
+Latency                             11 core_clk cycles             11 core_clk cycles
+=================================== ============================== ==============================
+
+The lanes' window of 300 ps either side of every fwd_clk edge is a requirement
+on the chip in both grades, and the block is timed with it. At 625 MHz it
+leaves 200 ps of each unit interval for the data's transition, against 289 ps
+at 562.5 MHz, so your deserializer and its wiring to the west edge must
+deliver the window with that shorter transition. A window of 256 ps a side,
+which would keep the 289 ps, would still leave the capture flops about 170 ps
+on each side, but the block is not timed with it.
+
+No register stage was added for the 1.25 GHz grade, so the latency is 11
+core_clk cycles in both grades (interface document, Latency). The budgets of
+the output stream, fec_trigger and AXI4-Lite are the same in both grades.
+Sign-off measures power in func_1250 alone, the grade with the most power,
+so the 1.125 GHz grade's power is an estimate, scaled from it by frequency.
+
 Release 2.0
 -----------
 
@@ -113,9 +154,10 @@ Folder          Files                                            Contents
 ``netlist``     ``<level>.v``, ``<level>_pg.v``                  netlists without fill and taps, and with
                                                                  every cell and its supply pins (for LVS)
 ``spef``        ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``  parasitics
-``sdc``         ``<level>_<mode>_<corner>.sdc``,                 constraints of func and shift, and the
-                ``peq_slice_shift_flat.sdc``,                    additions for timing the partitions flat
-                ``peq_slice_func_flat.sdc``
+``sdc``         ``<level>_<mode>_<corner>.sdc``,                 constraints of func, func_1250 and shift,
+                ``peq_slice_shift_flat.sdc``,                    and the additions for timing the
+                ``peq_slice_func_flat.sdc``,                     partitions flat
+                ``peq_slice_func_1250_flat.sdc``
 ``pins``        ``pins.csv``, ``pins.rst``                       every pin of both levels
 ``reports``     ``lane_skew.txt``, ``clocks_slow.txt``,          the lane skew report and the clock report
                 ``clocks_fast.txt``
@@ -141,24 +183,25 @@ stricter by up to the early-late spread at the reference register, because
 a number can't take the credit for the clock path that the launching
 register shares with it.
 
-Where you time the block flat, with the partitions as netlists, read
-``peq_slice_func_flat.sdc`` after the functional constraints and
-``peq_slice_shift_flat.sdc`` after the shift constraints. The first repeats
-the partitions' own bounds on their fwd_clk to core_clk crossings. The
-second declares two checks of the lane ports false in shift: setup to the
-falling-edge capture flops, which the 50 % port budget fills, and hold, whose
-zero delay counts from an earlier clock arrival than the capture flops see.
-In shift, scan_en deselects those flops' functional inputs, and the scan
-shift simulation drives the lane ports at random while every chain still
-delivers its pattern.
+Where you time the block flat, with the partitions as netlists, read each
+mode's addition after that mode's constraints: ``peq_slice_func_flat.sdc``
+after func, ``peq_slice_func_1250_flat.sdc`` after func_1250 and
+``peq_slice_shift_flat.sdc`` after shift. The two functional additions repeat
+the partitions' own bounds on their fwd_clk to core_clk crossings, each at one
+core_clk period of its own mode. The shift addition declares two checks of
+the lane ports false in shift: setup to the falling-edge capture flops, which
+the 50 % port budget fills, and hold, whose zero delay counts from an earlier
+clock arrival than the capture flops see. In shift, scan_en deselects those
+flops' functional inputs, and the scan shift simulation drives the lane ports
+at random while every chain still delivers its pattern.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` reads the hand-off back in fresh sessions that see
-only the hand-off folder and the kit. Each level is timed in both modes at
-all three corners: the top from its netlist, with the partition as its
-abstract and timing view and the SRAMs as the kit's views. Each session
+only the hand-off folder and the kit. Each level is timed in func, func_1250
+and shift at all three corners: the top from its netlist, with the partition
+as its abstract and timing view and the SRAMs as the kit's views. Each session
 fails on a view whose pins differ from its abstract, on a loaded net without
 parasitics, on a constraint that matches no object, on an unconstrained
 endpoint or unclocked register, and on negative slack. It also checks every
@@ -291,17 +334,20 @@ partition.
 Clocks
 ------
 
-=========== ============ ====================================================================
-Clock       Frequency    Relation
-=========== ============ ====================================================================
-core_clk    1.125 GHz    main clock, from the clock unit, north edge
-axi_clk     562.5 MHz    from the same clock unit, rising edges aligned with every second
-                         core_clk rising edge, timed against core_clk
-fwd_clk0..3 562.5 MHz    from the tributary deserializers, west edge, data on both edges.
-                         Frequency-locked to core_clk at an unknown phase, asynchronous to
-                         core_clk and to each other
-scan_clk    100 MHz      from the tester, shift mode only
-=========== ============ ====================================================================
+=========== ================== ====================================================================
+Clock       Frequency          Relation
+=========== ================== ====================================================================
+core_clk    1.125 or 1.25 GHz  main clock, from the clock unit, north edge
+axi_clk     562.5 or 625 MHz   from the same clock unit, rising edges aligned with every second
+                               core_clk rising edge, timed against core_clk
+fwd_clk0..3 562.5 or 625 MHz   from the tributary deserializers, west edge, data on both edges.
+                               Frequency-locked to core_clk at an unknown phase, asynchronous to
+                               core_clk and to each other
+scan_clk    100 MHz            from the tester, shift mode only
+=========== ================== ====================================================================
+
+The first frequency is that of the 1.125 GHz grade (func), the second that of
+the 1.25 GHz grade (func_1250).
 
 You must deliver axi_clk edge-aligned with core_clk, because the paths between
 them are timed as synchronous and have no synchronizer. Inside the block,
@@ -313,7 +359,9 @@ insertion to the capture flops within 150 ps, and the spread of a lane's
 data-to-clock arrival over its 13 bits within 60 ps.
 
 The figures of the final layouts are generated below. The lane skew report
-(``reports/lane_skew.txt``) gives each bit at both corners.
+(``reports/lane_skew.txt``) gives each bit at both corners. The mean arrivals
+are measured in func and in func_1250, and ``make handoff-doc`` fails unless
+they are equal, so one row stands for both grades.
 
 .. generated: clocks (scripts/handoff_doc.py, make handoff-doc)
 
@@ -382,16 +430,18 @@ against the forwarded clock at the pin. Inputs are timed with a BUFx4 driver
 and outputs with a 5 fF load.
 
 ================================== ====== ============= ======================================
-Ports (func)                       Dir    Clock         Budget outside the block
+Ports (func, func_1250)            Dir    Clock         Budget outside the block
 ================================== ====== ============= ======================================
 laneN_data, laneN_frame            in     fwd_clkN      valid from 300 ps before to 300 ps
                                                         after each edge, both edges, at the pin
 out_valid, out_data                out    core_clk      400 ps
 fec_trigger                        in     core_clk      400 ps
 s_axi_*                            both   axi_clk       710 ps
-scan_in, scan_out                  both   core_clk      444.4 ps (50 %), idle
-core_rst_n, axi_rst_n              in     none          asynchronous, 888.9 ps to the first
-                                                        synchronizer stage
+scan_in, scan_out                  both   core_clk      50 %, idle (444.4 ps in func,
+                                                        400 ps in func_1250)
+core_rst_n, axi_rst_n              in     none          asynchronous, one core_clk period to
+                                                        the first synchronizer stage (888.9 ps
+                                                        in func, 800 ps in func_1250)
 test_mode, scan_en                 in     none          0
 ================================== ====== ============= ======================================
 
@@ -411,12 +461,13 @@ drives fec_trigger, sits close to the east edge.
 Scan
 ----
 
-========== ========= ======= ==============================================
+========== ========= ======= ================================================
 Mode       test_mode scan_en Clocks
-========== ========= ======= ==============================================
-func       0         0       core_clk, axi_clk, fwd_clk0..3
+========== ========= ======= ================================================
+func       0         0       core_clk, axi_clk, fwd_clk0..3 (1.125 GHz grade)
+func_1250  0         0       core_clk, axi_clk, fwd_clk0..3 (1.25 GHz grade)
 shift      1         1       scan_clk at every clock root
-========== ========= ======= ==============================================
+========== ========= ======= ================================================
 
 The block has full scan in 24 chains. Chains 4N to 4N+3 run through lane
 partition N, with 538 or 539 flops each, and chains 16 to 23 through the top,
@@ -468,4 +519,6 @@ Known weaknesses
      - +35.2 ps at SS on the worst combiner path (whole sign-off run of release 1.0); traced in the record Release 1.0, section The top's setup loss
    * - The top's own abstract and timing views are checked against the layout's pins and corners, but not timed in a session
      - ``make handoff-check``
+   * - Sign-off measures power in func_1250 alone
+     - the 1.125 GHz grade's power is an estimate scaled by frequency (see Grades)
 

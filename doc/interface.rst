@@ -7,6 +7,10 @@ wherever two requests can meet. The arithmetic that produces the output samples
 is defined in the specification (Datapath arithmetic). Cycles are core_clk
 cycles unless stated otherwise.
 
+The block comes in two grades, with core_clk at 1.125 GHz or at 1.25 GHz
+(from release 2.1), and axi_clk and the forwarded clocks at half of core_clk.
+Everything in this document holds for both grades.
+
 Top-level ports
 ---------------
 
@@ -19,7 +23,8 @@ same ports, shown here for lane N.
 =================== ===== ====== ==================================================
 Port                Dir   Width  Description
 =================== ===== ====== ==================================================
-fwd_clkN            in    1      forwarded clock, 562.5 MHz, data on both edges
+fwd_clkN            in    1      forwarded clock, 562.5 or 625 MHz, data on both
+                                 edges
 laneN_data          in    12     one sample pair on each fwd_clkN edge
 laneN_frame         in    1      frame marker, high with pair 0 of every block
 =================== ===== ====== ==================================================
@@ -38,7 +43,7 @@ Core clock, reset and output (north and east edges)
 =================== ===== ====== ==================================================
 Port                Dir   Width  Description
 =================== ===== ====== ==================================================
-core_clk            in    1      core clock, 1.125 GHz
+core_clk            in    1      core clock, 1.125 or 1.25 GHz
 core_rst_n          in    1      core reset, active low, asynchronous to core_clk
 out_valid           out   1      high for beats 4 to 67 of every block
 out_data            out   80     two output samples of four 10-bit components
@@ -55,8 +60,8 @@ AXI4-Lite slave (north edge)
 =================== ===== ====== ==================================================
 Port                Dir   Width  Description
 =================== ===== ====== ==================================================
-axi_clk             in    1      562.5 MHz, rising edges aligned with every second
-                                 core_clk rising edge
+axi_clk             in    1      562.5 or 625 MHz, rising edges aligned with
+                                 every second core_clk rising edge
 axi_rst_n           in    1      AXI reset, active low, asynchronous to axi_clk
 s_axi_awaddr        in    16     write address (byte address, bits 1:0 ignored)
 s_axi_awvalid       in    1
@@ -245,7 +250,8 @@ A pair that is read out of its elastic buffer in cycle t is in S1 in cycle
 t+1, and the beat made from it is in the east output register in cycle t+11.
 The latency is therefore 11 cycles, one for each of the register stages S1 to
 S11, against the limit of 13 in the specification (Pipeline). It is the same
-for every block of a run, after core reset and after a lane rejoins.
+for every block of a run, after core reset and after a lane rejoins, and it
+is 11 cycles in both grades, since they share every register stage.
 
 The testbench measures it on the RTL. For every kept block, its latency
 monitor takes the cycle in which a running lane reads pair 0 out of its
@@ -300,7 +306,11 @@ Bit 17 is read-only, and a write of 1 to it is ignored. It neither sets nor
 clears TRIGGER_MISSED. A write to HISTORY_CONTROL acts on bit 0 alone,
 whatever bit 17 holds, so the only write that clears the flag is a RELEASE,
 and you can't clear the flag and keep the ring frozen. The testbench has no
-case that writes bit 17, so this write is untested.
+case that writes bit 17. The project's own directed test
+(``tests/history_control``), which runs outside the testbench, covers it. It
+writes 1 to bit 17 after reset and while the ring is frozen, with the flag
+clear and set, and 0 to bit 17 while the flag is set, and checks that each
+write leaves HISTORY_CONTROL as it was.
 
 Where requests meet
 -------------------

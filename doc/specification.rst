@@ -8,12 +8,13 @@ core cycles a slice receives a block of 136 samples on each of its four
 tributaries (XI, XQ, YI and YQ), runs a two-layer complex convolutional network
 on it, and sends 128 equalized dual-polarization samples east.
 
-The slice is built in ASAP7 at a core clock of 1.125 GHz (888.889 ps). The top
-level, ``peq_slice``, holds four instances of one hardened lane partition,
-``peq_lane``, and five SRAM macros. At the layer-one tap count of 7, each
-partition synthesizes to 10,881 cells and the top's own logic to 16,987, which
-is 60,511 cells in all (the record First synthesis and the tap count, commit
-a4583e7).
+The slice is built in ASAP7 in two grades with one outline and one pin plan:
+a core clock of 1.125 GHz (888.889 ps), and from release 2.1 a core clock of
+1.25 GHz (800 ps). The top level, ``peq_slice``, holds four instances of one
+hardened lane partition, ``peq_lane``, and five SRAM macros. At the
+layer-one tap count of 7, each partition synthesizes to 10,881 cells and the
+top's own logic to 16,987, which is 60,511 cells in all (the record First
+synthesis and the tap count, commit a4583e7).
 
 What is seen at the ports, the register map, the data formats and the outcome
 wherever two requests meet are given in the document Springhare-PEQ interface.
@@ -179,6 +180,12 @@ register stages are allowed from the elastic-buffer read to the east output
 register. The design uses 11 and keeps 2 in reserve for timing or a second
 flight stage. If a stage is added, the swap offsets above move with it and
 the latency stays fixed.
+
+Both grades run the same netlist, so the latency is 11 core_clk cycles at
+1.125 GHz and at 1.25 GHz. No stage has been added for the 1.25 GHz grade. A
+stage added later would lengthen the latency of both grades against release
+2.0, so the integration notes (Grades) and the interface document (Latency)
+give the latency of each grade.
 
 Clip flags
 ~~~~~~~~~~
@@ -348,16 +355,22 @@ changes no port, pipeline stage, ring row, latency or port budget.
 Clocks, resets and modes
 ------------------------
 
-=========== ================== =============== ===========================================
-Clock       Port               Period          Use
-=========== ================== =============== ===========================================
-core_clk    core_clk (north)   888.889 ps      every datapath register, the SRAMs, the
-                                               elastic buffers' read side
-axi_clk     axi_clk (north)    1777.778 ps     AXI4-Lite front end
-fwd_clk0..3 fwd_clk0..3 (west) 1777.778 ps     lane capture and elastic-buffer write side,
-                                               one per lane, data on both edges
-scan_clk    scan_clk (south)   10 ns           every register in shift mode
-=========== ================== =============== ===========================================
+The periods are given for the functional modes of both grades, func at
+1.125 GHz and func_1250 at 1.25 GHz. scan_clk runs in shift mode alone.
+
+=========== ================== ============ ============ ===========================================
+Clock       Port               func         func_1250    Use
+=========== ================== ============ ============ ===========================================
+core_clk    core_clk (north)   888.889 ps   800 ps       every datapath register, the SRAMs, the
+                                                         elastic buffers' read side
+axi_clk     axi_clk (north)    1777.778 ps  1600 ps      AXI4-Lite front end
+fwd_clk0..3 fwd_clk0..3 (west) 1777.778 ps  1600 ps      lane capture and elastic-buffer write side,
+                                                         one per lane, data on both edges
+scan_clk    scan_clk (south)   unused       unused       every register in shift mode, 10 ns period
+=========== ================== ============ ============ ===========================================
+
+The setup uncertainty is 25 ps on core_clk and the forwarded clocks and 45 ps
+on axi_clk, and the hold uncertainty 10 ps on every clock, in both grades.
 
 axi_clk comes from the same clock unit as core_clk, with its rising edges
 aligned to every second core_clk rising edge. Paths between the two are timed
@@ -369,13 +382,25 @@ and the lane reset handshake cross from them, through two-flop synchronizers,
 and the entry data is read only after its pointer has been synchronized. These
 paths keep a maximum delay bound.
 
-Two modes are timed. In func, test_mode and scan_en are 0. In shift, both are
-1, a clock mux at each clock root selects scan_clk, and every register shifts
-on it. The top muxes core_clk and axi_clk. A partition receives scan_clk on its
-core_clk pin, and its fwd_clk mux selects that pin in test mode, so the
-partition has no scan_clk port. Scan is full scan with SDFH and SDFL flops.
-Chains are kept within one functional clock's flops where possible, and
-lockup latches join them where they are not. There are 24 chains, four
+Three modes are timed. func and func_1250 are the functional modes of the
+1.125 GHz and 1.25 GHz grades, and differ only in the periods above and the
+figures derived from them. In both, test_mode and scan_en are 0. Each mode of
+each level has a constraints file of its own that reads no other
+(``constraints/<level>_<mode>.sdc``), and every figure taken from a period is
+derived there from that mode's periods. Synthesis and layout close at
+func_1250 and repair hold in every mode, and sign-off judges setup in both
+functional modes and hold in all three. Power is judged in func_1250, the
+grade with the most power, with the activity of the workload run. The power
+of the 1.125 GHz grade is therefore not measured, and the integration notes
+(Grades) give it as an estimate scaled by frequency.
+
+In shift, test_mode and scan_en are 1, a clock mux at each clock root selects
+scan_clk, and every register shifts on it. The top muxes core_clk and
+axi_clk. A partition receives scan_clk on its core_clk pin, and its fwd_clk
+mux selects that pin in test mode, so the partition has no scan_clk port.
+Scan is full scan with SDFH and SDFL flops. Chains are kept within one
+functional clock's flops where possible, and lockup latches join them where
+they are not. There are 24 chains, four
 through each partition (538 or 539 flops each) and eight through the top (474
 flops each, the 42 spare flops among them), with two lockup latches in each
 partition and two in the top. At both levels core_clk is the last scan domain
@@ -482,7 +507,9 @@ are derived below from the first synthesis, as described in the record
 Placement of both levels (commit 226987f). Release 2.0 derived the top's
 outline again, smaller, from the partition column and the macros, and the
 run record Compact top (release 2.0) holds its trials. The picture of the
-routed top is ``runs/pictures/peq_slice_2_0.png``.
+routed top is ``runs/pictures/peq_slice_2_0.png``. From release 2.1 the
+partition's outline is fixed instead of derived from the netlist (see
+Sizes), so both outlines and every pin stay those of release 2.0.
 
 The four partitions form a column at the west edge, XI at the north and YQ at
 the south, all R0 at x = 4.32 um. Blocked channels of 3.04 um separate them.
@@ -534,10 +561,10 @@ top), and the script added none.
 Sizes
 ~~~~~
 
-The flow derives the partition outline from the cell area, and the top's
-outline from the partition and the macros. The floorplan scripts
+The partition's outline is fixed at release 2.0's, and the flow derives the
+top's outline from the partition and the macros. The floorplan scripts
 (``flow/peq_lane/floorplan.tcl`` and ``flow/peq_slice/floorplan.tcl``) compute
-the sizes below and print them in their logs. The partition's placed
+or check the sizes below and print them in their logs. The partition's placed
 figures are from the record Resized partition and signed-off levels, and the
 top's from the run record Compact top (release 2.0).
 
@@ -548,13 +575,24 @@ top's from the run record Compact top (release 2.0).
    * - Item
      - Derivation
    * - Partition
-     - The floorplan counts 1,809.9 um2 of cells (the synthesized netlist with
-       its port buffers, each flop counted as its scan flop). The clock tree,
-       hold buffers and repair add about 2.6 points, so the floorplan sizes
-       the outline at 55.5 %, which needs 3,261 um2. A 2:1 core of that area
-       is 40.4 um high, which is rounded up to 150 rows (40.5 um), and the
-       width is rounded up to 1,492 sites (80.568 um). The outline holds
+     - Through release 2.0 the outline was derived from the netlist. The
+       floorplan counted 1,809.9 um2 of cells (the synthesized netlist
+       with its port buffers, each flop counted as its scan flop). The clock
+       tree, hold buffers and repair add about 2.6 points, so the floorplan
+       sized the outline at 55.5 %, which needs 3,261 um2. A 2:1 core of that
+       area is 40.4 um high, which was rounded up to 150 rows (40.5 um), and
+       the width was rounded up to 1,492 sites (80.568 um). The outline held
        55.5 % at the floorplan, 56.6 % placed and 58.3 % routed.
+
+       That rule gives 1,492 sites only for 1,809.75 to 1,810.97 um2 of
+       cells, and the 800 ps synthesis counts 1,813.2 um2. A wider partition
+       would exceed the 3,264 um2 die area goal and move the top's outline
+       and east pins (design review, DR-35). From release 2.1 the outline is
+       therefore fixed at 80.568 x 40.500 um, 1,492 sites by 150 rows
+       (``DIE_WIDTH`` and ``DIE_HEIGHT`` in ``flow/peq_lane.mk``), and the
+       floorplan only checks that it is a whole number of sites and rows.
+       The layout check compares the outline and all 193 signal pins exactly
+       with release 2.0's pin plan (``flow/peq_lane/pins_release_2_0.csv``).
    * - Capture fence
      - 37 sites (1.998 um) wide, for about 30 um2 of cells. The keep-out line
        lies 5 um further east, at x = 7.02 um.
@@ -602,8 +640,9 @@ top's from the run record Compact top (release 2.0).
 After the clock trees and repair, the routed partition holds 1,903 um2 of
 cells, 58.3 % of its core (58.8 % by sign-off's own figure). The layout
 targets check (see Other checks) holds the routed partition to between 56
-and 60 %. On the first outline, sized for 58 % at the floorplan, the routed
-partition reached 60.6 % and failed that check.
+and 60 %, on the fixed outline from release 2.1 as before. On the first
+outline, sized for 58 % at the floorplan, the routed partition reached 60.6 %
+and failed that check.
 
 Power grid and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -632,11 +671,12 @@ for the chip's grid above.
 Budgets
 -------
 
-The routed column gives the figures of the resized layouts of both levels,
-from the record Resized partition and signed-off levels. Unless stated
-otherwise they were measured by ``make targets`` (see Other checks). Clock
-figures are late latencies with the 5 % derate, at the slow corner unless
-stated.
+The budgets hold in both grades. The routed column gives the figures of the
+resized layouts of both levels, from the record Resized partition and
+signed-off levels. Unless stated otherwise they were measured by ``make
+targets`` (see Other checks). Clock figures are late latencies with the 5 %
+derate, at the slow corner unless stated. The run record of the 1.25 GHz
+grade gives the figures of the release 2.1 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +688,7 @@ stated.
      - Routed
    * - Fixed latency
      - 13 stages
-     - 11 used, 2 spare
+     - 11 used, 2 spare, in both grades
      - 11
    * - core_clk insertion
      - 595 ps from the pin
@@ -672,12 +712,14 @@ stated.
      - top 2.5 %, partition 0.5 %
      - partition 0.243 %, top 1.55 % (VSS) and 1.41 % (VDD), by sign-off
    * - SLVT cells
-     - 35 % of all cells
-     - LVT first, SLVT only where slack needs it
+     - 35 % of the cells of the top's own logic, of the partition and of the
+       whole hierarchy
+     - setup repair swaps cells to LVT first, then to SLVT, and only then
+       sizes and buffers
      - 1.5 % of 74,765 cells
    * - Partition utilization
-     - 58 %
-     - outline fixed at RTL freeze
+     - 58 % within 2 points
+     - outline fixed at release 2.0's
      - 55.5 % at the floorplan, 58.3 % routed
    * - Channels between partitions
      - 10 um
@@ -742,20 +784,30 @@ Lane data-to-clock spread, flat        1.3 at most               1.0 at most
 ====================================== ========================= =========================
 
 At the lane pins, data is valid from 300 ps before to 300 ps after each
-fwd_clk edge. Clock and data pass through matched buffers and routes, so the
-capture flops keep that window less the 60 ps spread budget and the 25 ps
-setup uncertainty, about 215 ps on each side for the flops' own setup and hold.
+fwd_clk edge, in both grades. Clock and data pass through matched buffers and
+routes, so the capture flops keep that window less the 60 ps spread budget and
+the 25 ps setup uncertainty, about 215 ps on each side for the flops' own setup
+and hold. The top's lane input delay is derived from the window as 300 ps to
+half the fwd_clk period less 300 ps, on both edges against the pin: 300 to
+588.9 ps in func and 300 to 500 ps in func_1250.
+
+The window is a requirement on the chip. At 625 MHz it leaves 200 ps of each
+unit interval for the data's transition, against 289 ps at 562.5 MHz (design
+review, DR-45). A window of 256 ps a side, which would keep the 289 ps, would
+still leave the capture flops about 170 ps on each side, but the block is
+timed with 300 ps.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's port budgets are derived from the top's paths and set in
-``constraints/peq_lane_func.sdc`` and ``constraints/peq_lane_shift.sdc``.
-Both levels count a port delay from the mean clock arrival at their own
-registers, as sign-off holds port budgets, and the trees keep the two levels'
-means within the skew budget. A share of the period given to the outside is
-therefore what the top's side of the path may take, and the rest is the
-partition's.
+``constraints/peq_lane_func.sdc``, ``constraints/peq_lane_func_1250.sdc`` and
+``constraints/peq_lane_shift.sdc``. Both levels count a port delay from the
+mean clock arrival at their own registers, as sign-off holds port budgets,
+and the trees keep the two levels' means within the skew budget. A share of
+the period given to the outside is therefore what the top's side of the path
+may take, and the rest is the partition's. Each mode takes the share of its
+own period.
 
 .. list-table::
    :header-rows: 1
@@ -769,30 +821,31 @@ partition's.
    * - rst_n, al_lane_rst, al_start, al_release, kw_we, kw_addr, kw_data,
        kw_swap
      - in
-     - both
-     - 40 % (355.6 ps in func)
+     - all
+     - 40 % (355.6 ps in func, 320 ps in func_1250)
      - These leave top registers in the logic column and reach the farthest
        partition over about 100 um of buffered top wire. The top keeps 40 %
        for its clock-to-output and that wire. The partition has 60 % to fan
        kw_swap and kw_we out to its kernel registers.
    * - ps_data, smp_pair, al_parked, al_running, al_marker_err
      - out
-     - both
-     - 55 % (488.9 ps in func)
+     - all
+     - 55 % (488.9 ps in func, 440 ps in func_1250)
      - These leave partition registers near the east edge, and ps_data is
        captured by the top's flight registers. The top keeps 55 % for its wire
        and their setup, so the partition's clock-to-output must fit in 45 %
        less uncertainty.
    * - lane_data, lane_frame
      - in
-     - func
-     - 270 ps minimum and 618.9 ps maximum, from both fwd_clk edges at the
-       pin
+     - func, func_1250
+     - 270 ps minimum, and 618.9 ps maximum in func and 530 ps in
+       func_1250, from both fwd_clk edges at the pin
      - Data is valid 270 ps either side of each edge. This is the top's
        300 ps less 30 ps kept for the top's port buffers and fwd_clk wiring
        (half of the lane's 60 ps mismatch budget). The maximum is half the
        fwd_clk period less 270 ps, rounded up to 0.1 ps so that it is never
-       easier than the 0.6189 ns of the sign-off configuration.
+       easier than the figure of the sign-off configuration (0.6189 ns in
+       func, 0.530 ns in func_1250).
    * - lane_data, lane_frame
      - in
      - shift
@@ -802,10 +855,10 @@ partition's.
        50 %.
    * - scan_in, scan_out
      - both
-     - func
+     - func, func_1250
      - 70 %
-     - The top's scan ports have 50 % in func, and the top's wiring to the
-       partition takes up to 20 % more.
+     - The top's scan ports have 50 % in the functional modes, and the top's
+       wiring to the partition takes up to 20 % more.
    * - scan_in, scan_out
      - both
      - shift
@@ -814,7 +867,7 @@ partition's.
        wiring take up to 5 % more.
    * - test_mode, scan_en
      - in
-     - both
+     - all
      - none
      - constant in each mode (case analysis)
 
@@ -830,8 +883,9 @@ of setup at SS before. Sign-off at the top times the partitions by their
 views, in which these paths don't exist.
 
 The east output and FEC trigger (400 ps on core_clk) and the AXI ports
-(710 ps on axi_clk) are given by the chip. Their values at the top's pins are
-listed in Springhare-PEQ integration notes.
+(710 ps on axi_clk) are given by the chip and are the same in both grades.
+Their values at the top's pins are listed in Springhare-PEQ integration
+notes.
 
 Verification plan
 -----------------
@@ -933,10 +987,13 @@ stands, and its sign-off runs the workload run of the same testbench with
        it clear, core reset clears it and axi_rst_n alone keeps it. Traffic,
        latency and CLIP stay as without the flag.
 
-A write of 1 to HISTORY_CONTROL[17] is not tested. Every write of the
-testbench to HISTORY_CONTROL is 0x1 (RELEASE), so no run checks that bit 17
-of a write leaves TRIGGER_MISSED as it is (interface document, History and
-freeze).
+Every write of the testbench to HISTORY_CONTROL is 0x1 (RELEASE), so no run
+of it checks that bit 17 of a write leaves TRIGGER_MISSED as it is (interface
+document, History and freeze). The project's own directed test
+(``tests/history_control``, ``make history-control``) covers this outside the
+testbench. It writes 1 to bit 17 in every state of the flag, and 0 to it
+while the flag is set, and checks that each write leaves HISTORY_CONTROL as it
+was and that RELEASE clears the flag (see Other checks).
 
 Other checks
 ~~~~~~~~~~~~
@@ -969,9 +1026,11 @@ fails on each of them.
    * - Layout check
      - ``make check-lane`` (``scripts/check_layout.py``)
      - The placed partition against this floorplan and the flow's settings:
-       utilization, outline, capture fence, multiplier keep-out, pin sides,
-       routing and clock layers, scan chains and the scan enable's fanout. It
-       runs in CI.
+       utilization, the outline and all 193 signal pins exactly against
+       release 2.0's pin plan, capture fence, multiplier keep-out, pin sides,
+       routing and clock layers, scan chains and the scan enable's fanout. Its
+       self-test also plants a wider outline and a pin one track up. It runs
+       in CI.
    * - Equivalence
      - ``make equivalence-lane``
      - Proves the placed partition equal to its RTL with scan_en at 0. The
@@ -980,8 +1039,9 @@ fails on each of them.
    * - Flat timing
      - ``make targets`` (``scripts/flat_timing.tcl``)
      - Times the whole design from both levels' routed netlists and freshly
-       extracted parasitics, in both modes at the slow and fast corners, with
-       the flat shift additions described under Partition port budgets.
+       extracted parasitics, in func, func_1250 and shift at the slow and fast
+       corners, with the flat shift additions described under Partition port
+       budgets. The worst-path tables cover the same modes.
    * - Clock report
      - ``make targets`` (``scripts/clock_report.tcl``)
      - core_clk insertion and skew across the hierarchy and fwd_clk insertion
@@ -993,19 +1053,30 @@ fails on each of them.
    * - Layout targets
      - ``make targets`` (``scripts/check_targets.py``)
      - The routed partition's utilization, the channels between partitions and
-       the SLVT share over both levels.
+       the SLVT share of the top's own cells, of the partition and over the
+       hierarchy, each against 35 % (design review, DR-44).
    * - Top layout targets
      - ``make targets`` (``scripts/check_top_layout.py``)
      - The routed top against this floorplan: pin sides and the east pins on
        M6, the partitions' column, the kernel bank and history SRAM
        orientations and places, signal wiring at most M7, the die area goal
        and the row utilization.
-   * - Buffer goals
+   * - Buffer report
      - ``make targets`` (``scripts/cell_classes.py``,
        ``scripts/buffer_goal.py``)
-     - The top's buffers and inverters by master: inserted ones (timing,
-       DRV and hold) at most 8,703 and synthesis ones at most 3,537,
-       against the release 1.2 base (design review, DR-34).
+     - The top's buffers and inverters by master, inserted ones (timing, DRV
+       and hold) and synthesis ones, reported against release 2.0's 7,636
+       and 3,533 without a goal (design review, DR-34). Release 2.0 held
+       them to at most 8,703 and 3,537, the release 1.2 base's figures.
+   * - HISTORY_CONTROL write test
+     - ``make history-control`` (``tests/history_control``)
+     - A directed test of the top outside the testbench. Writes of 1 to
+       HISTORY_CONTROL[17] after reset and while frozen with the flag clear
+       or set, and of 0 while TRIGGER_MISSED is set, leave the register as it
+       was, and RELEASE clears the flag. Its self-test runs it on two
+       patched copies of the register file, one in which a write of 1 sets
+       the bit and one in which a write of 0 clears it. It runs in CI (own
+       tests).
    * - Hand-written mutants of TRIGGER_MISSED
      - ``make flag-mutants`` (``scripts/flag_mutants.py``)
      - Twelve faults of the flag's logic, each of which the testbench must
@@ -1018,7 +1089,7 @@ sets a clock-path transition limit.
 
 Sign-off runs each level's configuration in ``signoff/``, with the testbench on
 the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
-both modes at the slow and fast corners with the port budgets above,
+the three modes at the slow and fast corners with the port budgets above,
 placement, routing, the power grid, IR drop, DRC and LVS. It requires 90 % of
 the RTL's lines and branches to be covered, and the runs to catch 26 of 30
 mutants over all modules and 14 of 20 more in control logic. In release 2.0's
