@@ -244,7 +244,7 @@ targets: $(TOP_LAYOUT_FILES)
 	@echo "== targets on $(TOP_LAYOUT_DIR), results in $(CHECK_DIR)"
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) target-results; status=$$?; \
 	  echo "== figures"; \
-	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency|buffers)[a-z ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops|[0-9]+ recorded)' \
+	  cat $(CHECK_DIR)/*.log | grep -E '^(flat|clock|lane|layout|scan_en|worst|latency|buffers)[a-z0-9_ ()]*[:,]|^(SCAN|XCHECK) |^scan: (all|[0-9]+ scan flops|[0-9]+ recorded)' \
 	    | grep -vE '^(flat: ([0-9]+ drivers|paths in|partitions|loaded|func mode|func_1250 mode|shift mode)|lane: table in|worst: .* loaded)'; \
 	  exit $$status
 
