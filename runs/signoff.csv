@@ -1,33 +1,33 @@
 name,figure,value
 peq_lane,bench_block_cycles,68
-peq_lane,cell_area_um2,1902.7
+peq_lane,cell_area_um2,1891.89
 peq_lane,core_area_um2,3263
 peq_lane,die_area_um2,3263
-peq_lane,excepted_endpoints,54
-peq_lane,exceptions,8
-peq_lane,hold_slack_ns,0.005608
-peq_lane,max_delays_ns,0.888889
+peq_lane,excepted_endpoints,108
+peq_lane,exceptions,14
+peq_lane,hold_slack_ns,0.009054
+peq_lane,max_delays_ns,1.68889
 peq_lane,period_ns,0.888889
-peq_lane,power_mw,7.40691
-peq_lane,setup_slack_ns,0.084689
-peq_lane,synth_cells,10881
-peq_lane,timed_endpoints,8894
-peq_lane,wire_length_um,64661.8
+peq_lane,power_mw,8.22422
+peq_lane,setup_slack_ns,0.044014
+peq_lane,synth_cells,10922
+peq_lane,timed_endpoints,13341
+peq_lane,wire_length_um,64153.4
 peq_slice,bench_block_cycles,68
-peq_slice,cell_area_um2,3690.07
+peq_slice,cell_area_um2,3834.93
 peq_slice,core_area_um2,29234.6
 peq_slice,die_area_um2,30539.4
-peq_slice,excepted_endpoints,8
-peq_slice,exceptions,13
-peq_slice,hold_slack_ns,0.004454
-peq_slice,max_delays_ns,0.888889
+peq_slice,excepted_endpoints,12
+peq_slice,exceptions,19
+peq_slice,hold_slack_ns,0.009617
+peq_slice,max_delays_ns,1.68889
 peq_slice,period_ns,0.888889
-peq_slice,power_mw,62.9154
-peq_slice,setup_slack_ns,0.0545
-peq_slice,synth_cells,17248
-peq_slice,timed_endpoints,17474
-peq_slice,top_cell_power_mw,16.5375
-peq_slice,wire_length_um,194986
+peq_slice,power_mw,68.8426
+peq_slice,setup_slack_ns,0.045059
+peq_slice,synth_cells,17882
+peq_slice,timed_endpoints,26237
+peq_slice,top_cell_power_mw,18.8575
+peq_slice,wire_length_um,229536
 peq_slice_eco,bench_block_cycles,68
 peq_slice_eco,cell_area_um2,3849.98
 peq_slice_eco,core_area_um2,34975.7
