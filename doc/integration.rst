@@ -44,6 +44,8 @@ Transition time left in each UI     289 ps                         200 ps
 Budget of out_*, fec_trigger        400 ps                         400 ps
 Budget of s_axi_*                   710 ps                         710 ps
 Latency                             11 core_clk cycles             11 core_clk cycles
+Slice power at the testbench's      63.3 mW, an estimate scaled    68.84 mW, sign-off's power run
+workload                            by frequency                   on the release 2.1 layout
 =================================== ============================== ==============================
 
 The lanes' window of 300 ps either side of every fwd_clk edge is a requirement
@@ -58,7 +60,8 @@ No register stage was added for the 1.25 GHz grade, so the latency is 11
 core_clk cycles in both grades (interface document, Latency). The budgets of
 the output stream, fec_trigger and AXI4-Lite are the same in both grades.
 Sign-off measures power in func_1250 alone, the grade with the most power,
-so the 1.125 GHz grade's power is an estimate, scaled from it by frequency.
+so the 1.125 GHz grade's power is an estimate: the SRAMs' 13.0 mW that the
+limits fix stay, and the rest of the 68.84 mW is scaled by 1125/1250.
 
 Release 2.0
 -----------

@@ -1,6 +1,36 @@
 Springhare-PEQ release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 adds a 1.25 GHz grade to release 2.0. One layout of both levels,
+on release 2.0's outline, pins and pin order, is signed off at 1.125 GHz in
+mode func and at 1.25 GHz in mode func_1250 (core_clk 800 ps, axi_clk and
+the forwarded clocks 1600 ps), with shift unchanged, so a chip can use
+either grade with the same GDS, abstract and pin order. The register map,
+the port budgets of the output stream, fec_trigger and AXI4-Lite, and the
+latency of 11 cycles do not change. The lanes' window of 300 ps either side
+of every fwd_clk edge now leaves 200 ps of transition per unit interval at
+625 MHz, a requirement on the chip that the integration notes state.
+
+- Each level has a self-contained constraints file per mode, and every
+  figure taken from a period is derived from the mode's period.
+- Synthesis and the layout flow close at func_1250. Setup repair swaps the
+  cells of failing cones to LVT first, then to SLVT, and sizes and buffers
+  only what is left. No pipeline stage was needed.
+- The partition's outline and pins are fixed at release 2.0's and compared
+  exactly with its pin plan. The partition repairs hold to 10 ps, and the
+  top's hold ECO takes pins whose setup keeps 25 ps.
+- Both levels were laid out again at three placement seeds each, and seed 2
+  was taken at both.
+- A directed test covers writes to HISTORY_CONTROL[17] outside the
+  testbench, and the CLIP cases' generator runs from a clean checkout.
+
+Release 2.1 is a candidate until ``make release`` passes in a clean clone;
+release 2.0 stays the last signed-off release. The record is The 1.25 GHz
+grade (release 2.1).
+
 Release 2.0
 -----------
 

@@ -55,3 +55,15 @@ compact_top,peq_slice,"MY seed 2, slack and electrical (sign-off): hold -4.4 ps 
 compact_top,peq_slice,"MY seed 2 with the hold ECO, sign-off run with --record (every goal met)",aa48339,54.5,0,4.5,0,,3690.1
 compact_top,peq_lane,make release from a clean clone (SIGNOFF PASS under --release),5e49f21,84.7,0,5.6,0,0,1902.7
 compact_top,peq_slice,make release from a clean clone (SIGNOFF PASS under --release),5e49f21,54.5,0,4.5,0,0,3690.1
+grade_1250,peq_lane,"release 2.0 layout timed in func_1250, sign-off slack",5e49f21,-4.2,-4.2,5.6,,,1902.7
+grade_1250,peq_slice,"release 2.0 layout timed in func_1250, sign-off slack (208 endpoints miss)",5e49f21,-34.4,-3544,4.5,,,3690.1
+grade_1250,peq_lane,"800 ps synthesis placed once, ideal clocks",work,10.7,0,,,,1838.8
+grade_1250,peq_slice,"800 ps synthesis placed once, ideal clocks, before setup repair",work,-159.3,-11103.5,,,,3058.7
+grade_1250,peq_lane,"seed 1, routed, flow's extraction",work,46.6,0,8.6,0,0,1915.4
+grade_1250,peq_lane,"seed 2, routed, flow's extraction (taken)",608979f,45.0,0,8.9,0,0,1908.8
+grade_1250,peq_lane,"seed 3, routed, flow's extraction",work,36.3,0,8.8,0,0,1915.4
+grade_1250,peq_slice,"seed 1, routed with the hold ECO, flow's extraction",work,18.8,0,10.2,0,0,3856.1
+grade_1250,peq_slice,"seed 2, routed with the hold ECO, flow's extraction (taken)",dc81f7b,33.5,0,10.1,0,0,3834.9
+grade_1250,peq_slice,"seed 3, routed with the hold ECO, flow's extraction",work,42.7,0,10.5,0,0,3875.3
+grade_1250,peq_lane,"whole sign-off run with --record on the released layout (SIGNOFF PASS, 27 passed)",cb63251,44.0,0,9.1,0,0,1891.9
+grade_1250,peq_slice,"sign-off runs with --record of slack, power and goals on the released layout",cb63251,45.1,0,9.6,0,,3834.9

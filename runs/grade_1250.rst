@@ -1,0 +1,205 @@
+The 1.25 GHz grade (release 2.1)
+================================
+
+Release 2.1 signs off one layout of both levels at two grades: 1.125 GHz
+in mode func and 1.25 GHz in mode func_1250 (core_clk 800 ps, axi_clk and
+the forwarded clocks 1600 ps), with shift unchanged. The outline and pins
+are release 2.0's. Synthesis and the layout flow close at func_1250 and
+repair hold in every mode.
+
+Baseline
+--------
+
+Release 2.0's routed layouts of both levels (final DEF 97267c6f of the
+partition and fba7c83c of the top) were timed under func_1250 with no new
+layout: sign-off's slack and electrical checks in an output folder of their
+own, and the worst-path tables of ``make targets`` on the same layouts.
+
+.. code-block:: text
+
+   peq_lane   fail setup/func_1250/SS: -0.0042 ns, u_conv.gen_kernel[2].gen_sample[0].u_tap_sum.u_stage4...stored
+              to u_conv.gen_kernel[2].gen_sample[0].u_tap_sum.partial_sum[12]; 1 of 4316 endpoints miss
+   peq_slice  fail setup/func_1250/SS: -0.034389 ns, u_datapath.u_combiner.flight[185] to
+              u_datapath.u_combiner.activation[90]; 208 of 8617 endpoints miss, by 3.544 ns in all
+   peq_slice  fail min_period/func_1250/SS: -0.010916 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss
+
+Hold at FF was met in every mode at both levels (+5.6 ps in the partition,
++4.5 ps at the top). The worst setup path of each class at SS in
+func_1250:
+
+=========== =========== ========== ===== =================================================
+Level       Class       Slack (ps) Depth Largest stage
+=========== =========== ========== ===== =================================================
+peq_lane    datapath    -4.2       17    FAx1_ASAP7_75t_R in the tap sum, 61.7 ps
+peq_lane    crossing    +261.4     10    AO331x1_ASAP7_75t_R in the alignment, 61.8 ps
+peq_lane    boundary    +241.2     2     the lane input buffer, 31.9 ps
+peq_slice   datapath    -34.4      22    AO332x1_ASAP7_75t_R in the combiner, 62.7 ps
+peq_slice   crossing    +94.9      3     a slew buffer on a scan path to axi_clk, 51.3 ps
+peq_slice   SRAM        +233.9     7     a rebuffer on the history write data, 61.0 ps
+peq_slice   boundary    +263.4     3     the lane port buffer, 31.4 ps
+=========== =========== ========== ===== =================================================
+
+Every miss is in the datapath class: the partition's tap-sum adder and the
+top's combiner activation, both made of RVT cells on paths of 17 and 22
+stages, where each RVT full adder or AO332 stage takes 50 to 65 ps at SS.
+No crossing, SRAM or boundary path misses. The minimum-period miss at the
+partition's clock pin is the release 2.0 partition view's own internal
+period, which a partition closed at 800 ps removes. The depths are within
+what a threshold swap and sizing can reach, so no pipelining was planned.
+
+Changes
+-------
+
+Constraints and flow. Each level has a self-contained constraints file per
+mode, with the lane window derived from the mode's period. Synthesis and
+placement read func_1250. Setup repair after the clock trees first swaps
+cells on the failing cones to their LVT twins with SLVT withheld, then
+allows SLVT, and only then sizes and buffers. The partition repairs hold to
+10 ps (DR-38), and the top's hold ECO takes a pin whose setup at SS keeps
+25 ps, the goal's 10 ps and a BUFx2's delay (DR-39). The partition's outline
+and pins are release 2.0's, fixed in its settings (DR-35). Both levels were
+synthesized again at 800 ps.
+
+================ ============= ============ ============= =============
+Synthesis        Release 2.0   At 800 ps    Release 2.0   At 800 ps
+                 peq_lane      peq_lane     peq_slice     peq_slice
+================ ============= ============ ============= =============
+Cells            10,881        10,922       17,248        17,882
+Area (um2)       1,634.5       1,637.8      2,625.2       2,671.4
+SLVT share       2.4 %         3.3 %        6.7 %         12.4 %
+================ ============= ============ ============= =============
+
+The first 800 ps synthesis of each level was placed once before any goal
+was judged. The partition met func_1250 at placement with ideal clocks
+(+10.7 ps at SS). The top missed by 159.3 ps with ideal clocks, on layer
+two's sum and carry registers, because the top's placement repairs no
+setup (setup is repaired behind the clock tree); the clock tree stage then
+closed it.
+
+Threshold swap. The shares of the top's cells at the clock tree stage of
+the released seed show each step of the setup repair:
+
+================================= ====== ====== ======
+Step at the top's clock trees     LVT    RVT    SLVT
+================================= ====== ====== ======
+Before setup repair               50.0 % 39.7 % 10.2 %
+After the swap to LVT             60.8 % 33.1 % 6.1 %
+After the swap to SLVT            53.9 % 30.5 % 15.6 %
+After sizing and buffering        52.9 % 36.9 % 10.2 %
+================================= ====== ====== ======
+
+At the top, the repair's worst slack at the clock tree stage went from
+-71.3 ps (495 endpoints) after the LVT swap to -57.1 ps (337) after the SLVT
+swap, and sizing and buffering closed it to +22.1 ps. In the partition the
+only misses at that stage were the scan outputs against their 70 % budget
+(scan_out[2], -30.0 ps), which the LVT swap left, the SLVT swap took to
+-14.5 ps and sizing closed. Withholding SLVT made the first pass also turn
+some of synthesis's SLVT cells on failing paths into LVT, which the second
+pass took back where it paid. No path needed pipelining, and no stage was
+added, so the latency stays 11 cycles at both grades.
+
+Trials
+------
+
+Each level was taken through routing at three placement seeds from the same
+800 ps netlist. The figures are the flow's own, after the clock trees, hold
+repair, routing and, at the top, the hold ECO. Power was not judged in the
+trials (DR-42).
+
+========= ==== ============ =========== ============ ========= =========
+Level     Seed Setup CTS    Setup        Cell area    Inserted  Synthesis
+               (ps, SS)     routed (ps)  (um2)        buffers   buffers
+========= ==== ============ =========== ============ ========= =========
+peq_lane  1    +26.1        +46.6        1,915.4      681       1,932
+peq_lane  2    +24.1        +45.0        1,908.8      609       1,931
+peq_lane  3    +28.9        +36.3        1,915.4      644       1,922
+peq_slice 1    +23.0        +18.8        3,856.1      9,374     3,727
+peq_slice 2    +29.8        +33.5        3,834.9      9,163     3,727
+peq_slice 3    +31.3        +42.7        3,875.3      9,568     3,697
+========= ==== ============ =========== ============ ========= =========
+
+The partition's cell area is its routed utilization of the 3,263.0 um2
+core (58.7, 58.5 and 58.7 %). Means and spreads:
+
+========================= ================== ==================
+Mean (spread)             peq_lane           peq_slice
+========================= ================== ==================
+Setup, routed (ps)        +42.6 (10.3)       +31.7 (23.9)
+Cell area (um2)           1,913.2 (6.6)      3,855.4 (40.4)
+Inserted buffers          644.7 (72)         9,368.3 (405)
+Synthesis buffers         1,928.3 (10)       3,717.0 (30)
+========================= ================== ==================
+
+Seed 2 was taken at both levels: it has the smallest area and the fewest
+inserted buffers at each level, and setup within 1.6 ps of the best seed in
+the partition and 9.2 ps of it at the top. The partition has its seed
+setting now (``PLACE_SEED``), as the top has (``SLICE_PLACE_SEED``). The
+runs repeat exactly: a seed run at four threads and at eight gave the same
+partition layout, and the build folders of the release layouts rebuilt the
+trial layouts byte for byte (final DEF 339062c8 of the partition and
+3b9a50e8 of the top).
+
+Two of the top's trial layouts first failed the hold ECO: legalizing the
+hold buffers moved 51 and 82 routed cells, which the stage refuses. The
+stage now fixes every routed cell while it legalizes the buffers, and the
+three layouts took 6, 4 and 7 hold buffers with no routed cell moved.
+
+Sign-off figures
+----------------
+
+Before the release run, the figures of ``runs/signoff.csv`` were renewed on
+the working tree: the partition's by a whole run with ``--record``, and the
+top's by a run with ``--record`` of the checks that give them (bench, size,
+placement, routing, power, slack, exceptions, constrained and goals). The
+top's power was recorded again after the partition's whole run, because a
+top counts each partition copy's power from that run and the first top run
+had found none (35.95 mW without the partitions).
+
+=============================================== ============== ============== ============== ==============
+Figure                                          Goal           Release 2.0    Release 2.1    Release 2.1
+                                                               (1.125 GHz)    peq_lane       peq_slice
+=============================================== ============== ============== ============== ==============
+Setup at SS, func_1250                          >= +10 ps      -4.2 / -34.4   +44.0          +45.1
+Setup at SS, func                               >= +10 ps      +84.7 / +54.5  +70.7          +124.9
+Hold at FF, every mode                          >= 0           +5.6 / +4.5    +9.1           +9.6
+Cell area (um2)                                 <= 3,900 top   1,902.7 /      1,891.9        3,834.9
+                                                               3,690.1
+Power, func_1250 (mW)                           <= 8.9 / 72.5  7.41 / 62.92   8.22           68.84
+The top's own cells (mW)                        <= 19.5        16.54                         18.86
+Wire (um)                                                      64,662 /       64,153         229,540
+                                                               194,986
+Synthesized cells                                              10,881 /       10,922         17,882
+                                                               17,248
+=============================================== ============== ============== ============== ==============
+
+Release 2.0's slack is the baseline's at 800 ps in the func_1250 row and its
+sign-off figure at 1.125 GHz elsewhere; its power is at 1.125 GHz. The top's
+wire grew by 18 % and its cells by 3.9 %, mostly DRV repair buffers (6,930
+against 5,600) and hold buffers (1,163 against 957), which the faster cells
+and the shorter period bring.
+
+Release run
+-----------
+
+``make release`` runs in a clean clone of 0850e62 beside the locked limits,
+with an empty home and build folder and 6 sign-off cores.
+
+What failed or went unchecked
+-----------------------------
+
+- The 1.125 GHz grade's power was not measured. Sign-off judges power in
+  func_1250 only, and the grade table of the integration notes gives the
+  1.125 GHz figure as an estimate scaled by frequency (DR-41).
+- Synthesis at 800 ps was given every threshold flavour, as before, and
+  chose SLVT for 12.4 % of the top's cells; the LVT-first order holds for
+  the repair after the clock trees only. The final shares are far below the
+  35 % limit (7.5 % of the top's own cells, 3.9 % over the hierarchy).
+- The gain of each repair step on the final layout was not measured apart;
+  the table above gives the repair's own worst slack after each step at the
+  clock tree stage.
+- The trials compare the flow's figures. Sign-off's extraction gave the
+  released top +45.1 ps of setup at SS against the flow's +33.5 ps.
+- Power was judged on the released layouts alone, not across the seeds.
+- The 2.0 layouts' baseline used sign-off's slack check and the project's
+  worst-path tables; the number of failing endpoints by class was not
+  counted beyond the worst path of each class.

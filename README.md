@@ -4,36 +4,84 @@ Springhare-PEQ is one slice of the equalizer in a coherent optical DSP. Every
 68 core cycles it takes a block of 136 samples on each of four tributaries
 (XI, XQ, YI, YQ), runs a two-layer complex convolutional network on it and
 sends 128 equalized dual-polarization samples east on an 80-bit stream. It is
-built in ASAP7 at 1.125 GHz as a top level, `peq_slice`, with four copies of a
-hardened lane partition, `peq_lane`, one kernel-bank SRAM and four history
+built in ASAP7 at two grades, 1.125 GHz and 1.25 GHz, on one layout of a top
+level, `peq_slice`, with four copies of a hardened lane partition, `peq_lane`, one kernel-bank SRAM and four history
 SRAMs. Kernels are loaded over AXI4-Lite and switched at block boundaries, and
 the last 15 blocks of input and output can be frozen for retraining.
 
-![The routed top of release 2.0: four lane partitions at the west, the kernel bank and the logic column, and the two history columns facing one pin channel, with the 252 spare cells in red](runs/pictures/peq_slice_2_0.png)
+![The routed top of release 2.1: four lane partitions at the west, the kernel bank and the logic column, and the two history columns facing one pin channel, with the 252 spare cells in red](runs/pictures/peq_slice_2_1.png)
 
-**Status: release 2.0 is signed off on commit 5e49f21.** `make release`
-ran in a clean clone beside the locked limits with an empty home and build
-folder and 6 sign-off cores, from 20:11 to 22:23 (131 min). It began at
-aa48339 and was fast-forwarded to 5e49f21 during the partition's whole run,
-before any top step; the difference is the runs table of sign-off's figures,
-a line of the scan tests' README and the integration notes. All 9 steps
-passed: both whole sign-off runs under `--release` ended SIGNOFF PASS
-(`peq_lane` 28 passed, `peq_slice` 30 passed, nothing open), with every goal
-of release 2.0 met; `make targets`, `make handoff`, `make handoff-check`,
-`make lef-pins` (the outline and 307 pins equal the 2.0 pin plan) and `make
-targets-self-test` passed. The top and the partition rebuilt byte for byte
-to the layouts of the working tree. The steps of `make signoff` are those of
-`make release` without `--release`, and were not run apart. The record is
-`runs/compact_top.rst`. Release 1.1 (de8987b) and release 1.0 (8820f89)
-are signed off too; releases 1.2 and 1.3 stayed candidates (`runs/recovery.rst`,
-`runs/meco.rst`), and the earlier records are listed in `runs/index.rst`.
+**Status: release 2.0 (commit 5e49f21) is the last signed-off release;
+release 2.1 is a candidate.** Its layouts meet every goal of both grades in
+sign-off's runs on the working tree: the partition's whole run ended SIGNOFF
+PASS (27 passed), and the top's runs of its slack, electrical, power and
+goal checks passed in func, func_1250 and shift. `make release` on commit
+0850e62 in a clean clone has not yet finished, and `make signoff` was not
+run apart from it. The record is `runs/grade_1250.rst`.
 
-**Sources.** The sources hold release 2.0: `make` builds it with the lane
-partition of release 1.0. Release 1.3 (TRIGGER_MISSED as a metal-only
-change on the release 1.2 base) is rebuilt from commit 6b70737 with `make
-signoff`, release 1.1 from de8987b and release 1.0 from 8820f89. The
-outlines are 80.568 x 40.500 um for the partition and 172.422 x 177.12 um
-for the die (175.50 x 207.36 um up to release 1.3).
+**Sources.** The sources hold release 2.1: `make` builds both levels at the
+1.25 GHz grade, and the same layout is signed off at both grades. Release 2.0
+is rebuilt from commit 5e49f21 with `make release`, release 1.3 (TRIGGER_MISSED
+as a metal-only change on the release 1.2 base) from commit 6b70737 with `make
+signoff`, release 1.1 from de8987b and release 1.0 from 8820f89. The outlines
+are 80.568 x 40.500 um for the partition and 172.422 x 177.12 um for the die
+(175.50 x 207.36 um up to release 1.3).
+
+## Release 2.1
+
+Release 2.1 is the 1.25 GHz grade: core_clk at 800 ps, axi_clk and the
+forwarded clocks at 1600 ps, so that 64 slices carry a 72 GBd stream. One
+layout of both levels, on release 2.0's outline, pins and pin order, is
+signed off in mode func (1.125 GHz), mode func_1250 (1.25 GHz) and shift.
+Each level has a self-contained constraints file per mode. Synthesis and the
+flow close at func_1250, where setup repair swaps failing cones to LVT
+first, then to SLVT, before it sizes and buffers. No pipeline stage was
+needed, so the latency stays 11 cycles at both grades. The partition's
+outline and pins are fixed at release 2.0's. Power is judged in func_1250.
+The grade's record is `runs/grade_1250.rst`.
+
+| Figure | Goal | Release 2.0 | Release 2.1 |
+|---|---|---|---|
+| func_1250 setup at SS, partition and top | >= +10 ps | -4.2 / -34.4 ps (timed at 800 ps) | +44.0 / +45.1 ps |
+| func setup at SS, partition and top | >= +10 ps | +84.7 / +54.5 ps | +70.7 / +124.9 ps |
+| Hold at FF, every mode, partition and top | >= 0 | +5.6 / +4.5 ps | +9.1 / +9.6 ps |
+| Top die area | <= 30,540 um2 | 30,539.4 um2 | 30,539.4 um2 |
+| Top standard-cell area, spare cells included | <= 3,900 um2 | 3,690.1 um2 | 3,834.9 um2 |
+| Slice power, func_1250 | <= 72.5 mW | 62.92 mW at 1.125 GHz | 68.84 mW |
+| The top's own standard-cell power, func_1250 | <= 19.5 mW | 16.54 mW at 1.125 GHz | 18.86 mW |
+| Partition power, func_1250 | <= 8.9 mW | 7.41 mW at 1.125 GHz | 8.22 mW |
+| Partition utilization, routed | 58 % +- 2 | 58.3 % | 58.0 % |
+| SLVT share: top's own, partition, hierarchy | <= 35 % | 1.8 % over the hierarchy | 7.5 / 1.8 / 3.9 % |
+| core_clk skew and insertion across the hierarchy, SS | <= 100 / <= 595 ps | 83.5 / 380.3 ps | 86.2 / 389.0 ps |
+| fwd_clk insertion, SS | <= 150 ps | 135.1 ps | 134.4 ps |
+| Lane data-to-clock mismatch spread, SS and FF | <= 60 ps | 1.0 / 0.8 ps | 1.0 / 0.9 ps |
+| Latency | <= 13 cycles | 11 | 11 |
+| Timing, DRV and hold buffers by master | reported | 7,636 | 9,163 |
+| Synthesis buffers by master | reported | 3,533 | 3,727 |
+
+Both levels were laid out at three placement seeds, and seed 2 was taken at
+both. At the top it had the smallest area (3,834.9 um2, against a mean of
+3,855.4 and a spread of 40.4) and the fewest inserted buffers (9,163,
+against 9,368.3 and 405), and its setup in the flow, +33.5 ps, lies inside
+the spread (mean +31.7, spread 23.9 ps). In the partition it had the
+smallest area and buffers and +45.0 ps of setup in the flow (mean +42.6,
+spread 10.3). The released figures therefore lie inside the seed spread,
+at its better end for area and buffers. Every goal is met by each of the
+three seeds of the top in the flow's own figures, with the cell area
+closest (3,875.3 um2 at seed 3 against 3,900).
+
+Open points of release 2.1, each with its figure in the record:
+
+- The 1.125 GHz grade's power is an estimate scaled by frequency from the
+  func_1250 figure; no power run was made at 888.889 ps (design review,
+  DR-41).
+- Synthesis at 800 ps picks SLVT cells freely (12.4 % of the top's
+  synthesized cells); the LVT-before-SLVT order applies to the repair after
+  the clock trees, not to synthesis.
+- The setup repair's threshold swaps alone did not close either level, so
+  sizing and buffering did the rest; how much each step gained on the final
+  layout was not measured apart.
+- Power was judged on the released layouts only, not across the seeds.
 
 ## Release 2.0
 
@@ -182,42 +230,45 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
 
 ## Targets and results
 
-Figures come from the release 2.0 run of `runs/compact_top.rst`: the whole
-sign-off runs under `--release` and `make targets` of `make release` on
-commit 5e49f21 in a clean clone. The partition is unchanged since release 1.0.
-Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated; TNS is 0
-wherever slack is positive. Release 1.3's figures are in `runs/meco.rst`,
-release 1.2's in `runs/recovery.rst`, release 1.1's in `runs/eco.rst` and
-release 1.0's in `runs/release.rst`.
+Figures come from the release 2.1 layouts: the partition's whole sign-off run with `--record` and the top's sign-off
+runs of its slack, electrical, power and goal checks on commit 0850e62's
+layouts, and `make targets` on the same layouts. Slack is at the
+slow corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack is
+positive. Release 2.0's figures are in `runs/compact_top.rst`, release 1.3's
+in `runs/meco.rst`, release 1.2's in `runs/recovery.rst`, release 1.1's in
+`runs/eco.rst` and release 1.0's in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func, SS and FF | >= 0 | +84.7 / +160.2 ps | +54.5 / +246.3 ps | whole sign-off runs |
-| Hold slack, func, SS and FF | >= 0 | +23.1 / +5.6 ps | +32.4 / +8.9 ps | whole sign-off runs |
-| Setup slack, shift, SS and FF | >= 0 | +630.2 / +683.6 ps | +826.8 / +857.9 ps | whole sign-off runs |
-| Hold slack, shift, SS and FF | >= 0 | +26.0 / +7.3 ps | +32.4 / +4.5 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func | >= 0 | | setup +54.5 ps SS, hold +7.4 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | setup +826.8 ps SS, hold +7.4 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 380.3 ps (225.0 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 83.5 ps (54.8 ps FF) | own clock report |
-| fwd_clk insertion to capture flops | <= 150 ps | | 135.1 ps (69.5 ps FF) | own clock report |
-| Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.8 ps FF | lane skew report |
-| scan_clk insertion and skew in shift, all levels | no budget | | 489.6 ps, 91.5 ps (298.1 ps, 62.3 ps FF) | own clock report |
-| scan_en in shift, worst slew and arrival spread | no budget | | 165.5 ps, 255.9 ps (110.6 ps, 168.9 ps FF) | own clock report |
-| Die area (outline goal) | 3,264 / 32,000 um2 | 3,263.0 um2 | 30,539.4 um2 | whole sign-off runs (goal die_area_um2) |
-| Partition utilization | 58 % | 58.3 % routed (55.5 % at the floorplan) | | own layout targets |
-| Top rows, placed and routed | 60 % target, 70 % at most | | 41.8 % placed, 50.8 % routed | floorplan log, own layout targets |
+| Setup slack, func_1250 (1.25 GHz), SS and FF | >= 0, goal +10 ps at SS | +44.0 / +131.5 ps | +45.1 / +210.2 ps | whole sign-off runs |
+| Setup slack, func (1.125 GHz), SS and FF | >= 0, goal +10 ps at SS | +70.7 / +158.1 ps | +124.9 / +254.7 ps | whole sign-off runs |
+| Setup slack, shift, SS and FF | >= 0 | +623.6 / +678.4 ps | +823.7 / +857.3 ps | whole sign-off runs |
+| Hold slack, every mode, SS and FF | >= 0 | +29.9 / +9.1 ps | +31.3 / +9.6 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func_1250 | >= 0 | | setup +45.1 ps SS, hold +9.1 ps FF | own flat timing |
+| Flat timing across the hierarchy, func | >= 0 | | setup +114.0 ps SS, hold +9.1 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +823.7 ps SS, hold +9.1 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 389.0 ps (230.8 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 86.2 ps (55.1 ps FF) | own clock report |
+| fwd_clk insertion to capture flops | <= 150 ps | | 134.4 ps (68.9 ps FF) | own clock report |
+| Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.9 ps FF | lane skew report |
+| scan_clk insertion and skew in shift, all levels | no budget | | 501.2 ps, 96.4 ps (301.0 ps, 58.1 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 231.6 ps, 325.9 ps (200.6 ps, 239.4 ps FF) | own clock report |
+| Die area (outline goal) | 3,264 / 30,540 um2 | 3,263.0 um2 | 30,539.4 um2 | whole sign-off runs (goal die_area_um2) |
+| Partition outline and pins | release 2.0's | equal | | own layout check |
+| Top outline and pins | release 2.0's pin plan | | equal | `make lef-pins` |
+| Partition utilization | 58 % +- 2 | 58.0 % routed (55.6 % at the floorplan) | | own layout targets |
+| Top rows, placed and routed | 70 % at most | | 42.4 % placed, 52.7 % routed | floorplan log, own layout targets |
 | Pin sides, macro orientations, layers | the pin order, R0 or MY, M7 | pass | pass | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % | | 1.8 % of 73,256 cells | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.243 % | 1.52 % | whole sign-off runs |
-| DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
-| LVS | clean | pass | pass | whole sign-off runs |
+| SLVT share | <= 35 % at each level and over the hierarchy | 1.8 % | 7.5 % of the top's own cells, 3.9 % of 75,286 cells over the hierarchy | own layout targets |
+| Static IR drop | 0.5 % / 2.5 % | 0.302 % | not yet run | whole sign-off runs |
+| DRC | none beyond a stock block | 0 | not yet run | whole sign-off runs |
+| LVS | clean | pass | not yet run | whole sign-off runs |
 | Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,406 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
-| Throughput | 68 cycles a block | 68 | 68 | testbench workload |
+| Throughput | 68 cycles a block | 68 | 68 | testbench workload at 800 ps |
 | Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 22 runs |
-| Size | 22,000 / 32,000 cells | 10,881 synthesized, 11,867 placed | 17,248 synthesized, 25,788 placed | whole sign-off runs |
+| Size | 22,000 / 32,000 cells | 10,922 synthesized, 11,432 placed | 17,882 synthesized, 27,830 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
@@ -230,11 +281,12 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants of both, the hand-written mutants of TRIGGER_MISSED, the partition through placement, equivalence of the placed netlist, early sign-off of both levels and the layout check, side by side with a log each in `build/ci` |
-| `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level (`SLICE_PLACE_SEED` and `SLICE_HISTORY_ORIENTS` set the top's trials) |
+| `make ci` | the test command: lock, design, testbench and coverage of both levels, mutants of both, the hand-written mutants of TRIGGER_MISSED, the own directed tests, the partition through placement, equivalence of the placed netlist, early sign-off of both levels in the three modes and the layout check, side by side with a log each in `build/ci` |
+| `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level (`PLACE_SEED` sets the partition's trials, `SLICE_PLACE_SEED` and `SLICE_HISTORY_ORIENTS` the top's) |
 | `make backend-lane`, `make backend-slice` | clock trees, routing, the top's hold ECO on the routed layout, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
 | `make flag-mutants` | the hand-written mutants of TRIGGER_MISSED, each run against the testbench |
-| `make targets` | the project's own checks on the top and the partition: flat timing, clock and lane skew reports, layout targets of both levels, scan shift and four-state checks on the routed netlists, latency, and the buffer goals by master |
+| `make own-tests` | the directed test of writes to HISTORY_CONTROL[17] and the check of the CLIP cases against the model, each with its run on a bad input |
+| `make targets` | the project's own checks on the top and the partition: flat timing, clock and lane skew reports, layout targets of both levels, scan shift and four-state checks on the routed netlists, latency, and the buffers by master against release 2.0 |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
 | `make worst-paths`, `make scan-clocks` | the five worst paths of each level, mode and corner by class, and scan_clk and scan_en in shift across the hierarchy (both part of `make targets`) |
