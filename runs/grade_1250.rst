@@ -98,6 +98,12 @@ some of synthesis's SLVT cells on failing paths into LVT, which the second
 pass took back where it paid. No path needed pipelining, and no stage was
 added, so the latency stays 11 cycles at both grades.
 
+Clock skew. The own clock report gives core_clk 86.2 ps of skew and 389.0
+ps of insertion across the hierarchy at SS (83.5 and 380.3 ps in release
+2.0, limits 100 and 595 ps). Setup closed with the trees as the flow builds
+them, so neither the partitions' insertion nor the top's tree was balanced
+further, and no useful skew was tried.
+
 Trials
 ------
 
