@@ -24,6 +24,9 @@ SLICE_CLOCK_LAYERS = M4-M7
 # that both columns face one pin channel between them
 SLICE_HISTORY_ORIENTS = MY R0 MY R0
 
+# Pin plan of release 2.0, which every pin keeps
+SLICE_PIN_PLAN = flow/peq_slice/pins_release_2_0.csv
+
 # Placed utilization of the top's rows, taps and spare cells included, from
 # which the logic column's width is derived (in %)
 SLICE_TOP_UTILIZATION = 60
@@ -90,7 +93,7 @@ SLICE_ENV = TOP=peq_slice THREADS=$(SLICE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) 
   SYNC_FIRST_STAGE="$(SLICE_SYNC_FIRST_STAGE)" WORST_PATHS=$(SLICE_WORST_PATHS) \
   ASYNC_NAMES="$(SLICE_ASYNC_NAMES)" HISTORY_ORIENTS="$(SLICE_HISTORY_ORIENTS)" TOP_UTILIZATION=$(SLICE_TOP_UTILIZATION) SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
   SPARE_CELLS="$(SLICE_SPARE_CELLS)" SPARE_TIE=$(SLICE_SPARE_TIE) \
-  FLOW_DIR=$(FLOW_DIR) LEVEL=peq_slice LEVEL_DIR=$(abspath $(SLICE_DIR)) \
+  PIN_PLAN=$(abspath $(SLICE_PIN_PLAN)) FLOW_DIR=$(FLOW_DIR) LEVEL=peq_slice LEVEL_DIR=$(abspath $(SLICE_DIR)) \
   SYNTH_NETLIST=$(abspath $(SLICE_NETLIST)) TRACKS_FILE=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SLICE_SETTINGS = "$(PNR_VERSION)" $(SLICE_ENV)
 SLICE_PNR = cd $(SLICE_DIR) && $(SLICE_ENV) $(PNR)
@@ -102,7 +105,7 @@ slice-place: $(SLICE_DIR)/placed.odb $(SLICE_DIR)/timing.txt $(SLICE_DIR)/placed
 
 # Floorplan, with the scan flops swapped in
 $(SLICE_KEYS)/floorplan.key: $(SLICE_NETLIST) FORCE
-	@$(STAGE_KEY) $@ $(SLICE_NETLIST) $(SLICE_LANE_LEF) $(SLICE_LANE_LIB) $(SLICE_SDC) $(SLICE_SCRIPTS) \
+	@$(STAGE_KEY) $@ $(SLICE_NETLIST) $(SLICE_LANE_LEF) $(SLICE_LANE_LIB) $(SLICE_SDC) $(SLICE_SCRIPTS) $(SLICE_PIN_PLAN) \
 	  flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl -- $(SLICE_SETTINGS)
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_KEYS)/floorplan.key

@@ -116,4 +116,59 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers M5
+# Place the pins of the reviewed pin plan, where one is given. The pin
+# placer puts each north and south group anywhere in its region by the
+# netlist's pull, so without the plan a new netlist moves those pins.
+if {$::env(PIN_PLAN) eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5
+  return
+}
+set stream [open $::env(PIN_PLAN)]
+set planned {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  set fields [split $line ,]
+  if {[llength $fields] != 8} {
+    error "pins: $::env(PIN_PLAN): can't read '$line'"
+  }
+  lassign $fields item name direction layer x0 y0 x1 y1
+  if {$item eq "item"} {
+    continue
+  } elseif {$item eq "size"} {
+    set die [$block getDieArea]
+    if {abs([ord::dbu_to_microns [$die dx]] - $x1) > 1e-6 || abs([ord::dbu_to_microns [$die dy]] - $y1) > 1e-6} {
+      error "pins: the die is not the pin plan's $x1 x $y1 um"
+    }
+    continue
+  } elseif {$item ne "pin"} {
+    error "pins: $::env(PIN_PLAN): unknown row '$line'"
+  }
+  if {[$block findBTerm $name] == "NULL"} {
+    error "pins: $name of the pin plan is not a port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend planned $name [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+}
+close $stream
+
+# Check every signal port against the plan, shape for shape
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $planned $name]} {
+    error "pins: port $name is not in the pin plan"
+  }
+  set box [$bterm getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [dict get $planned $name]} {
+    error "pins: $name is at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]], not where the pin plan puts it"
+  }
+  incr count
+}
+puts "pins: $count pins placed as the pin plan $::env(PIN_PLAN) gives them"
