@@ -53,7 +53,10 @@ SLICE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Scan enable tree
 SLICE_SCAN_ENABLE_FANOUT = 100
 SLICE_SCAN_ENABLE_BRANCHES = 8
-SLICE_SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+# The tree's buffers are BUFx12f. With BUFx8, a leaf of 60 enable pins over
+# the kernel bank's staging flops reached 405 ps of slew at SS on one
+# layout, over the 320 ps limit of the scan flops' SE pin.
+SLICE_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 SLICE_SCAN_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Repair margins and the setup miss that stops routing (ps). The SRAMs'

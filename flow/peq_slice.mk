@@ -38,7 +38,7 @@ SLICE_PLACE_DENSITY = 0.6
 
 # Seed of global placement's random choices. Trials repeat at 1, 2 and 3,
 # and the release takes the best of the three (the derivative's run record).
-SLICE_PLACE_SEED = 3
+SLICE_PLACE_SEED = 1
 
 # The timing-driven placer weights nets by slack but keeps none of the
 # buffers and sizes of its own repair passes, which the repair behind the
