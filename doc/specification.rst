@@ -466,6 +466,11 @@ Output stream and FEC trigger   out_valid, out_data[79:0], fec_trigger          
 Scan                            scan_clk, test_mode, scan_en, scan_in[23:0], scan_out[23:0]  south
 =============================== ============================================================ =======
 
+From release 2.1 every pin of the top is placed from release 2.0's pin plan
+(``flow/peq_slice/pins_release_2_0.csv``), and the floorplan stage fails if
+a pin's shape differs from it. The pin placer would otherwise place each
+north and south group anywhere in its region, by the pull of the netlist.
+
 Lane partition ports
 --------------------
 

@@ -77,7 +77,7 @@ setup (setup is repaired behind the clock tree); the clock tree stage then
 closed it.
 
 Threshold swap. The shares of the top's cells at the clock tree stage of
-the released seed show each step of the setup repair:
+seed 2 of the first trials show each step of the setup repair:
 
 ================================= ====== ====== ======
 Step at the top's clock trees     LVT    RVT    SLVT
@@ -108,7 +108,8 @@ Trials
 ------
 
 Each level was taken through routing at three placement seeds from the same
-800 ps netlist. The figures are the flow's own, after the clock trees, hold
+800 ps netlist, the top first with its north and south pins placed by the
+pin placer as in release 2.0's flow (see below). The figures are the flow's own, after the clock trees, hold
 repair, routing and, at the top, the hold ECO. Power was not judged in the
 trials (DR-42).
 
@@ -125,7 +126,8 @@ peq_slice 3    +31.3        +42.7        3,875.3      9,568     3,697
 ========= ==== ============ =========== ============ ========= =========
 
 The partition's cell area is its routed utilization of the 3,263.0 um2
-core (58.7, 58.5 and 58.7 %). Means and spreads:
+core (58.7, 58.5 and 58.7 %). Means and spreads, the top's with the pins of
+the pin placer:
 
 ========================= ================== ==================
 Mean (spread)             peq_lane           peq_slice
@@ -136,14 +138,72 @@ Inserted buffers          644.7 (72)         9,368.3 (405)
 Synthesis buffers         1,928.3 (10)       3,717.0 (30)
 ========================= ================== ==================
 
-Seed 2 was taken at both levels: it has the smallest area and the fewest
-inserted buffers at each level, and setup within 1.6 ps of the best seed in
-the partition and 9.2 ps of it at the top. The partition has its seed
-setting now (``PLACE_SEED``), as the top has (``SLICE_PLACE_SEED``). The
-runs repeat exactly: a seed run at four threads and at eight gave the same
-partition layout, and the build folders of the release layouts rebuilt the
-trial layouts byte for byte (final DEF 339062c8 of the partition and
-3b9a50e8 of the top).
+Seed 2 was taken for the partition: it has the smallest area and the fewest
+inserted buffers, and setup within 1.6 ps of the best seed. The partition
+has its seed setting now (``PLACE_SEED``), as the top has
+(``SLICE_PLACE_SEED``). The runs repeat exactly: a seed run at four threads
+and at eight gave the same partition layout, and the build folder of the
+released partition rebuilt the trial layout byte for byte (final DEF
+339062c8).
+
+Seed 2 was also the first choice at the top, but its hand-off abstract
+failed ``make lef-pins``: the pin placer had put the 118 north pins one
+track (0.096 um) east of release 2.0's, since it places each north and
+south group anywhere in its region by the pull of the netlist, and the
+800 ps netlist pulls differently. The top's pins are now placed from
+release 2.0's pin plan and checked shape by shape against it in the
+floorplan stage. That changes every top layout, so the three seeds were run
+again:
+
+========= ==== ============ =========== ============ ========= =========
+Pins      Seed Setup CTS    Setup        Cell area    Inserted  Synthesis
+               (ps, SS)     routed (ps)  (um2)        buffers   buffers
+========= ==== ============ =========== ============ ========= =========
+pin plan  1    +24.9        +25.0        3,885.4      9,659     3,710
+pin plan  2    +22.2        +13.6        3,903.0      9,786     3,652
+pin plan  3    +35.7        +48.8        3,882.6      9,585     3,687
+========= ==== ============ =========== ============ ========= =========
+
+With the pins of the plan the mean is +29.1 ps of setup (spread 35.2), 3,890.3
+um2 (spread 20.4), 9,676.7 inserted buffers (spread 201) and 3,683.0
+synthesis buffers (spread 58). Seed 2 misses the area goal of 3,900 um2 by
+3.0 um2, and the pins alone moved that seed's area by 68 um2.
+
+Seed 3, the best of these, then failed sign-off's electrical check, which
+the trials had not run:
+
+.. code-block:: text
+
+   fail slew/func/SS: 35 pins over; worst u_kernel_bank.g_staging[2].word_q[4]$_DFF_P_/SE
+   0.405 ns (at most 0.32), u_kernel_bank.g_staging[3].word_q[4]$_DFF_P_/SE 0.405 ns (at most 0.32)
+
+The pins are the SE pins on one leaf of the top's scan enable tree, a
+BUFx8 that drives 60 pins over the kernel bank's staging flops, the reset
+tree and a partition's scan_en pin. The tree is built whole in the clock
+tree stage and kept from repair, so nothing later mends a weak leaf. A leaf
+limit of 64 instead of 100 leaves the tree unchanged (3,819 pins bisect
+into 64 leaves of about 60 either way), and a limit of 32 missed setup by
+29.5 ps after global routing at seed 3. The tree's buffers are now BUFx12f,
+and all three seeds were run again:
+
+========= ==== ============ =========== ============ ========= =========
+Tree      Seed Setup CTS    Setup        Cell area    Inserted  Synthesis
+               (ps, SS)     routed (ps)  (um2)        buffers   buffers
+========= ==== ============ =========== ============ ========= =========
+BUFx12f   1    +35.3        +41.2        3,803.8      8,715     3,741
+BUFx12f   2    +24.8        +22.0        3,851.6      9,202     3,708
+BUFx12f   3    +29.8        +39.9        3,845.1      8,855     3,633
+========= ==== ============ =========== ============ ========= =========
+
+The mean is +34.4 ps of setup (spread 19.2), 3,833.5 um2 (spread 47.8),
+8,924.0 inserted buffers (spread 487) and 3,694.0 synthesis buffers
+(spread 108). Sign-off's slack and electrical checks passed on seeds 1 and 3
+(func_1250 setup at SS +48.3 and +49.9 ps, hold at FF +9.5 and +9.4 ps);
+seed 2 was not run through them. Seed 1 was taken: the smallest area and
+the fewest inserted buffers, and setup within 1.6 ps of seed 3 in sign-off.
+Every seed of this set meets the area goal, by 48 to 96 um2. The build
+folder of the released top rebuilt the trial layout byte for byte (final
+DEF 59760612).
 
 Two of the top's trial layouts first failed the hold ECO: legalizing the
 hold buffers moved 51 and 82 routed cells, which the stage refuses. The
@@ -187,8 +247,22 @@ and the shorter period bring.
 Release run
 -----------
 
-``make release`` runs in a clean clone of 0850e62 beside the locked limits,
-with an empty home and build folder and 6 sign-off cores.
+``make release`` began at 02:32 in a clean clone of 0850e62 beside the
+locked limits, with an empty home and build folder and 6 sign-off cores.
+It was fast-forwarded during the partition's whole run, first to cf637fb
+(the top's pins from the pin plan) and then to 53b1557 (top seed 3), since
+the top's steps had not begun. The partition rebuilt byte for byte (final
+DEF 339062c8), and its whole run under ``--release`` ended SIGNOFF PASS
+(28 passed, record 16 of 16). The run was stopped at 03:20, in the top's
+routing, because seed 3 had just failed sign-off's electrical check on the
+working tree, so the release's top would have failed too. A new release
+run, with the partition's whole run again, would not have ended within the
+time of this work, and was not started.
+
+Instead the released top (seed 1 with the BUFx12f tree, final DEF
+59760612) had its whole sign-off run with ``--record`` on the working tree
+at f2eec64, beside the partition's whole runs of the working tree and the
+release clone. @@TOPWHOLE@@
 
 What failed or went unchecked
 -----------------------------

@@ -67,3 +67,9 @@ grade_1250,peq_slice,"seed 2, routed with the hold ECO, flow's extraction (taken
 grade_1250,peq_slice,"seed 3, routed with the hold ECO, flow's extraction",work,42.7,0,10.5,0,0,3875.3
 grade_1250,peq_lane,"whole sign-off run with --record on the released layout (SIGNOFF PASS, 27 passed)",cb63251,44.0,0,9.1,0,0,1891.9
 grade_1250,peq_slice,"sign-off runs with --record of slack, power and goals on the released layout",cb63251,45.1,0,9.6,0,,3834.9
+grade_1250,peq_slice,"pins from the pin plan, seed 1, routed with the hold ECO, flow's extraction",work,25.0,0,,0,0,3885.4
+grade_1250,peq_slice,"pins from the pin plan, seed 2, routed with the hold ECO, flow's extraction (area goal missed)",cf637fb,13.6,0,10.1,0,0,3903.0
+grade_1250,peq_slice,"pins from the pin plan, seed 3, sign-off run with --record (electrical failed: 35 SE pins over 320 ps)",53b1557,56.1,0,7.0,0,,3882.6
+grade_1250,peq_slice,"BUFx12f scan enable tree, seed 1, sign-off slack and electrical (taken)",f2eec64,48.3,0,9.5,0,,3803.8
+grade_1250,peq_slice,"BUFx12f scan enable tree, seed 2, routed, flow's extraction",work,22.0,0,,0,0,3851.6
+grade_1250,peq_slice,"BUFx12f scan enable tree, seed 3, sign-off slack and electrical",work,49.9,0,9.4,0,,3845.1
