@@ -19,6 +19,13 @@ top, release 2.0). Release 1.1 (commit de8987b) and release 1.0 (commit
 Releases 1.2 (commit 026743d) and 1.3 (commit 6b70737) stayed candidates,
 on the release 1.2 goals that they missed.
 
+Release 2.1, the 1.25 GHz grade, is a candidate: its layouts meet every
+goal and each level's whole sign-off run ended SIGNOFF PASS, but ``make
+release`` has not passed in a clean clone, so take a production hand-off
+from release 2.0's commit until it has. The tables below are written from
+the hand-off of the release 2.1 layouts (``make handoff-check`` passed on
+them).
+
 Grades
 ------
 
@@ -44,7 +51,7 @@ Transition time left in each UI     289 ps                         200 ps
 Budget of out_*, fec_trigger        400 ps                         400 ps
 Budget of s_axi_*                   710 ps                         710 ps
 Latency                             11 core_clk cycles             11 core_clk cycles
-Slice power at the testbench's      63.3 mW, an estimate scaled    68.84 mW, sign-off's power run
+Slice power at the testbench's      63.4 mW, an estimate scaled    68.99 mW, sign-off's power run
 workload                            by frequency                   on the release 2.1 layout
 =================================== ============================== ==============================
 
@@ -61,7 +68,7 @@ core_clk cycles in both grades (interface document, Latency). The budgets of
 the output stream, fec_trigger and AXI4-Lite are the same in both grades.
 Sign-off measures power in func_1250 alone, the grade with the most power,
 so the 1.125 GHz grade's power is an estimate: the SRAMs' 13.0 mW that the
-limits fix stay, and the rest of the 68.84 mW is scaled by 1125/1250.
+limits fix stay, and the rest of the 68.99 mW is scaled by 1125/1250.
 
 Release 2.0
 -----------

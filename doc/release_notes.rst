@@ -27,9 +27,19 @@ of every fwd_clk edge now leaves 200 ps of transition per unit interval at
 - A directed test covers writes to HISTORY_CONTROL[17] outside the
   testbench, and the CLIP cases' generator runs from a clean checkout.
 
-Release 2.1 is a candidate until ``make release`` passes in a clean clone;
-release 2.0 stays the last signed-off release. The record is The 1.25 GHz
-grade (release 2.1).
+- The top's pins are placed from release 2.0's pin plan and checked shape
+  by shape, and its scan enable tree is built of BUFx12f.
+
+Release 2.1 is a candidate, and release 2.0 stays the last signed-off
+release. Every goal of both grades is met: func_1250 setup at SS +44.0 ps
+in the partition and +48.3 ps at the top, func setup +70.7 and +93.5 ps,
+hold at FF +9.1 and +9.5 ps in every mode, 3,803.8 um2 of the top's cells
+(at most 3,900), 68.99 mW for the slice, 19.01 mW for the top's own cells
+and 8.22 mW for a partition (at most 72.5, 19.5 and 8.9). Each level's
+whole sign-off run ended SIGNOFF PASS, the partition's also under
+``--release`` in a clean clone, but ``make release`` was stopped in the
+top's steps and not run again, so release 2.1 is not signed off. The record
+is The 1.25 GHz grade (release 2.1).
 
 Release 2.0
 -----------

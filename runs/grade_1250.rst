@@ -213,26 +213,27 @@ three layouts took 6, 4 and 7 hold buffers with no routed cell moved.
 Sign-off figures
 ----------------
 
-Before the release run, the figures of ``runs/signoff.csv`` were renewed on
-the working tree: the partition's by a whole run with ``--record``, and the
-top's by a run with ``--record`` of the checks that give them (bench, size,
-placement, routing, power, slack, exceptions, constrained and goals). The
-top's power was recorded again after the partition's whole run, because a
-top counts each partition copy's power from that run and the first top run
-had found none (35.95 mW without the partitions).
+The figures of ``runs/signoff.csv`` were renewed on the working tree: the
+partition's by a whole run with ``--record``, and the top's by its whole run
+with ``--record`` on the released layout. A top counts each partition
+copy's power from the partition's whole run, so the top's power needs that
+run first: an earlier top run without it found 35.95 mW, the partitions
+left out.
 
 =============================================== ============== ============== ============== ==============
 Figure                                          Goal           Release 2.0    Release 2.1    Release 2.1
                                                                (1.125 GHz)    peq_lane       peq_slice
 =============================================== ============== ============== ============== ==============
-Setup at SS, func_1250                          >= +10 ps      -4.2 / -34.4   +44.0          +45.1
-Setup at SS, func                               >= +10 ps      +84.7 / +54.5  +70.7          +124.9
-Hold at FF, every mode                          >= 0           +5.6 / +4.5    +9.1           +9.6
-Cell area (um2)                                 <= 3,900 top   1,902.7 /      1,891.9        3,834.9
+Setup at SS, func_1250 (ps)                     >= +10         -4.2 / -34.4   +44.0          +48.3
+Setup at SS, func (ps)                          >= +10         +84.7 / +54.5  +70.7          +93.5
+Hold at FF, every mode (ps)                     >= 0           +5.6 / +4.5    +9.1           +9.5
+Cell area (um2)                                 <= 3,900 top   1,902.7 /      1,891.9        3,803.8
                                                                3,690.1
-Power, func_1250 (mW)                           <= 8.9 / 72.5  7.41 / 62.92   8.22           68.84
-The top's own cells (mW)                        <= 19.5        16.54                         18.86
-Wire (um)                                                      64,662 /       64,153         229,540
+Power, func_1250 (mW)                           <= 8.9 / 72.5  7.41 / 62.92   8.22           68.99
+The top's own cells (mW)                        <= 19.5        16.54                         19.01
+Static IR drop                                  0.5 / 2.5 %    0.243 /        0.302 %        1.68 %
+                                                               1.52 %
+Wire (um)                                                      64,662 /       64,153         198,452
                                                                194,986
 Synthesized cells                                              10,881 /       10,922         17,882
                                                                17,248
@@ -240,9 +241,14 @@ Synthesized cells                                              10,881 /       10
 
 Release 2.0's slack is the baseline's at 800 ps in the func_1250 row and its
 sign-off figure at 1.125 GHz elsewhere; its power is at 1.125 GHz. The top's
-wire grew by 18 % and its cells by 3.9 %, mostly DRV repair buffers (6,930
-against 5,600) and hold buffers (1,163 against 957), which the faster cells
-and the shorter period bring.
+cells grew by 3.1 % and its buffers by master from 7,636 to 8,715 inserted
+(6,102 DRV repair against 5,600, 1,408 hold against 957) and from 3,533 to
+3,741 in synthesis. The own checks on the same layouts: core_clk skew 65.9
+ps and insertion 401.4 ps across the hierarchy at SS, fwd_clk insertion
+134.4 ps, lane spread 1.0 ps, SLVT 9.1 % of the top's own cells, 1.8 % of
+the partition's and 4.5 % over the hierarchy, latency 11 cycles in every
+run, flat timing met in the three modes (func_1250 setup +48.3 ps at SS,
+hold +9.1 ps at FF).
 
 Release run
 -----------
@@ -262,11 +268,34 @@ time of this work, and was not started.
 Instead the released top (seed 1 with the BUFx12f tree, final DEF
 59760612) had its whole sign-off run with ``--record`` on the working tree
 at f2eec64, beside the partition's whole runs of the working tree and the
-release clone. @@TOPWHOLE@@
+release clone. It ended SIGNOFF PASS (29 passed, record not
+applicable under ``--record``), with every goal met:
+
+.. code-block:: text
+
+   SIGNOFF PASS peq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: cell_area_um2=3803.8 wire_length_um=1.9845e+05 power_mw=68.991 setup_slack_ns=0.048345
+            hold_slack_ns=0.009541 top_cell_power_mw=19.007
+
+``make targets``, ``make handoff``, ``make handoff-check`` (the integration
+tables match), ``make lef-pins`` (the outline and 307 pins equal the 2.0 pin
+plan) and ``make targets-self-test`` passed on the same layouts. The
+excerpts are ``runs/excerpts/peq_lane_release_2_1.txt``,
+``peq_lane_record_2_1.txt``, ``peq_slice_record_2_1.txt``,
+``targets_2_1.txt`` and ``baseline_2_1.txt``. Neither ``make signoff`` nor
+``make release`` has passed in a clean clone, so release 2.1 is a
+candidate.
 
 What failed or went unchecked
 -----------------------------
 
+- ``make release`` and ``make signoff`` did not run to the end in a clean
+  clone, so release 2.1 is a candidate (see Release run).
+- Sign-off's electrical check was not part of the trials, and the first
+  chosen top failed it; seed 2 of the last trial set was not run through it.
+- The lane skew self-test's planted fault (a twofold derate on one bit)
+  gave 56.9 ps of spread on the 2.1 layout, under the 60 ps it must exceed;
+  it now assigns 100 ps to the bit's first cell (73.9 ps).
 - The 1.125 GHz grade's power was not measured. Sign-off judges power in
   func_1250 only, and the grade table of the integration notes gives the
   1.125 GHz figure as an estimate scaled by frequency (DR-41).
@@ -278,8 +307,10 @@ What failed or went unchecked
   the table above gives the repair's own worst slack after each step at the
   clock tree stage.
 - The trials compare the flow's figures. Sign-off's extraction gave the
-  released top +45.1 ps of setup at SS against the flow's +33.5 ps.
-- Power was judged on the released layouts alone, not across the seeds.
+  released top +48.3 ps of setup at SS against the flow's +41.2 ps.
+- Power was judged on the released layouts and one earlier top seed
+  (69.38 mW, 19.39 mW of the top's own cells at seed 3 of the pin-plan set),
+  not across the seeds.
 - The 2.0 layouts' baseline used sign-off's slack check and the project's
   worst-path tables; the number of failing endpoints by class was not
   counted beyond the worst path of each class.

@@ -12,12 +12,17 @@ the last 15 blocks of input and output can be frozen for retraining.
 ![The routed top of release 2.1: four lane partitions at the west, the kernel bank and the logic column, and the two history columns facing one pin channel, with the 252 spare cells in red](runs/pictures/peq_slice_2_1.png)
 
 **Status: release 2.0 (commit 5e49f21) is the last signed-off release;
-release 2.1 is a candidate.** Its layouts meet every goal of both grades in
-sign-off's runs on the working tree: the partition's whole run ended SIGNOFF
-PASS (27 passed), and the top's runs of its slack, electrical, power and
-goal checks passed in func, func_1250 and shift. `make release` on commit
-0850e62 in a clean clone has not yet finished, and `make signoff` was not
-run apart from it. The record is `runs/grade_1250.rst`.
+release 2.1 is a candidate.** Every goal of both grades is met on the
+release 2.1 layouts, and each level's whole sign-off run ended SIGNOFF PASS:
+the partition's under `--release` in a `make release` run in a clean clone
+(28 passed) and with `--record` on the working tree (27 passed), and the
+top's with `--record` on the working tree at f2eec64 (29 passed). `make
+targets`, `make handoff`, `make handoff-check`, `make lef-pins` and `make
+targets-self-test` passed on the same layouts. The release run was stopped
+in the top's layout stage, when the layout it was building (seed 3) had
+failed sign-off's electrical check on the working tree, and it was not run
+again, so neither `make release` nor `make signoff` has passed in a clean
+clone for release 2.1. The record is `runs/grade_1250.rst`.
 
 **Sources.** The sources hold release 2.1: `make` builds both levels at the
 1.25 GHz grade, and the same layout is signed off at both grades. Release 2.0
@@ -42,46 +47,52 @@ The grade's record is `runs/grade_1250.rst`.
 
 | Figure | Goal | Release 2.0 | Release 2.1 |
 |---|---|---|---|
-| func_1250 setup at SS, partition and top | >= +10 ps | -4.2 / -34.4 ps (timed at 800 ps) | +44.0 / +45.1 ps |
-| func setup at SS, partition and top | >= +10 ps | +84.7 / +54.5 ps | +70.7 / +124.9 ps |
-| Hold at FF, every mode, partition and top | >= 0 | +5.6 / +4.5 ps | +9.1 / +9.6 ps |
+| func_1250 setup at SS, partition and top | >= +10 ps | -4.2 / -34.4 ps (timed at 800 ps) | +44.0 / +48.3 ps |
+| func setup at SS, partition and top | >= +10 ps | +84.7 / +54.5 ps | +70.7 / +93.5 ps |
+| Hold at FF, every mode, partition and top | >= 0 | +5.6 / +4.5 ps | +9.1 / +9.5 ps |
 | Top die area | <= 30,540 um2 | 30,539.4 um2 | 30,539.4 um2 |
-| Top standard-cell area, spare cells included | <= 3,900 um2 | 3,690.1 um2 | 3,834.9 um2 |
-| Slice power, func_1250 | <= 72.5 mW | 62.92 mW at 1.125 GHz | 68.84 mW |
-| The top's own standard-cell power, func_1250 | <= 19.5 mW | 16.54 mW at 1.125 GHz | 18.86 mW |
+| Top standard-cell area, spare cells included | <= 3,900 um2 | 3,690.1 um2 | 3,803.8 um2 |
+| Slice power, func_1250 | <= 72.5 mW | 62.92 mW at 1.125 GHz | 68.99 mW |
+| The top's own standard-cell power, func_1250 | <= 19.5 mW | 16.54 mW at 1.125 GHz | 19.01 mW |
 | Partition power, func_1250 | <= 8.9 mW | 7.41 mW at 1.125 GHz | 8.22 mW |
 | Partition utilization, routed | 58 % +- 2 | 58.3 % | 58.0 % |
-| SLVT share: top's own, partition, hierarchy | <= 35 % | 1.8 % over the hierarchy | 7.5 / 1.8 / 3.9 % |
-| core_clk skew and insertion across the hierarchy, SS | <= 100 / <= 595 ps | 83.5 / 380.3 ps | 86.2 / 389.0 ps |
+| SLVT share: top's own, partition, hierarchy | <= 35 % | 1.8 % over the hierarchy | 9.1 / 1.8 / 4.5 % |
+| core_clk skew and insertion across the hierarchy, SS | <= 100 / <= 595 ps | 83.5 / 380.3 ps | 65.9 / 401.4 ps |
 | fwd_clk insertion, SS | <= 150 ps | 135.1 ps | 134.4 ps |
 | Lane data-to-clock mismatch spread, SS and FF | <= 60 ps | 1.0 / 0.8 ps | 1.0 / 0.9 ps |
 | Latency | <= 13 cycles | 11 | 11 |
-| Timing, DRV and hold buffers by master | reported | 7,636 | 9,163 |
-| Synthesis buffers by master | reported | 3,533 | 3,727 |
+| Timing, DRV and hold buffers by master | reported | 7,636 | 8,715 |
+| Synthesis buffers by master | reported | 3,533 | 3,741 |
 
-Both levels were laid out at three placement seeds, and seed 2 was taken at
-both. At the top it had the smallest area (3,834.9 um2, against a mean of
-3,855.4 and a spread of 40.4) and the fewest inserted buffers (9,163,
-against 9,368.3 and 405), and its setup in the flow, +33.5 ps, lies inside
-the spread (mean +31.7, spread 23.9 ps). In the partition it had the
-smallest area and buffers and +45.0 ps of setup in the flow (mean +42.6,
-spread 10.3). The released figures therefore lie inside the seed spread,
-at its better end for area and buffers. Every goal is met by each of the
-three seeds of the top in the flow's own figures, with the cell area
-closest (3,875.3 um2 at seed 3 against 3,900).
+Both levels were laid out at three placement seeds. The partition takes
+seed 2, which had the smallest area and the fewest inserted buffers and
++45.0 ps of setup in the flow (mean +42.6, spread 10.3 ps). The top's pins
+are now placed from release 2.0's pin plan, because the pin placer had
+moved the 800 ps netlist's north pins one track, and its scan enable tree is
+built of BUFx12f, because a BUFx8 leaf left 35 SE pins over their slew
+limit at one seed. With both, the top takes seed 1: the smallest area
+(3,803.8 um2, mean 3,833.5, spread 47.8), the fewest inserted buffers
+(8,715, mean 8,924.0, spread 487) and the best setup in the flow (+41.2 ps,
+mean +34.4, spread 19.2 ps). The released figures lie inside the seed
+spread, at its better end, and every seed of that set meets the area goal.
 
 Open points of release 2.1, each with its figure in the record:
 
-- The 1.125 GHz grade's power is an estimate scaled by frequency from the
-  func_1250 figure; no power run was made at 888.889 ps (design review,
-  DR-41).
+- `make release` and `make signoff` have not passed in a clean clone, so
+  release 2.1 is not signed off. Its release run passed the partition's
+  steps and was stopped in the top's.
+- The 1.125 GHz grade's power, 63.4 mW, is an estimate scaled by frequency
+  from the func_1250 figure; no power run was made at 888.889 ps (design
+  review, DR-41).
+- The top's own power, 19.01 mW, is 0.49 mW under its goal; one seed of
+  the pin-plan trials recorded 19.39 mW.
 - Synthesis at 800 ps picks SLVT cells freely (12.4 % of the top's
   synthesized cells); the LVT-before-SLVT order applies to the repair after
   the clock trees, not to synthesis.
-- The setup repair's threshold swaps alone did not close either level, so
-  sizing and buffering did the rest; how much each step gained on the final
-  layout was not measured apart.
-- Power was judged on the released layouts only, not across the seeds.
+- The threshold swaps alone closed neither level, and the gain of each
+  repair step on the final layout was not measured apart.
+- Power was judged on the released layouts and one earlier seed only, not
+  across the seeds.
 
 ## Release 2.0
 
@@ -230,45 +241,45 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
 
 ## Targets and results
 
-Figures come from the release 2.1 layouts: the partition's whole sign-off run with `--record` and the top's sign-off
-runs of its slack, electrical, power and goal checks on commit 0850e62's
-layouts, and `make targets` on the same layouts. Slack is at the
-slow corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack is
-positive. Release 2.0's figures are in `runs/compact_top.rst`, release 1.3's
-in `runs/meco.rst`, release 1.2's in `runs/recovery.rst`, release 1.1's in
-`runs/eco.rst` and release 1.0's in `runs/release.rst`.
+Figures come from the release 2.1 layouts (partition final DEF 339062c8, top
+59760612): the partition's whole sign-off runs, the top's whole run with
+`--record` at f2eec64, and `make targets` on the same layouts. Slack is at
+the slow corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack
+is positive. Release 2.0's figures are in `runs/compact_top.rst`, release
+1.3's in `runs/meco.rst`, release 1.2's in `runs/recovery.rst`, release
+1.1's in `runs/eco.rst` and release 1.0's in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func_1250 (1.25 GHz), SS and FF | >= 0, goal +10 ps at SS | +44.0 / +131.5 ps | +45.1 / +210.2 ps | whole sign-off runs |
-| Setup slack, func (1.125 GHz), SS and FF | >= 0, goal +10 ps at SS | +70.7 / +158.1 ps | +124.9 / +254.7 ps | whole sign-off runs |
-| Setup slack, shift, SS and FF | >= 0 | +623.6 / +678.4 ps | +823.7 / +857.3 ps | whole sign-off runs |
-| Hold slack, every mode, SS and FF | >= 0 | +29.9 / +9.1 ps | +31.3 / +9.6 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func_1250 | >= 0 | | setup +45.1 ps SS, hold +9.1 ps FF | own flat timing |
-| Flat timing across the hierarchy, func | >= 0 | | setup +114.0 ps SS, hold +9.1 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | setup +823.7 ps SS, hold +9.1 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 389.0 ps (230.8 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 86.2 ps (55.1 ps FF) | own clock report |
+| Setup slack, func_1250 (1.25 GHz), SS and FF | >= 0, goal +10 ps at SS | +44.0 / +131.5 ps | +48.3 / +207.2 ps | whole sign-off runs |
+| Setup slack, func (1.125 GHz), SS and FF | >= 0, goal +10 ps at SS | +70.7 / +158.1 ps | +93.5 / +251.6 ps | whole sign-off runs |
+| Setup slack, shift, SS and FF | >= 0 | +623.6 / +678.4 ps | +825.6 / +857.9 ps | whole sign-off runs |
+| Hold slack, every mode, SS and FF | >= 0 | +29.9 / +9.1 ps | +27.0 / +9.5 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func_1250 | >= 0 | | setup +48.3 ps SS, hold +9.1 ps FF | own flat timing |
+| Flat timing across the hierarchy, func | >= 0 | | setup +103.3 ps SS, hold +9.1 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +825.6 ps SS, hold +9.1 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 401.4 ps (230.8 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 65.9 ps (35.7 ps FF) | own clock report |
 | fwd_clk insertion to capture flops | <= 150 ps | | 134.4 ps (68.9 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.9 ps FF | lane skew report |
-| scan_clk insertion and skew in shift, all levels | no budget | | 501.2 ps, 96.4 ps (301.0 ps, 58.1 ps FF) | own clock report |
-| scan_en in shift, worst slew and arrival spread | no budget | | 231.6 ps, 325.9 ps (200.6 ps, 239.4 ps FF) | own clock report |
+| scan_clk insertion and skew in shift, all levels | no budget | | 502.8 ps, 86.4 ps (296.7 ps, 44.8 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 154.4 ps, 252.7 ps (103.7 ps, 177.6 ps FF) | own clock report |
 | Die area (outline goal) | 3,264 / 30,540 um2 | 3,263.0 um2 | 30,539.4 um2 | whole sign-off runs (goal die_area_um2) |
 | Partition outline and pins | release 2.0's | equal | | own layout check |
 | Top outline and pins | release 2.0's pin plan | | equal | `make lef-pins` |
 | Partition utilization | 58 % +- 2 | 58.0 % routed (55.6 % at the floorplan) | | own layout targets |
-| Top rows, placed and routed | 70 % at most | | 42.4 % placed, 52.7 % routed | floorplan log, own layout targets |
+| Top rows, placed and routed | 70 % at most | | 52.3 % routed | own layout targets |
 | Pin sides, macro orientations, layers | the pin order, R0 or MY, M7 | pass | pass | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % at each level and over the hierarchy | 1.8 % | 7.5 % of the top's own cells, 3.9 % of 75,286 cells over the hierarchy | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.302 % | not yet run | whole sign-off runs |
-| DRC | none beyond a stock block | 0 | not yet run | whole sign-off runs |
-| LVS | clean | pass | not yet run | whole sign-off runs |
+| SLVT share | <= 35 % at each level and over the hierarchy | 1.8 % | 9.1 % of the top's own cells, 4.5 % of 74,882 cells over the hierarchy | own layout targets |
+| Static IR drop | 0.5 % / 2.5 % | 0.302 % | 1.68 % | whole sign-off runs |
+| DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
+| LVS | clean | pass | pass | whole sign-off runs |
 | Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,406 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload at 800 ps |
 | Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 22 runs |
-| Size | 22,000 / 32,000 cells | 10,922 synthesized, 11,432 placed | 17,882 synthesized, 27,830 placed | whole sign-off runs |
+| Size | 22,000 / 32,000 cells | 10,922 synthesized, 11,432 placed | 17,882 synthesized, 27,426 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
 
