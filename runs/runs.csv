@@ -73,3 +73,5 @@ grade_1250,peq_slice,"pins from the pin plan, seed 3, sign-off run with --record
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 1, sign-off slack and electrical (taken)",f2eec64,48.3,0,9.5,0,,3803.8
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 2, routed, flow's extraction",work,22.0,0,,0,0,3851.6
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 3, sign-off slack and electrical",work,49.9,0,9.4,0,,3845.1
+grade_1250,peq_lane,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 28 passed); the release was stopped in the top's steps",53b1557,44.0,0,9.1,0,0,1891.9
+grade_1250,peq_slice,"BUFx12f scan enable tree, seed 1, whole sign-off run with --record (SIGNOFF PASS, 29 passed, every goal met)",f2eec64,48.3,0,9.5,0,0,3803.8
