@@ -198,8 +198,8 @@ BUFx12f   3    +29.8        +39.9        3,845.1      8,855     3,633
 The mean is +34.4 ps of setup (spread 19.2), 3,833.5 um2 (spread 47.8),
 8,924.0 inserted buffers (spread 487) and 3,694.0 synthesis buffers
 (spread 108). Sign-off's slack and electrical checks passed on seeds 1 and 3
-(func_1250 setup at SS +48.3 and +49.9 ps, hold at FF +9.5 and +9.4 ps);
-seed 2 was not run through them. Seed 1 was taken: the smallest area and
+(func_1250 setup at SS +48.3 and +49.9 ps, hold at FF +9.5 and +9.4 ps),
+and on seed 2 after the release layout was chosen (+36.6 and +9.9 ps). Seed 1 was taken: the smallest area and
 the fewest inserted buffers, and setup within 1.6 ps of seed 3 in sign-off.
 Every seed of this set meets the area goal, by 48 to 96 um2. The build
 folder of the released top rebuilt the trial layout byte for byte (final
@@ -292,7 +292,7 @@ What failed or went unchecked
 - ``make release`` and ``make signoff`` did not run to the end in a clean
   clone, so release 2.1 is a candidate (see Release run).
 - Sign-off's electrical check was not part of the trials, and the first
-  chosen top failed it; seed 2 of the last trial set was not run through it.
+  chosen top failed it. Every seed of the last trial set passed it.
 - The lane skew self-test's planted fault (a twofold derate on one bit)
   gave 56.9 ps of spread on the 2.1 layout, under the 60 ps it must exceed;
   it now assigns 100 ps to the bit's first cell (73.9 ps).

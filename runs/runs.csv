@@ -75,3 +75,4 @@ grade_1250,peq_slice,"BUFx12f scan enable tree, seed 2, routed, flow's extractio
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 3, sign-off slack and electrical",work,49.9,0,9.4,0,,3845.1
 grade_1250,peq_lane,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 28 passed); the release was stopped in the top's steps",53b1557,44.0,0,9.1,0,0,1891.9
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 1, whole sign-off run with --record (SIGNOFF PASS, 29 passed, every goal met)",f2eec64,48.3,0,9.5,0,0,3803.8
+grade_1250,peq_slice,"BUFx12f scan enable tree, seed 2, sign-off slack and electrical",work,36.6,0,9.9,0,,3851.6

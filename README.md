@@ -25,7 +25,7 @@ again, so neither `make release` nor `make signoff` has passed in a clean
 clone for release 2.1. The record is `runs/grade_1250.rst`.
 
 **Sources.** The sources hold release 2.1: `make` builds both levels at the
-1.25 GHz grade, and the same layout is signed off at both grades. Release 2.0
+1.25 GHz grade, and the same layout is judged at both grades. Release 2.0
 is rebuilt from commit 5e49f21 with `make release`, release 1.3 (TRIGGER_MISSED
 as a metal-only change on the release 1.2 base) from commit 6b70737 with `make
 signoff`, release 1.1 from de8987b and release 1.0 from 8820f89. The outlines
@@ -37,7 +37,7 @@ are 80.568 x 40.500 um for the partition and 172.422 x 177.12 um for the die
 Release 2.1 is the 1.25 GHz grade: core_clk at 800 ps, axi_clk and the
 forwarded clocks at 1600 ps, so that 64 slices carry a 72 GBd stream. One
 layout of both levels, on release 2.0's outline, pins and pin order, is
-signed off in mode func (1.125 GHz), mode func_1250 (1.25 GHz) and shift.
+judged in mode func (1.125 GHz), mode func_1250 (1.25 GHz) and shift.
 Each level has a self-contained constraints file per mode. Synthesis and the
 flow close at func_1250, where setup repair swaps failing cones to LVT
 first, then to SLVT, before it sizes and buffers. No pipeline stage was
