@@ -286,6 +286,14 @@ excerpts are ``runs/excerpts/peq_lane_release_2_1.txt``,
 ``make release`` has passed in a clean clone, so release 2.1 is a
 candidate.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed 12 of 12 steps in clean clones of cb63251 and of cb436fa
+(the slowest step, the top's mutants, 1,100 s), early sign-off of both
+levels in the three modes and the own tests included. The later commits
+change only documents and the runs table.
+
 What failed or went unchecked
 -----------------------------
 
