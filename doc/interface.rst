@@ -236,10 +236,18 @@ one pair a cycle with no stall, so the latency from the pins to out_data is
 fixed for the run. STATUS.ALIGNED is then 1, and it stays 1 while any lane
 runs. The common start needs all four lanes, so a lane held in LANE_RESET
 holds the start back. If every lane stops running, the alignment starts over.
-A lane that finds its marker missing at block position 0, or present
-elsewhere, sets its marker-error bit, which core reset and that lane's reset
-clear. A lane reset alone parks again and is started so that its pair 0 is
-read together with block position 0 of the running lanes.
+ALIGNED falls, out_valid falls one cycle later, and the beats still in the
+pipeline are not sent. A lane that finds its marker missing at block position
+0, or present elsewhere, sets its marker-error bit, which core reset and that
+lane's reset clear.
+
+A lane reset alone parks again and is started so that its pair 0 is read
+together with the running lanes' pair 0 of a later block. The park window of
+this rejoin is 20 cycles: the lane is started if it parked 2 to 21 cycles
+before that read. A lane that parks at any other time is released at once and
+hunts for its next marker. A lane that parks on a marker other than pair 0
+inside the park window is started on it, reads that many pairs off its block
+and sets its marker-error bit, until it is reset.
 
 The first out_valid of a run comes with beat 4 of the first block.
 
@@ -270,8 +278,9 @@ Kernel switch
 ~~~~~~~~~~~~~
 
 A write of set s to KERNEL_SELECT starts the loader, which copies set s from
-the kernel bank into the shadow registers (LOADING is 1). The switch is then
-pending (SWITCH_PENDING is 1) until it takes effect at the next block boundary:
+the kernel bank into the shadow registers (LOADING is 1). At the edge at which
+the load ends, LOADING falls and SWITCH_PENDING rises. The switch is pending
+until it takes effect at the next block boundary:
 every kept output of a block is made with one set. SWITCH_PENDING falls, and
 the active set in KERNEL_SELECT changes, when the last of the top's fields has
 swapped, 7 cycles after the lanes. While no lane runs, the switch takes effect
@@ -284,12 +293,24 @@ History and freeze
 After core reset the ring records from slot 0, starting with the first beat 0
 after the common start. While aligned and not frozen, the ring writes one row a
 cycle. A cycle with fec_trigger high while the ring records arms the freeze
-(ARMED is 1); fec_trigger is ignored while not aligned. The ring then writes up to the
-last beat of the block being written and stops, FROZEN is set, and LAST_SLOT
-names that block's slot. The ring then holds 15 complete blocks, the oldest in
-the slot after LAST_SLOT. If fewer than 15 blocks were recorded since the
-ring started, the slots after LAST_SLOT hold whatever they held before. A write of 1 to HISTORY_CONTROL.RELEASE clears
-FROZEN, and recording starts again at slot 0 with the next beat 0.
+(ARMED is 1). A 1 sampled at the edge that loads beat k of block b into the
+output register arms the freeze for block b. The ring then writes up to the
+last beat of that block and stops, FROZEN is set, and LAST_SLOT names the
+block's slot. The ring then holds 15 complete blocks, the oldest in the slot
+after LAST_SLOT. If fewer than 15 blocks were recorded since the ring started,
+the slots after LAST_SLOT hold whatever they held before. A write of 1 to
+HISTORY_CONTROL.RELEASE clears FROZEN, and recording starts again at slot 0
+with the next beat 0.
+
+fec_trigger is ignored while not aligned. From the common start and from
+RELEASE up to the next beat 0 the ring does not record, so fec_trigger is
+ignored there and sets no flag.
+
+If every lane stops running, the ring writes no row after the last beat sent,
+and ARMED clears without a freeze. When the alignment starts over, the ring
+starts again at slot 0 with the first beat 0, as after core reset, so the slot
+of the block that was cut short is one of those that hold whatever they held
+before. FROZEN, LAST_SLOT and the frozen ring are kept while the lanes stop.
 
 TRIGGER_MISSED (HISTORY_CONTROL[17], new in release 1.3) tells you that the
 FEC asked for a freeze while the ring was already frozen, so the frozen blocks
@@ -319,8 +340,9 @@ Where requests meet
 Case                                            Outcome
 =============================================== ================================================
 AXI read and write arrive in the same cycle     Accesses execute one at a time. With both
-                                                waiting, the kind not served last goes first;
-                                                after reset the write goes first.
+                                                waiting, the kind not served last goes first.
+                                                After axi_rst_n the write goes first, and
+                                                core_rst_n alone keeps the order.
 AXI access to KERNEL_BANK or BANK_COMMIT while  It waits until the loader has finished, so the
 the loader runs                                 set being loaded is the bank as it stood when
                                                 the load started.
@@ -332,8 +354,8 @@ fec_trigger while ARMED                         Ignored. The ring freezes with t
                                                 the event that armed it.
 Trigger event while FROZEN                      The ring stays frozen, and TRIGGER_MISSED is
                                                 set at the next core_clk edge.
-Trigger event at the edge at which RELEASE      TRIGGER_MISSED stays clear: the clear wins,
-clears FROZEN                                   since the ring records again.
+Trigger event at the edge at which RELEASE      TRIGGER_MISSED stays clear: the clear wins.
+clears FROZEN
 RELEASE while not FROZEN                        Ignored (OKAY).
 Lane reset while the other lanes run            The other lanes run on with unchanged latency.
                                                 The reset lane contributes zero samples until it
@@ -356,7 +378,10 @@ core_rst_n   16 core_clk cycles, with fwd_clk0..3       every core_clk register,
              running                                    sides, the AXI slave's core side
 axi_rst_n    8 axi_clk cycles                           the AXI front end in axi_clk
 LANE_RESET   none, since the lane holds itself in reset that lane's write side, read side and
-             until its write side has acknowledged      alignment state, not its kernels
+             until its write side has acknowledged      alignment state, not its kernels. While the
+                                                        bit is 1, fwd_clkN may stop and start again
+                                                        at another phase, within 4 UI of the other
+                                                        lanes.
 ============ ========================================== ===========================================
 
 During core reset the AXI slave accepts no access (ready signals low), and an

@@ -279,6 +279,15 @@ came 8 cycles after the last lane parked, a lane whose data returns up to
 be started within the park window of that position is released and hunts
 again, so its buffer never overflows.
 
+The park window of a rejoin is the 20 cycles up to the start, block positions
+46 to 65 of the count. At the common start the last lane parked at position
+58. A lane that comes back within 4 UI of the others arrives at most 8 UI
+before that lane did, and its pointer synchronizer and entry half, drawn
+again, can take up to 4 cycles less, so it parks at position 46 or later. The
+alignment control releases at once a lane that parks at any other position.
+A lane therefore waits at most 21 cycles with its marker at the head, and
+holds at most about 25 of its 32 pairs.
+
 Kernel switch
 -------------
 
@@ -329,6 +338,11 @@ then holds 15 complete blocks, and the oldest is in slot LAST_SLOT + 1 (mod 15).
 AXI reads of the HISTORY window are served only while FROZEN, because the
 single-port macros are written every cycle while the ring records. RELEASE
 clears FROZEN, and recording starts again at slot 0 with the next beat 0.
+
+The run at the output register ends with the alignment. When every lane stops,
+the output register's run flag falls with out_valid, so the ring writes no row
+after the last beat sent, and the history unit ends its recording and drops
+ARMED. The next run then starts at slot 0, as after RELEASE.
 
 Trigger missed
 ~~~~~~~~~~~~~~
@@ -1082,6 +1096,17 @@ fails on each of them.
        patched copies of the register file, one in which a write of 1 sets
        the bit and one in which a write of 0 clears it. It runs in CI (own
        tests).
+   * - Lane stop and rejoin tests
+     - ``make lane-stop`` (``tests/lane_stop``)
+     - Three directed tests of the top outside the testbench. A trigger while
+       no lane runs, or while the run stops with the freeze armed, freezes
+       nothing. After every lane stops and the alignment starts over, the ring
+       records from slot 0 and writes no row after the last beat sent. A
+       lane that parks on an extra marker outside the park window is
+       released and rejoins on its block's marker, and lanes that return 8 UI
+       later or earlier than before still rejoin. Its self-test runs the tests
+       on three patched copies of the RTL, each with one of these rules
+       undone. It runs in CI (own tests).
    * - Hand-written mutants of TRIGGER_MISSED
      - ``make flag-mutants`` (``scripts/flag_mutants.py``)
      - Twelve faults of the flag's logic, each of which the testbench must

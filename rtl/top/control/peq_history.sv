@@ -79,11 +79,12 @@ module peq_history
     end
   end
 
-  // Place the beat in the ring
+  // Place the beat in the ring. A run at the output ends with the alignment,
+  // and the next run starts again at slot 0, as after core reset and RELEASE.
   assign beat_zero = out_run && (out_pos == '0);
   assign start = beat_zero && !recording && !frozen;
-  assign record_now = recording || start;
-  assign write_now = out_run && record_now;
+  assign record_now = out_run && (recording || start);
+  assign write_now = record_now;
 
   assign next_slot = (slot == LAST_SLOT_NUMBER) ? '0 : slot + 4'd1;
   assign next_base = (slot_base == LAST_SLOT_BASE) ? '0 : slot_base + 10'(BLOCK_PAIRS);
@@ -109,6 +110,12 @@ module peq_history
       last_slot <= '0;
     end else begin
       fec_seen <= fec_trigger;
+
+      // The end of the run ends the recording and drops a freeze that is armed
+      if (!out_run) begin
+        recording <= 1'b0;
+        armed <= 1'b0;
+      end
 
       if (write_now && beat_zero) begin
         recording <= 1'b1;

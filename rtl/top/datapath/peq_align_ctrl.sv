@@ -33,6 +33,11 @@ module peq_align_ctrl
   localparam logic [6:0] LAST_POS = 7'(BLOCK_PAIRS - 1);
   localparam logic [6:0] REJOIN_POS = 7'(BLOCK_PAIRS - 3);
 
+  // Start a rejoining lane only if it parked at positions 46 to 65, and release
+  // it at once otherwise, so that no buffer wraps while its lane waits
+  localparam logic [6:0] REJOIN_WINDOW = 7'd20;
+  localparam logic [6:0] REJOIN_FIRST = REJOIN_POS - REJOIN_WINDOW + 7'd1;
+
   state_t           state;
   logic [3:0]       wait_count;
   logic             start_echo;
@@ -40,9 +45,10 @@ module peq_align_ctrl
   logic             all_parked;
   logic             any_parked;
   logic             stopped;
+  logic             rejoin_window;
 
-  // Mask lanes that still report parked in their release cycle
-  assign parked = al_parked & ~al_release;
+  // Mask lanes that still report parked in their release or start cycle
+  assign parked = al_parked & ~al_release & ~al_start;
   assign all_parked = &parked;
   assign any_parked = |parked;
 
@@ -50,6 +56,8 @@ module peq_align_ctrl
   assign stopped = (al_running == '0) && (al_start == '0) && !start_echo;
 
   assign aligned = (state == RUN);
+
+  assign rejoin_window = (block_pos >= REJOIN_FIRST) && (block_pos <= REJOIN_POS);
 
   // Hunt, gather, settle and run
   always_ff @(posedge core_clk) begin
@@ -101,6 +109,8 @@ module peq_align_ctrl
             state <= HUNT;
           end else if (block_pos == REJOIN_POS) begin
             al_start <= al_parked;
+          end else if (!rejoin_window) begin
+            al_release <= parked;
           end
         end
       endcase

@@ -32,6 +32,7 @@ module peq_output
   logic [PSUM_FIELDS-1:0][9:0] saturated;
   logic [PSUM_FIELDS-1:0][9:0] rounded;
   logic [RUN_DELAY-1:0]        run_delay;
+  logic                        next_run;
   logic [6:0]                  next_pos;
   logic                        next_valid;
   logic [BEAT_BITS-1:0]        beat;
@@ -74,9 +75,12 @@ module peq_output
     end
   end
 
+  // The run at the output ends with the alignment: the beats still in flight
+  // when it stops are dropped, so that a direct switch never meets a kept beat
+  // and the history ring writes no row after the last beat sent
+  assign next_run = run_delay[RUN_DELAY-1] && aligned;
   assign next_pos = (!out_run || out_pos == LAST_POS) ? 7'd0 : out_pos + 7'd1;
-  // Drop the beats still in flight when the run stops, so that a direct switch never meets a kept beat
-  assign next_valid = run_delay[RUN_DELAY-1] && aligned && (next_pos >= FIRST_KEPT);
+  assign next_valid = next_run && (next_pos >= FIRST_KEPT);
 
   // Place sample s, component c at bit 40s + 10c
   for (genvar sample = 0; sample < 2; sample++) begin : g_sample
@@ -102,8 +106,8 @@ module peq_output
       out_pos <= 7'd0;
       out_valid <= 1'b0;
     end else begin
-      out_run <= run_delay[RUN_DELAY-1];
-      out_pos <= run_delay[RUN_DELAY-1] ? next_pos : 7'd0;
+      out_run <= next_run;
+      out_pos <= next_run ? next_pos : 7'd0;
       out_valid <= next_valid;
     end
   end
