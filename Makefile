@@ -193,7 +193,8 @@ CI_SUMMARY = ^(== |PASS |FAIL |SIGNOFF |setup:|hold:|Verdict|self-test:|check: .
 # The project's own directed tests and generated cases, each with its run on
 # a bad input
 own-tests:
-	@$(MAKE) --no-print-directory history-control history-control-self-test clip-cases-check clip-cases-self-test
+	@$(MAKE) --no-print-directory history-control history-control-self-test lane-stop lane-stop-self-test \
+	  clip-cases-check clip-cases-self-test
 
 # Design and mutant runs of each level, apart so that they can run side by
 # side
@@ -247,6 +248,7 @@ FORCE:
 -include flow/flag_mutants.mk
 -include flow/history_control.mk
 -include flow/clip_cases.mk
+-include flow/lane_stop.mk
 
 # Every level from a clean checkout to GDS: the partition and its whole
 # sign-off run, the top and its whole run, the project's own checks on both,

@@ -296,7 +296,7 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 | `make place-lane`, `make place-slice` | synthesis, floorplan, scan and placement of each level (`PLACE_SEED` sets the partition's trials, `SLICE_PLACE_SEED` and `SLICE_HISTORY_ORIENTS` the top's) |
 | `make backend-lane`, `make backend-slice` | clock trees, routing, the top's hold ECO on the routed layout, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
 | `make flag-mutants` | the hand-written mutants of TRIGGER_MISSED, each run against the testbench |
-| `make own-tests` | the directed test of writes to HISTORY_CONTROL[17] and the check of the CLIP cases against the model, each with its run on a bad input |
+| `make own-tests` | the directed test of writes to HISTORY_CONTROL[17], the lane stop and rejoin tests, and the check of the CLIP cases against the model, each with its run on a bad input |
 | `make targets` | the project's own checks on the top and the partition: flat timing, clock and lane skew reports, layout targets of both levels, scan shift and four-state checks on the routed netlists, latency, and the buffers by master against release 2.0 |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
