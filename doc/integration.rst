@@ -311,7 +311,7 @@ VSS                inout  straps (32 shapes) M9                         supply
 ================== ====== ================== ===== ==================== =================================
 
 Written by ``scripts/handoff_pins.py`` from the layouts whose final DEF
-digests begin 597606122910 (peq_slice) and 339062c858c9 (peq_lane).
+digests begin 742e440d8041 (peq_slice) and 339062c858c9 (peq_lane).
 
 .. end of generated: pins
 
@@ -378,17 +378,17 @@ they are equal, so one row stands for both grades.
 =========== ======================================================================== ======== ======== ========
 Clock       Figure (ps, from the block's pin)                                        SS       TT       FF
 =========== ======================================================================== ======== ======== ========
-core_clk    mean arrival at the top's registers, which the port budgets count from   349.6    256.3    204.5
-core_clk    insertion to the latest register of any level                            401.4    not run  230.8
-core_clk    skew over the registers of all levels                                    65.9     not run  35.7
-axi_clk     mean arrival at its registers                                            369.3    271.0    213.1
+core_clk    mean arrival at the top's registers, which the port budgets count from   321.2    237.2    190.2
+core_clk    insertion to the latest register of any level                            393.9    not run  230.8
+core_clk    skew over the registers of all levels                                    75.8     not run  47.8
+axi_clk     mean arrival at its registers                                            320.1    233.9    183.2
 fwd_clk0..3 insertion to the capture flops, worst lane                               134.4    not run  68.9
 fwd_clk0..3 lane data-to-clock spread over the 13 bits, worst lane                   1.0      not run  0.9
-scan_clk    mean arrival at the top's registers in shift                             439.3    325.2    261.8
+scan_clk    mean arrival at the top's registers in shift                             411.8    306.9    248.0
 core_clk    mean arrival at a partition's registers from its own pin                 176.8    130.2    103.9
 =========== ======================================================================== ======== ======== ========
 
-Measured on the layouts whose final DEF digests begin 597606122910 (peq_slice)
+Measured on the layouts whose final DEF digests begin 742e440d8041 (peq_slice)
 and 339062c858c9 (peq_lane) by ``make handoff``: the mean arrivals by
 ``scripts/handoff_arrivals.tcl``, the rest by the clock and lane skew reports
 of ``make targets`` (``scripts/clock_report.tcl`` and

@@ -14,20 +14,20 @@ peq_lane,synth_cells,10922
 peq_lane,timed_endpoints,13341
 peq_lane,wire_length_um,64153.4
 peq_slice,bench_block_cycles,68
-peq_slice,cell_area_um2,3803.76
+peq_slice,cell_area_um2,3798.16
 peq_slice,core_area_um2,29234.6
 peq_slice,die_area_um2,30539.4
 peq_slice,excepted_endpoints,12
 peq_slice,exceptions,19
-peq_slice,hold_slack_ns,0.009541
+peq_slice,hold_slack_ns,0.010047
 peq_slice,max_delays_ns,1.68889
 peq_slice,period_ns,0.888889
-peq_slice,power_mw,68.9909
-peq_slice,setup_slack_ns,0.048345
-peq_slice,synth_cells,17882
+peq_slice,power_mw,68.8085
+peq_slice,setup_slack_ns,0.044418
+peq_slice,synth_cells,17787
 peq_slice,timed_endpoints,26237
-peq_slice,top_cell_power_mw,19.0071
-peq_slice,wire_length_um,198452
+peq_slice,top_cell_power_mw,18.8239
+peq_slice,wire_length_um,202303
 peq_slice_eco,bench_block_cycles,68
 peq_slice_eco,cell_area_um2,3849.98
 peq_slice_eco,core_area_um2,34975.7
