@@ -3,12 +3,12 @@
 
 set -eu
 
-TESTS="trigger_idle restart_slot rejoin_window"
+TESTS="trigger_idle restart_slot rejoin_window lane_reset_phase"
 
 usage() {
   echo "usage: tools/lane_stop.sh [--out DIR] [--taps N] [TEST ...] [FILE.sv|FILE.f ...]" >&2
   echo "       tools/lane_stop.sh --self-test" >&2
-  echo "  TEST: $TESTS; by default all three, and trigger_idle at 3 taps" >&2
+  echo "  TEST: $TESTS; by default all four, and trigger_idle at 3 taps" >&2
   echo "  BUILD_DIR (build/lane_stop), THREADS (2), SEED (1), RUN_SECONDS (300)" >&2
   exit 2
 }
