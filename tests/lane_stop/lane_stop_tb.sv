@@ -199,6 +199,7 @@ module lane_stop_tb;
   realtime lane_offset [LANES] = '{default: -1.0};
   bit lane_parity [LANES] = '{default: 1'b0};
   longint extra_marker [LANES] = '{default: -1};
+  bit stray_markers [LANES] = '{default: 1'b0};
 
   function automatic logic [PAIR_BITS:0] pair_value(int lane, longint pair);
     longint block;
@@ -207,7 +208,7 @@ module lane_stop_tb;
       return {1'b0, PAIR_BITS'($urandom)};
     block = pair / BLOCK_PAIRS;
     position = int'(pair % BLOCK_PAIRS);
-    return {position == 0 || pair == extra_marker[lane], 3'(block), 7'(position), 2'(lane)};
+    return {position == 0 || pair == extra_marker[lane] || stray_markers[lane], 3'(block), 7'(position), 2'(lane)};
   endfunction
 
   function automatic logic [PAIR_BITS-1:0] expected_pair(int lane, longint block, int position);
@@ -472,18 +473,21 @@ module lane_stop_tb;
     data = words[0];
   endtask
 
-  // Ring rows, four words each
-  task automatic read_ring(input int first, input int count, output logic [127:0] rows []);
+  // Ring rows, four words each, or only the first words of each row (the others read as 0)
+  task automatic read_ring(input int first, input int count, output logic [127:0] rows [], input int row_words = 4);
     logic [15:0] addresses [];
     logic [31:0] words [];
-    addresses = new[4 * count];
+    addresses = new[row_words * count];
     for (int row = 0; row < count; row++)
-      for (int word = 0; word < 4; word++)
-        addresses[4*row + word] = ADDR_HISTORY + 16'(16 * (first + row) + 4 * word);
+      for (int word = 0; word < row_words; word++)
+        addresses[row_words*row + word] = ADDR_HISTORY + 16'(16 * (first + row) + 4 * word);
     axi_read_words(addresses, words);
     rows = new[count];
-    for (int row = 0; row < count; row++)
-      rows[row] = {words[4*row + 3], words[4*row + 2], words[4*row + 1], words[4*row]};
+    for (int row = 0; row < count; row++) begin
+      rows[row] = '0;
+      for (int word = 0; word < row_words; word++)
+        rows[row][32*word +: 32] = words[row_words*row + word];
+    end
   endtask
 
   // Kernel set
@@ -719,15 +723,16 @@ module lane_stop_tb;
 
   // Compare one slot with the port blocks expected in it, the first up to a beat and the second after it
   function automatic void check_slot(logic [127:0] rows [], int slot, int block, int last_beat = LAST_BEAT,
-                                     int later_block = -1, string what = "");
+                                     int later_block = -1, string what = "", int row_words = 4);
+    logic [127:0] mask = {128{1'b1}} >> (128 - 32 * row_words);
     logic [127:0] expected;
     int wrong = 0;
     int first_wrong = -1;
     logic [127:0] first_row;
     logic [127:0] first_expected;
     for (int beat = 0; beat < BLOCK_PAIRS; beat++) begin
-      expected = beat <= last_beat ? expected_row(block, beat) : expected_row(later_block, beat);
-      if (rows[beat] !== expected) begin
+      expected = (beat <= last_beat ? expected_row(block, beat) : expected_row(later_block, beat)) & mask;
+      if ((rows[beat] & mask) !== expected) begin
         if (wrong == 0) begin
           first_wrong = beat;
           first_row = rows[beat];
@@ -743,7 +748,7 @@ module lane_stop_tb;
   endfunction
 
   // Freeze on a trigger in the run's block of a stream block, and check the slot of that block and the one before
-  task automatic freeze_and_check(int run, longint stream, string what);
+  task automatic freeze_and_check(int run, longint stream, string what, int slots = 2, int row_words = 4);
     logic [31:0] value;
     logic [127:0] rows [];
     int slot;
@@ -752,14 +757,17 @@ module lane_stop_tb;
     trigger_at(run, block, 30);
     wait_frozen(value);
     slot = int'(value[7:4]);
-    for (int age = 0; age < 2; age++) begin
-      read_ring(BLOCK_PAIRS * ((slot - age + RING_SLOTS) % RING_SLOTS), BLOCK_PAIRS, rows);
+    for (int age = 0; age < slots; age++) begin
+      read_ring(BLOCK_PAIRS * ((slot - age + RING_SLOTS) % RING_SLOTS), BLOCK_PAIRS, rows, row_words);
       check_slot(rows, (slot - age + RING_SLOTS) % RING_SLOTS, run_block(run, block - age),
-                 .what($sformatf("%s: ", what)));
+                 .what($sformatf("%s: ", what)), .row_words(row_words));
     end
-    note($sformatf("%s: slots %0d and %0d hold stream blocks %0d and %0d", what, (slot + RING_SLOTS - 1) % RING_SLOTS,
-                   slot, stream_block(port_start[run_block(run, block - 1)]),
-                   stream_block(port_start[run_block(run, block)])));
+    if (slots == 1)
+      note($sformatf("%s: slot %0d holds stream block %0d", what, slot, stream));
+    else
+      note($sformatf("%s: slots %0d and %0d hold stream blocks %0d and %0d", what, (slot + RING_SLOTS - 1) % RING_SLOTS,
+                     slot, stream_block(port_start[run_block(run, block - 1)]),
+                     stream_block(port_start[run_block(run, block)])));
     axi_write(ADDR_HISTORY_CONTROL, 32'h1);
   endtask
 
@@ -1027,6 +1035,70 @@ module lane_stop_tb;
     extra_marker_rejoin(2, 40);
   endtask
 
+  // Markers sent while a lane is held in reset are never read (lane_reset_phase)
+
+  localparam int STRAY_CYCLES = 24;
+  localparam int PHASE_STEP = 3;
+
+  // Reset a lane at a beat of the block, with a frame marker on every pair that it sends while held in reset.
+  // The markers stop before CONTROL is cleared, since the write side may leave reset soon after that write.
+  task automatic reset_at_phase(int lane, int beat);
+    logic [31:0] status;
+    longint limit;
+    int run = runs() - 1;
+    string what = $sformatf("lane %0d reset at beat %0d", lane, beat);
+
+    // Hold the lane in reset and wait until it stops running
+    wait_beat(run, next_block(run) + 1, beat);
+    axi_write(ADDR_CONTROL, 32'(1) << lane);
+    limit = cycle + 100;
+    do begin
+      axi_read(ADDR_STATUS, status);
+    end while ((status[4 + lane] || status[8 + lane]) && cycle < limit);
+    if (status[4 + lane] || status[8 + lane]) begin
+      error($sformatf("%s: the lane still runs or parks 100 cycles after the reset, STATUS 0x%08h", what, status));
+      finish_test();
+    end
+
+    // Send stray markers, then release the lane
+    stray_markers[lane] = 1'b1;
+    next_cycle(STRAY_CYCLES);
+    stray_markers[lane] = 1'b0;
+    axi_write(ADDR_CONTROL, 32'h0);
+
+    // Wait for the rejoin
+    limit = cycle + ALIGN_LIMIT;
+    do begin
+      next_cycle(10);
+      axi_read(ADDR_STATUS, status);
+    end while (status[4 + lane] != 1'b1 && cycle < limit);
+    if (status[7:4] != 4'hF || !status[ALIGNED]) begin
+      error($sformatf("%s: the lane did not rejoin, STATUS 0x%08h", what, status));
+      finish_test();
+    end
+
+    // Check every lane's pairs in the next block, then STATUS, whose marker-error bits are sticky
+    freeze_and_check(run, current_stream() + 1, what, 1, 2);
+    axi_read(ADDR_STATUS, status);
+    check(status[15:0] == 16'h00F1,
+          $sformatf("%s: STATUS 0x%08h after the rejoin, expected every lane running, no marker error", what, status));
+  endtask
+
+  task automatic test_lane_reset_phase();
+    cycle_limit = 300000;
+    set_lane(0, 2410.0, 1'b0);
+    set_lane(1, 612.4, 1'b1);
+    set_lane(2, 1850.3, 1'b1);
+    set_lane(3, 3105.8, 1'b0);
+    bring_up();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int beat = 0; beat < BLOCK_PAIRS; beat += PHASE_STEP)
+        reset_at_phase(lane, beat);
+      note($sformatf("lane %0d: reset at beats 0 to %0d, %0d apart", lane,
+                     PHASE_STEP * ((BLOCK_PAIRS - 1) / PHASE_STEP), PHASE_STEP));
+    end
+  endtask
+
   // Stimulus
 
   initial begin
@@ -1037,6 +1109,7 @@ module lane_stop_tb;
       "trigger_idle": test_trigger_idle();
       "restart_slot": test_restart_slot();
       "rejoin_window": test_rejoin_window();
+      "lane_reset_phase": test_lane_reset_phase();
       default: $fatal(1, "lane_stop: unknown test %s", test_name);
     endcase
     finish_test();
