@@ -11,20 +11,24 @@ interface, and the design in Springhare-PEQ specification.
 Status
 ------
 
-Release 2.0 is signed off: on commit 5e49f21 ``make release`` ended
+Release 2.2 is signed off: on commit ed66318 ``make release`` ended
 SIGNOFF PASS at both levels under ``--release``, with nothing open, and the
-hand-off below was written and read back in the same run (record Compact
-top, release 2.0). Release 1.1 (commit de8987b) and release 1.0 (commit
-8820f89) are signed off, and each is handed off from its release commit.
-Releases 1.2 (commit 026743d) and 1.3 (commit 6b70737) stayed candidates,
-on the release 1.2 goals that they missed.
+hand-off below was written and read back in the same run (record Run end and
+rejoin window, release 2.2). Take a production hand-off from that commit.
+Releases 2.0 (commit 5e49f21), 1.1 (de8987b) and 1.0 (8820f89) are signed
+off too, and each is handed off from its release commit. Releases 1.2
+(026743d) and 1.3 (6b70737) stayed candidates on the release 1.2 goals that
+they missed, and release 2.1 (84fdae7) stayed a candidate.
 
-Release 2.1, the 1.25 GHz grade, is a candidate: its layouts meet every
-goal and each level's whole sign-off run ended SIGNOFF PASS, but ``make
-release`` has not passed in a clean clone, so take a production hand-off
-from release 2.0's commit until it has. The tables below are written from
-the hand-off of the release 2.1 layouts (``make handoff-check`` passed on
-them).
+The release 2.2 top (final DEF 742e440d) carries the mend of the end of a
+run and of the rejoin window (interface document, Alignment and History and
+freeze). The release 2.1 candidate (commit 84fdae7) and release 2.0 do not:
+with them, a trigger while no lane runs can freeze the first block of the
+next run, and a lane that rejoins on an extra frame marker can run off its
+block until it is reset. Release 2.2 keeps release 2.1's pins, pin order,
+grades, partition layout and port budgets, so you place and time it as
+you did release 2.1, with the views of the release 2.2 hand-off. The tables
+below are written from that hand-off.
 
 Grades
 ------
@@ -35,7 +39,7 @@ place the block as you placed release 2.0. You time it with the constraints of
 the grade that you run it at, mode func for 1.125 GHz or func_1250 for
 1.25 GHz, and the timing views, netlists and parasitics serve both. The run
 record of the 1.25 GHz grade gives the sign-off figures of the release 2.1
-layouts.
+layouts, and the record of release 2.2 those of its layouts.
 
 =================================== ============================== ==============================
 Item                                1.125 GHz grade                1.25 GHz grade
@@ -51,8 +55,8 @@ Transition time left in each UI     289 ps                         200 ps
 Budget of out_*, fec_trigger        400 ps                         400 ps
 Budget of s_axi_*                   710 ps                         710 ps
 Latency                             11 core_clk cycles             11 core_clk cycles
-Slice power at the testbench's      63.4 mW, an estimate scaled    68.99 mW, sign-off's power run
-workload                            by frequency                   on the release 2.1 layout
+Slice power at the testbench's      63.2 mW, an estimate scaled    68.81 mW, sign-off's power run
+workload                            by frequency                   on the release 2.2 layout
 =================================== ============================== ==============================
 
 The lanes' window of 300 ps either side of every fwd_clk edge is a requirement
@@ -68,7 +72,7 @@ core_clk cycles in both grades (interface document, Latency). The budgets of
 the output stream, fec_trigger and AXI4-Lite are the same in both grades.
 Sign-off measures power in func_1250 alone, the grade with the most power,
 so the 1.125 GHz grade's power is an estimate: the SRAMs' 13.0 mW that the
-limits fix stay, and the rest of the 68.99 mW is scaled by 1125/1250.
+limits fix stay, and the rest of the 68.81 mW is scaled by 1125/1250.
 
 Release 2.0
 -----------

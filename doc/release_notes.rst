@@ -1,6 +1,45 @@
 Springhare-PEQ release notes
 ============================
 
+Release 2.2
+-----------
+
+Release 2.2 mends three faults of the top's control that release 2.0 and
+the release 2.1 candidate carry, and changes nothing else: the register
+map, the ports, the pin plan, both grades, the latency of 11 cycles and the
+partition's layout are release 2.1's.
+
+- When every lane stops running, out_valid falls one cycle after ALIGNED
+  and the history ring writes no row after the last beat sent. ARMED clears
+  without a freeze, and the next run records from slot 0, as after core
+  reset and RELEASE. Before, a trigger while no lane ran armed a freeze
+  that hit the first block of the next run, and the next run went on in
+  the slot after the cut block, which kept parts of two blocks.
+- A lane that rejoins is started only if it parked within the 20-cycle park
+  window, and a lane that parks at any other time is released and hunts for
+  its next marker. Before, a lane that parked on an extra marker too early
+  waited until its buffer wrapped and ran off its block until it was reset.
+- The interface document states these rules and seven behaviours at the
+  ports that it left unstated: the edge at which a trigger counts, triggers
+  from the common start and from RELEASE up to beat 0, SWITCH_PENDING as
+  LOADING falls, the forwarded clock during LANE_RESET, out_valid when
+  every lane stops, the request order after each reset, and a lane started
+  on an extra marker inside the window.
+- Four directed tests (``tests/lane_stop``) run outside the testbench.
+  Three cover the mend and fail on the design before it. The fourth resets
+  each lane at every third beat of a block and kills a mutant of the lane's
+  write pointer that sign-off's check leaves alive.
+- The top was laid out again at three placement seeds and takes seed 1.
+
+Release 2.2 is signed off on commit ed66318. ``make release`` passed its 9
+steps in a clean clone, both levels' whole runs ended SIGNOFF PASS under
+``--release`` (28 and 30 passed), and every goal of both grades is met:
+func_1250 setup at SS +44.0 ps in the partition and +44.4 ps at the top,
+func setup +70.7 and +125.0 ps, hold at FF +9.1 and +10.0 ps in every mode,
+3,798.2 um2 of the top's cells (at most 3,900), 68.81 mW for the slice,
+18.82 mW for the top's own cells and 8.22 mW for a partition (at most 72.5,
+19.5 and 8.9). The record is Run end and rejoin window (release 2.2).
+
 Release 2.1
 -----------
 
@@ -30,7 +69,7 @@ of every fwd_clk edge now leaves 200 ps of transition per unit interval at
 - The top's pins are placed from release 2.0's pin plan and checked shape
   by shape, and its scan enable tree is built of BUFx12f.
 
-Release 2.1 is a candidate, and release 2.0 stays the last signed-off
+Release 2.1 stayed a candidate, and release 2.0 the last signed-off
 release. Every goal of both grades is met: func_1250 setup at SS +44.0 ps
 in the partition and +48.3 ps at the top, func setup +70.7 and +93.5 ps,
 hold at FF +9.1 and +9.5 ps in every mode, 3,803.8 um2 of the top's cells
@@ -39,7 +78,7 @@ and 8.22 mW for a partition (at most 72.5, 19.5 and 8.9). Each level's
 whole sign-off run ended SIGNOFF PASS, the partition's also under
 ``--release`` in a clean clone, but ``make release`` was stopped in the
 top's steps and not run again, so release 2.1 is not signed off. The record
-is The 1.25 GHz grade (release 2.1).
+is The 1.25 GHz grade (release 2.1). Release 2.2 replaces it.
 
 Release 2.0
 -----------

@@ -695,7 +695,8 @@ resized layouts of both levels, from the record Resized partition and
 signed-off levels. Unless stated otherwise they were measured by ``make
 targets`` (see Other checks). Clock figures are late latencies with the 5 %
 derate, at the slow corner unless stated. The run record of the 1.25 GHz
-grade gives the figures of the release 2.1 layouts.
+grade gives the figures of the release 2.1 layouts, and the record of release
+2.2 those of its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1124,15 +1125,16 @@ the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
 the three modes at the slow and fast corners with the port budgets above,
 placement, routing, the power grid, IR drop, DRC and LVS. It requires 90 % of
 the RTL's lines and branches to be covered, and the runs to catch 26 of 30
-mutants over all modules and 14 of 20 more in control logic. In release 2.0's
+mutants over all modules and 14 of 20 more in control logic. In release 2.2's
 run the top's runs cover 99.5 % of the lines and 99.6 % of the branches,
-and the runs catch the following mutants. The survivors of the first
-signed-off levels are discussed in the record Resized partition and
-signed-off levels.
+and the runs catch the following mutants, drawn from each level's netlist.
+The survivors of the first signed-off levels are discussed in the record
+Resized partition and signed-off levels, and those of release 2.2 in its
+record.
 
 ============ ====================== ======================
 Level        Over all modules       In control logic
 ============ ====================== ======================
-peq_slice    28 of 30               19 of 20
+peq_slice    27 of 30               19 of 20
 peq_lane     30 of 30               19 of 20
 ============ ====================== ======================

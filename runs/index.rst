@@ -11,4 +11,4 @@ stage.
    :file: runs.csv
    :header-rows: 1
 
-Records: first_synthesis, placement, routed_signoff, signed_off, closure, release, eco, recovery, meco, compact_top, grade_1250.
+Records: first_synthesis, placement, routed_signoff, signed_off, closure, release, eco, recovery, meco, compact_top, grade_1250, run_end.

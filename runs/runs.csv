@@ -76,3 +76,13 @@ grade_1250,peq_slice,"BUFx12f scan enable tree, seed 3, sign-off slack and elect
 grade_1250,peq_lane,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 28 passed); the release was stopped in the top's steps",53b1557,44.0,0,9.1,0,0,1891.9
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 1, whole sign-off run with --record (SIGNOFF PASS, 29 passed, every goal met)",f2eec64,48.3,0,9.5,0,0,3803.8
 grade_1250,peq_slice,"BUFx12f scan enable tree, seed 2, sign-off slack and electrical",work,36.6,0,9.9,0,,3851.6
+run_end,peq_slice,"first set (mend without the start-cycle mask), seed 1, sign-off slack and electrical",work,22.5,0,7.4,0,,3850.0
+run_end,peq_slice,"first set, seed 2, routed, flow's extraction",work,9.1,0,,0,0,3828.6
+run_end,peq_slice,"first set, seed 3, routed, flow's extraction (area goal missed)",work,28.9,0,,0,0,3917.1
+run_end,peq_slice,"final set, seed 1, sign-off slack and electrical",work,44.4,0,10.0,0,,3798.2
+run_end,peq_slice,"final set, seed 2, sign-off slack and electrical",work,35.5,0,6.4,0,,3837.1
+run_end,peq_slice,"final set, seed 3, sign-off slack and electrical",work,52.1,0,4.9,0,,3860.9
+run_end,peq_lane,"whole sign-off run with --record (SIGNOFF PASS, 27 passed), release 2.1's layout rebuilt byte for byte",0da1c4d,44.0,0,9.1,0,0,1891.9
+run_end,peq_slice,"seed 1, whole sign-off run with --record (SIGNOFF PASS, 29 passed, every goal met)",0da1c4d,44.4,0,10.0,0,0,3798.2
+run_end,peq_lane,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 28 passed)",ed66318,44.0,0,9.1,0,0,1891.9
+run_end,peq_slice,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 30 passed); 9 of 9 release steps passed",ed66318,44.4,0,10.0,0,0,3798.2

@@ -9,28 +9,88 @@ level, `peq_slice`, with four copies of a hardened lane partition, `peq_lane`, o
 SRAMs. Kernels are loaded over AXI4-Lite and switched at block boundaries, and
 the last 15 blocks of input and output can be frozen for retraining.
 
-![The routed top of release 2.1: four lane partitions at the west, the kernel bank and the logic column, and the two history columns facing one pin channel, with the 252 spare cells in red](runs/pictures/peq_slice_2_1.png)
+![The routed top of release 2.2: four lane partitions at the west, the kernel bank and the logic column, and the two history columns facing one pin channel, with the 252 spare cells in red](runs/pictures/peq_slice_2_2.png)
 
-**Status: release 2.0 (commit 5e49f21) is the last signed-off release;
-release 2.1 is a candidate.** Every goal of both grades is met on the
-release 2.1 layouts, and each level's whole sign-off run ended SIGNOFF PASS:
-the partition's under `--release` in a `make release` run in a clean clone
-(28 passed) and with `--record` on the working tree (27 passed), and the
-top's with `--record` on the working tree at f2eec64 (29 passed). `make
-targets`, `make handoff`, `make handoff-check`, `make lef-pins` and `make
-targets-self-test` passed on the same layouts. The release run was stopped
-in the top's layout stage, when the layout it was building (seed 3) had
-failed sign-off's electrical check on the working tree, and it was not run
-again, so neither `make release` nor `make signoff` has passed in a clean
-clone for release 2.1. The record is `runs/grade_1250.rst`.
+**Status: release 2.2 (commit ed66318) is signed off.** `make release` ran
+in a clean clone beside the locked limits, with an empty home and build
+folder, and passed its 9 steps. The partition's whole sign-off run under
+`--release` ended SIGNOFF PASS (28 passed) and the top's SIGNOFF PASS (30
+passed), with every goal of both grades met, and `make targets`, `make
+handoff`, `make handoff-check`, `make lef-pins` and `make targets-self-test`
+passed on the same layouts, which rebuilt byte for byte (final DEF 339062c8
+and 742e440d). `make signoff`, the same steps without `--release`, was not
+run apart. Release 2.1 (commit 84fdae7) stayed a candidate, and release 2.0
+(commit 5e49f21) is the last signed-off release without the mend of release
+2.2. The record is `runs/run_end.rst`.
 
-**Sources.** The sources hold release 2.1: `make` builds both levels at the
-1.25 GHz grade, and the same layout is judged at both grades. Release 2.0
-is rebuilt from commit 5e49f21 with `make release`, release 1.3 (TRIGGER_MISSED
+**Sources.** The sources hold release 2.2: `make` builds both levels at the
+1.25 GHz grade, and the same layout is judged at both grades. The release 2.2
+top carries the mend of the end of a run and of the rejoin window; the
+release 2.1 candidate and release 2.0 do not. The release 2.1 candidate is
+rebuilt from commit 84fdae7, release 2.0 from commit 5e49f21 with `make
+release`, release 1.3 (TRIGGER_MISSED
 as a metal-only change on the release 1.2 base) from commit 6b70737 with `make
 signoff`, release 1.1 from de8987b and release 1.0 from 8820f89. The outlines
 are 80.568 x 40.500 um for the partition and 172.422 x 177.12 um for the die
 (175.50 x 207.36 um up to release 1.3).
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with three faults of the top's control mended,
+each reached with input that the interface document allows. When every
+lane stops running, the history ring now writes no row after the last beat
+sent, ARMED clears without a freeze, and the next run records from slot 0,
+so a trigger while no lane runs freezes nothing and no slot is left
+stitched from two blocks. A lane that rejoins is started only if it parked
+within the park window of 20 cycles, and is otherwise released to hunt
+again, so its buffer never wraps. The interface document states these
+rules (Alignment, History and freeze) with seven other behaviours at the
+ports. Four directed tests cover them and lane resets at every phase of a
+block outside the testbench (`make lane-stop`, `tests/lane_stop`). The latency, the block period, the register
+map, the pins and the partition's layout do not change. The top was laid
+out again at three placement seeds and keeps seed 1. The record is
+`runs/run_end.rst`.
+
+| Figure | Goal | Release 2.1 | Release 2.2 |
+|---|---|---|---|
+| func_1250 setup at SS, partition and top | >= +10 ps | +44.0 / +48.3 ps | +44.0 / +44.4 ps |
+| func setup at SS, partition and top | >= +10 ps | +70.7 / +93.5 ps | +70.7 / +125.0 ps |
+| Hold at FF, every mode, partition and top | >= 0 | +9.1 / +9.5 ps | +9.1 / +10.0 ps |
+| Top standard-cell area, spare cells included | <= 3,900 um2 | 3,803.8 um2 | 3,798.2 um2 |
+| Slice power, func_1250 | <= 72.5 mW | 68.99 mW | 68.81 mW |
+| The top's own standard-cell power, func_1250 | <= 19.5 mW | 19.01 mW | 18.82 mW |
+| Partition power, func_1250 | <= 8.9 mW | 8.22 mW | 8.22 mW |
+| SLVT share: top's own, partition, hierarchy | <= 35 % | 9.1 / 1.8 / 4.5 % | 5.6 / 1.8 / 3.2 % |
+| core_clk skew and insertion across the hierarchy, SS | <= 100 / <= 595 ps | 65.9 / 401.4 ps | 75.8 / 393.9 ps |
+| fwd_clk insertion, SS | <= 150 ps | 134.4 ps | 134.4 ps |
+| Latency | <= 13 cycles | 11 | 11 |
+| Timing, DRV and hold buffers by master | reported | 8,715 | 8,474 |
+| Synthesis buffers by master | reported | 3,741 | 3,609 |
+| Mutants of the top, all and control logic | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+
+The figures of both levels come from their whole sign-off runs with
+`--record` on the working tree (partition final DEF 339062c8, the release
+2.1 layout rebuilt byte for byte; top 742e440d) and from `make targets` on
+the same layouts. The top's three seeds gave +44.4, +35.5 and +52.1 ps of
+func_1250 setup in sign-off and 3,798.2, 3,837.1 and 3,860.9 um2 of cells.
+
+Open points of release 2.2, each with its figure in the record:
+
+- `make signoff` was not run apart from `make release`, whose steps are
+  the same with `--release`.
+- The goals sit inside the layout-to-layout spread. The first layouts of
+  the mended netlist, before the start-cycle mask was added, gave seed 1
+  +22.5 ps of func_1250 setup and 3,850.0 um2, and seed 3 missed the area
+  goal at 3,917.1 um2. The top's own power is 0.68 mW under its goal.
+- The rejoin window's early edge (position 46) is derived, not simulated:
+  the tests' lanes that return 8 UI away park at positions 50 and 61.
+- Sign-off's mutant check keeps one survivor that the testbench can't
+  reach, a lane's write pointer left where it was by a lane reset. The own
+  lane reset test kills it at about a quarter of its resets, where the
+  read side reaches a stray marker inside the park window.
+- The 1.125 GHz grade's power, 63.2 mW, is an estimate scaled by frequency
+  from the func_1250 figure, as in release 2.1 (design review, DR-41).
+- Power was judged on the chosen layout only, not across the seeds.
 
 ## Release 2.1
 
@@ -209,9 +269,12 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
 
 - The SRAMs have a typical view only, so every SRAM path is an estimate
   (worst SRAM setup +182.7 ps at SS and hold +12.7 ps at FF, flat top).
-- Four mutants survive, each judged to change no behaviour that the
-  specification or the interface defines: three at the top (28 of 30, 19 of
-  20 in control logic) and one in the partition (30 of 30, 19 of 20).
+- Five mutants survive sign-off's check: four at the top (27 of 30, 19 of
+  20 in control logic) and one in the partition (30 of 30, 19 of 20). Four
+  are judged to change no behaviour that the specification or the interface
+  defines. The fifth, a lane's write pointer left where it was by a lane
+  reset, is killed by the own lane reset test (`make lane-stop`), since the
+  testbench has no case for it (`runs/run_end.rst`).
 - Flat shift timing keeps its two exceptions for the lane ports, each
   proven by the scan shift simulation with the lane ports driven at random
   (see `constraints/peq_slice_shift_flat.sdc`). The catch-all port budget
@@ -241,29 +304,29 @@ Known weaknesses, each with its figure in `runs/closure.rst` or `runs/release.rs
 
 ## Targets and results
 
-Figures come from the release 2.1 layouts (partition final DEF 339062c8, top
-59760612): the partition's whole sign-off runs, the top's whole run with
-`--record` at f2eec64, and `make targets` on the same layouts. Slack is at
-the slow corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack
-is positive. Release 2.0's figures are in `runs/compact_top.rst`, release
+Figures come from the release 2.2 layouts (partition final DEF 339062c8, top
+742e440d): the whole sign-off runs of both levels with `--record` at
+0da1c4d, and `make targets` on the same layouts. Slack is at the slow
+corner (SS, 0.63 V, 100 C) unless stated; TNS is 0 wherever slack is
+positive. Release 2.1's figures are in `runs/grade_1250.rst`, release 2.0's in `runs/compact_top.rst`, release
 1.3's in `runs/meco.rst`, release 1.2's in `runs/recovery.rst`, release
 1.1's in `runs/eco.rst` and release 1.0's in `runs/release.rst`.
 
 | Target | Limit | peq_lane | peq_slice | Run |
 |---|---|---|---|---|
-| Setup slack, func_1250 (1.25 GHz), SS and FF | >= 0, goal +10 ps at SS | +44.0 / +131.5 ps | +48.3 / +207.2 ps | whole sign-off runs |
-| Setup slack, func (1.125 GHz), SS and FF | >= 0, goal +10 ps at SS | +70.7 / +158.1 ps | +93.5 / +251.6 ps | whole sign-off runs |
-| Setup slack, shift, SS and FF | >= 0 | +623.6 / +678.4 ps | +825.6 / +857.9 ps | whole sign-off runs |
-| Hold slack, every mode, SS and FF | >= 0 | +29.9 / +9.1 ps | +27.0 / +9.5 ps | whole sign-off runs |
-| Flat timing across the hierarchy, func_1250 | >= 0 | | setup +48.3 ps SS, hold +9.1 ps FF | own flat timing |
-| Flat timing across the hierarchy, func | >= 0 | | setup +103.3 ps SS, hold +9.1 ps FF | own flat timing |
-| Flat timing across the hierarchy, shift | >= 0 | | setup +825.6 ps SS, hold +9.1 ps FF | own flat timing |
-| core_clk insertion from the pin | <= 595 ps | | 401.4 ps (230.8 ps FF) | own clock report |
-| core_clk skew over all levels | <= 100 ps | | 65.9 ps (35.7 ps FF) | own clock report |
+| Setup slack, func_1250 (1.25 GHz), SS and FF | >= 0, goal +10 ps at SS | +44.0 / +131.5 ps | +44.4 / +214.1 ps | whole sign-off runs |
+| Setup slack, func (1.125 GHz), SS and FF | >= 0, goal +10 ps at SS | +70.7 / +158.1 ps | +125.0 / +258.5 ps | whole sign-off runs |
+| Setup slack, shift, SS and FF | >= 0 | +623.6 / +678.4 ps | +823.9 / +856.9 ps | whole sign-off runs |
+| Hold slack, every mode, SS and FF | >= 0 | +29.9 / +9.1 ps | +30.8 / +10.0 ps | whole sign-off runs |
+| Flat timing across the hierarchy, func_1250 | >= 0 | | setup +44.4 ps SS, hold +9.1 ps FF | own flat timing |
+| Flat timing across the hierarchy, func | >= 0 | | setup +117.3 ps SS, hold +9.1 ps FF | own flat timing |
+| Flat timing across the hierarchy, shift | >= 0 | | setup +823.9 ps SS, hold +9.1 ps FF | own flat timing |
+| core_clk insertion from the pin | <= 595 ps | | 393.9 ps (230.8 ps FF) | own clock report |
+| core_clk skew over all levels | <= 100 ps | | 75.8 ps (47.8 ps FF) | own clock report |
 | fwd_clk insertion to capture flops | <= 150 ps | | 134.4 ps (68.9 ps FF) | own clock report |
 | Lane data-to-clock mismatch spread | <= 60 ps | | 1.0 ps SS, 0.9 ps FF | lane skew report |
-| scan_clk insertion and skew in shift, all levels | no budget | | 502.8 ps, 86.4 ps (296.7 ps, 44.8 ps FF) | own clock report |
-| scan_en in shift, worst slew and arrival spread | no budget | | 154.4 ps, 252.7 ps (103.7 ps, 177.6 ps FF) | own clock report |
+| scan_clk insertion and skew in shift, all levels | no budget | | 496.8 ps, 80.5 ps (297.6 ps, 47.9 ps FF) | own clock report |
+| scan_en in shift, worst slew and arrival spread | no budget | | 154.4 ps, 276.2 ps (129.4 ps, 203.5 ps FF) | own clock report |
 | Die area (outline goal) | 3,264 / 30,540 um2 | 3,263.0 um2 | 30,539.4 um2 | whole sign-off runs (goal die_area_um2) |
 | Partition outline and pins | release 2.0's | equal | | own layout check |
 | Top outline and pins | release 2.0's pin plan | | equal | `make lef-pins` |
@@ -271,17 +334,17 @@ is positive. Release 2.0's figures are in `runs/compact_top.rst`, release
 | Top rows, placed and routed | 70 % at most | | 52.3 % routed | own layout targets |
 | Pin sides, macro orientations, layers | the pin order, R0 or MY, M7 | pass | pass | own layout targets |
 | Channels between partitions | <= 10 um | | 3.04 um | own layout targets |
-| SLVT share | <= 35 % at each level and over the hierarchy | 1.8 % | 9.1 % of the top's own cells, 4.5 % of 74,882 cells over the hierarchy | own layout targets |
-| Static IR drop | 0.5 % / 2.5 % | 0.302 % | 1.68 % | whole sign-off runs |
+| SLVT share | <= 35 % at each level and over the hierarchy | 1.8 % | 5.6 % of the top's own cells, 3.2 % of 74,561 cells over the hierarchy | own layout targets |
+| Static IR drop | 0.5 % / 2.5 % | 0.302 % | 1.69 % | whole sign-off runs |
 | DRC | none beyond a stock block | 0 | 0 | whole sign-off runs |
 | LVS | clean | pass | pass | whole sign-off runs |
 | Scan shift through every chain | every chain | 4 chains, 2,153 flops | 24 chains, 12,406 flops | own scan shift check, routed netlists |
 | No control output unknown after reset | none | 0 of 3,288 samples | 0 of 6,356 samples, out_data included | own four-state check, routed netlists |
 | Throughput | 68 cycles a block | 68 | 68 | testbench workload at 800 ps |
 | Fixed latency | <= 13 cycles | 11 cycles | | own latency check, 22 runs |
-| Size | 22,000 / 32,000 cells | 10,922 synthesized, 11,432 placed | 17,882 synthesized, 27,426 placed | whole sign-off runs |
+| Size | 22,000 / 32,000 cells | 10,922 synthesized, 11,432 placed | 17,787 synthesized, 27,105 placed | whole sign-off runs |
 | Coverage | 90 % lines and branches | 96.8 % / 97.1 % | 99.5 % / 99.6 % | whole sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 27 of 30, 19 of 20 | whole sign-off runs |
 
 ## Using the repository
 
@@ -297,6 +360,7 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 | `make backend-lane`, `make backend-slice` | clock trees, routing, the top's hold ECO on the routed layout, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
 | `make flag-mutants` | the hand-written mutants of TRIGGER_MISSED, each run against the testbench |
 | `make own-tests` | the directed test of writes to HISTORY_CONTROL[17], the lane stop and rejoin tests, and the check of the CLIP cases against the model, each with its run on a bad input |
+| `make lane-stop`, `make lane-stop-self-test` | the four directed tests of the end of a run, the rejoin window and lane resets at every phase of a block (`tests/lane_stop`), and their runs on four patched copies of the RTL |
 | `make targets` | the project's own checks on the top and the partition: flat timing, clock and lane skew reports, layout targets of both levels, scan shift and four-state checks on the routed netlists, latency, and the buffers by master against release 2.0 |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
