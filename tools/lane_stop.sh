@@ -3,12 +3,12 @@
 
 set -eu
 
-TESTS="trigger_idle restart_slot rejoin_window lane_reset_phase"
+TESTS="trigger_idle restart_slot rejoin_window lane_reset_phase window_edges"
 
 usage() {
   echo "usage: tools/lane_stop.sh [--out DIR] [--taps N] [TEST ...] [FILE.sv|FILE.f ...]" >&2
   echo "       tools/lane_stop.sh --self-test" >&2
-  echo "  TEST: $TESTS; by default all four, and trigger_idle at 3 taps" >&2
+  echo "  TEST: $TESTS; by default all five, and trigger_idle at 3 taps" >&2
   echo "  BUILD_DIR (build/lane_stop), THREADS (2), SEED (1), RUN_SECONDS (300)" >&2
   exit 2
 }
@@ -86,7 +86,7 @@ run_one() {
   rm -f "$run_dir/status"
   start=$(date +%s)
   { timeout "$RUN_SECONDS" poppy sim -nospecify --timescale 1ns/1ps --threads "$THREADS" \
-      --build-threads "$THREADS" --seed "$SEED" -f "$cells" -f "$files" \
+      --build-threads "$THREADS" --seed "$SEED" ${PROBES:+"$PROBES"} -f "$cells" -f "$files" \
       "$BENCH" --top lane_stop_tb +test="$test" 2>&1 < /dev/null
     echo $? > "$run_dir/status"
   } | tee "$log" | grep --line-buffered '^lane_stop: ' || true
@@ -118,6 +118,12 @@ run_tests() {
   shift 2
   mkdir -p "$out_dir"
   list_files "$out_dir/files.f" "$@"
+
+  # Build the bench's probes inside the design only on the RTL, which a netlist lacks
+  PROBES=""
+  if grep -Eq '(^|/)peq_align_ctrl\.sv$' "$out_dir/files.f"; then
+    PROBES=-DPEQ_TB_PROBES
+  fi
   python3 tests/scan/cell_models.py "$out_dir/cells" > /dev/null || fail "the cell models could not be made"
   echo "lane_stop: $(wc -l < "$out_dir/files.f") files, logs in $out_dir"
   failed=""
