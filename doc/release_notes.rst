@@ -25,10 +25,11 @@ partition's layout are release 2.1's.
   LOADING falls, the forwarded clock during LANE_RESET, out_valid when
   every lane stops, the request order after each reset, and a lane started
   on an extra marker inside the window.
-- Four directed tests (``tests/lane_stop``) run outside the testbench.
-  Three cover the mend and fail on the design before it. The fourth resets
-  each lane at every third beat of a block and kills a mutant of the lane's
-  write pointer that sign-off's check leaves alive.
+- Five directed tests (``tests/lane_stop``) run outside the testbench.
+  Three cover the mend and fail on the design before it, one parks lanes at
+  both edges of the park window, and one resets each lane at every third
+  beat of a block and kills a mutant of the lane's write pointer that
+  sign-off's check leaves alive.
 - The top was laid out again at three placement seeds and takes seed 1.
 
 Release 2.2 is signed off on commit ed66318. ``make release`` passed its 9

@@ -1099,17 +1099,19 @@ fails on each of them.
        tests).
    * - Lane stop and rejoin tests
      - ``make lane-stop`` (``tests/lane_stop``)
-     - Four directed tests of the top outside the testbench. A trigger while
+     - Five directed tests of the top outside the testbench. A trigger while
        no lane runs, or while the run stops with the freeze armed, freezes
        nothing. After every lane stops and the alignment starts over, the ring
        records from slot 0 and writes no row after the last beat sent. A
        lane that parks on an extra marker outside the park window is
        released and rejoins on its block's marker, and lanes that return 8 UI
-       later or earlier than before still rejoin. A lane reset at 23 phases
-       of the block, with markers on every pair sent while the lane is held,
-       never reads an entry written before its reset. Its self-test runs the
-       tests on four patched copies of the RTL, each with one of these rules
-       undone. It runs in CI (own tests).
+       later or earlier than before still rejoin. Lanes that park at
+       positions 46 and 65 are started, and lanes that park at 44, 45, 66
+       and 67 never are. A lane reset at 23 phases of the block, with
+       markers on every pair sent while the lane is held, never reads an
+       entry written before its reset. Its self-test runs the tests on six
+       patched copies of the RTL, each with one of these rules undone or the
+       window moved by one position. It runs in CI (own tests).
    * - Hand-written mutants of TRIGGER_MISSED
      - ``make flag-mutants`` (``scripts/flag_mutants.py``)
      - Twelve faults of the flag's logic, each of which the testbench must

@@ -61,6 +61,8 @@ rejoin_window    extra markers 22, 31 and 40 pairs ahead of a       FAIL, 9 erro
                  UI later or earlier than before
 lane_reset_phase each lane reset at every third beat of a block,    pass             pass
                  with markers on every pair sent while it is held
+window_edges     lanes made to park at positions 44 to 46 and 65    not run          pass
+                 to 67, each position confirmed by a probe
 ================ ================================================== ================ =========
 
 The self-test applies four patches to copies of the RTL, three of them each
@@ -68,7 +70,11 @@ undoing one part of the mend (the history unit's end of a run, the output
 register's run flag, the rejoin window), and requires the tests that each
 names to fail with the bench's own errors. The fourth test was added after
 the mutant check below, and its patch leaves a lane's write pointer where it
-was at a lane reset. All four tests also pass on the routed netlists of
+was at a lane reset. The fifth, window_edges, parks lanes on both sides of
+each edge of the park window, with offsets far beyond the skew that the
+interface allows, and two more patches move the window's first position to
+45 and to 47; it also fails the patch without the window. It reads the park
+position inside the design, so it runs on the RTL only, where it takes 3 s. The first four tests also pass on the routed netlists of
 both levels. On them lane_reset_phase took 274 s with ``RUN_SECONDS=900``,
 after a first run beside CI had passed the default limit of 300 s. The locked testbench passes its 21 runs on the
 mended RTL, in sign-off's design run and in the whole runs below. The
@@ -212,9 +218,10 @@ What failed or went unchecked
   seed 1 22 ps less setup and 52 um2 more cells than the final seed 1, and
   its seed 3 missed the area goal. The top's own power is 0.68 mW under its
   goal.
-- The early edge of the rejoin window (position 46) is derived, not
-  simulated. The lanes of rejoin_window that come back 8 UI away park at
-  positions 50 and 61.
+- The early edge of the rejoin window (position 46) is derived from the
+  alignment's timing. The lanes of rejoin_window that come back 8 UI away
+  park at positions 50 and 61, and window_edges reaches the edges only with
+  offsets beyond the allowed skew, on the RTL alone.
 - Mutant 19 survives sign-off's mutant check, whose testbench is locked.
   The own lane_reset_phase test kills it at about a quarter of its resets,
   where the read side reaches a stray marker inside the park window, and

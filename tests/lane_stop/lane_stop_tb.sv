@@ -701,13 +701,13 @@ module lane_stop_tb;
 
   // Ring checks
 
-  // Expected row of beat k of a port block
-  function automatic logic [127:0] expected_row(int block, int beat);
+  // Expected row of beat k of a port block, with zero in the field of each lane that does not run
+  function automatic logic [127:0] expected_row(int block, int beat, logic [LANES-1:0] idle = '0);
     logic [127:0] row;
     longint stream;
     stream = stream_block(port_start[block]);
     for (int lane = 0; lane < LANES; lane++)
-      row[PAIR_BITS*lane +: PAIR_BITS] = expected_pair(lane, stream, beat);
+      row[PAIR_BITS*lane +: PAIR_BITS] = idle[lane] ? '0 : expected_pair(lane, stream, beat);
     row[127:48] = port_beat[block][beat];
     return row;
   endfunction
@@ -723,7 +723,8 @@ module lane_stop_tb;
 
   // Compare one slot with the port blocks expected in it, the first up to a beat and the second after it
   function automatic void check_slot(logic [127:0] rows [], int slot, int block, int last_beat = LAST_BEAT,
-                                     int later_block = -1, string what = "", int row_words = 4);
+                                     int later_block = -1, string what = "", int row_words = 4,
+                                     logic [LANES-1:0] idle = '0);
     logic [127:0] mask = {128{1'b1}} >> (128 - 32 * row_words);
     logic [127:0] expected;
     int wrong = 0;
@@ -731,7 +732,7 @@ module lane_stop_tb;
     logic [127:0] first_row;
     logic [127:0] first_expected;
     for (int beat = 0; beat < BLOCK_PAIRS; beat++) begin
-      expected = (beat <= last_beat ? expected_row(block, beat) : expected_row(later_block, beat)) & mask;
+      expected = (beat <= last_beat ? expected_row(block, beat, idle) : expected_row(later_block, beat, idle)) & mask;
       if ((rows[beat] & mask) !== expected) begin
         if (wrong == 0) begin
           first_wrong = beat;
@@ -748,7 +749,8 @@ module lane_stop_tb;
   endfunction
 
   // Freeze on a trigger in the run's block of a stream block, and check the slot of that block and the one before
-  task automatic freeze_and_check(int run, longint stream, string what, int slots = 2, int row_words = 4);
+  task automatic freeze_and_check(int run, longint stream, string what, int slots = 2, int row_words = 4,
+                                  logic [LANES-1:0] idle = '0);
     logic [31:0] value;
     logic [127:0] rows [];
     int slot;
@@ -760,7 +762,7 @@ module lane_stop_tb;
     for (int age = 0; age < slots; age++) begin
       read_ring(BLOCK_PAIRS * ((slot - age + RING_SLOTS) % RING_SLOTS), BLOCK_PAIRS, rows, row_words);
       check_slot(rows, (slot - age + RING_SLOTS) % RING_SLOTS, run_block(run, block - age),
-                 .what($sformatf("%s: ", what)), .row_words(row_words));
+                 .what($sformatf("%s: ", what)), .row_words(row_words), .idle(idle));
     end
     if (slots == 1)
       note($sformatf("%s: slot %0d holds stream block %0d", what, slot, stream));
@@ -933,18 +935,69 @@ module lane_stop_tb;
     note($sformatf("ring read: slots 0 to 2 from the new run, slot %0d cut after beat %0d", stop_slot, last_beat));
   endtask
 
+  // Park monitor
+
+  // The monitor reads the park and the running count inside the design, which a netlist run does not allow, so
+  // it is built only where PEQ_TB_PROBES is defined on the RTL. It only shows where a case parked its lane, and
+  // the verdict on the design comes from the ports and registers.
+`ifdef PEQ_TB_PROBES
+  int parks [LANES][$];
+  logic [LANES-1:0] parked_before = '0;
+
+  // Log the running count in the first cycle of each park, as the alignment control sees it at the next edge
+  always @(negedge core_clk) begin
+    logic [LANES-1:0] parked;
+    parked = dut.u_datapath.u_align.al_parked;
+    for (int lane = 0; lane < LANES; lane++)
+      if (parked[lane] && !parked_before[lane] && dut.u_datapath.u_align.aligned)
+        parks[lane].push_back(int'(dut.u_datapath.u_align.block_pos));
+    parked_before = parked;
+  end
+`endif
+
+  function automatic void clear_parks(int lane);
+`ifdef PEQ_TB_PROBES
+    parks[lane].delete();
+`endif
+  endfunction
+
+  // Report the lane's parks since its release, and fail a case whose lane parked anywhere else than intended
+  function automatic void expect_parks(int lane, int position, string what);
+`ifdef PEQ_TB_PROBES
+    string text = "";
+    int elsewhere = 0;
+    for (int index = 0; index < parks[lane].size(); index++) begin
+      text = {text, $sformatf(" %0d", parks[lane][index])};
+      if (parks[lane][index] != position)
+        elsewhere++;
+    end
+    if (parks[lane].size() > 0 && elsewhere == 0)
+      note($sformatf("%s: measured %0d %s at position %0d", what, parks[lane].size(),
+                     parks[lane].size() == 1 ? "park" : "parks, each", position));
+    check(parks[lane].size() > 0 && elsewhere == 0,
+          $sformatf("%s: the lane parked at%s, not at %0d, so this case does not test its position", what,
+                    parks[lane].size() > 0 ? text : " no position", position));
+`endif
+  endfunction
+
   // A rejoining lane that parks outside the park window hunts again (rejoin_window)
 
-  task automatic rejoin(int lane, realtime offset, string what);
-    logic [31:0] status;
-    longint limit;
+  // Hold a lane in reset from beat 30 of the next block, move it and release it
+  task automatic move_lane(int lane, realtime offset, string what);
     int run = runs() - 1;
     wait_beat(run, next_block(run), 30);
     axi_write(ADDR_CONTROL, 32'(1) << lane);
     next_cycle(20);
     set_lane(lane, offset, lane_parity[lane]);
+    clear_parks(lane);
     axi_write(ADDR_CONTROL, 32'h0);
     note($sformatf("%s: lane %0d reset, back at %0.1f ps", what, lane, offset));
+  endtask
+
+  task automatic rejoin(int lane, realtime offset, string what);
+    logic [31:0] status;
+    longint limit;
+    move_lane(lane, offset, what);
     limit = cycle + ALIGN_LIMIT;
     do begin
       next_cycle(10);
@@ -955,12 +1008,12 @@ module lane_stop_tb;
   endtask
 
   // Freeze in a stream block and check its slot and the one before, then watch STATUS for four blocks
-  task automatic check_rejoined(longint stream, string what);
+  task automatic check_rejoined(longint stream, string what, int row_words = 4);
     logic [31:0] status;
     int run = runs() - 1;
     int block;
     bit seen = 1'b0;
-    freeze_and_check(run, stream, what);
+    freeze_and_check(run, stream, what, 2, row_words);
     block = next_block(run);
     while (next_block(run) < block + 4) begin
       axi_read(ADDR_STATUS, status);
@@ -1099,6 +1152,87 @@ module lane_stop_tb;
     end
   endtask
 
+  // A rejoining lane is started only if it parks at positions 46 to 65 of the running count (window_edges)
+
+  localparam int HUNT_BLOCKS = 4;
+
+  // With the other lanes 15 to 16 cycles late, a lane parks at position 43 plus its offset in whole cycles if its
+  // pair 0 is on a rising edge, and one position earlier if it is on a falling edge. The offsets are kept in
+  // mid-cycle, because the park moves by one position where a lane edge crosses a core_clk edge.
+  localparam int PARK_BASE = 43;
+
+  function automatic realtime park_offset(int lane, int position);
+    return CORE_PERIOD * (position - PARK_BASE + int'(lane_parity[lane])) + CORE_PERIOD / 2;
+  endfunction
+
+  // Park a lane outside the window, where it is released at every park and never started
+  task automatic park_outside(int lane, int position);
+    logic [31:0] status;
+    logic [LANES-1:0] idle = LANES'(1) << lane;
+    int run = runs() - 1;
+    int block;
+    bit seen = 1'b0;
+    string what = $sformatf("lane %0d parked at %0d", lane, position);
+    move_lane(lane, park_offset(lane, position), what);
+
+    // Watch STATUS while the lane hunts
+    block = next_block(run);
+    while (next_block(run) < block + HUNT_BLOCKS) begin
+      axi_read(ADDR_STATUS, status);
+      if (!seen && (!status[ALIGNED] || status[7:4] != ~idle || status[15:12] != 0)) begin
+        error($sformatf("%s: STATUS 0x%08h, expected the lane hunting, the others running, no marker error", what,
+                        status));
+        seen = 1'b1;
+      end
+      next_cycle(24);
+    end
+    checks++;
+
+    // The other lanes' pairs in the ring, with zero from the hunting lane
+    freeze_and_check(run, current_stream() + 1, what, 1, 2, idle);
+
+    // A lane once started runs until it is reset, so this read covers the blocks of the ring read too
+    axi_read(ADDR_STATUS, status);
+    check(status[ALIGNED] && status[7:4] == ~idle && status[15:12] == 0,
+          $sformatf("%s: STATUS 0x%08h after the ring read, expected the lane still hunting", what, status));
+    note($sformatf("%s: not started in %0d blocks", what, next_block(run) - block));
+    expect_parks(lane, position, what);
+  endtask
+
+  // Park a lane inside the window, where it is started on its own block
+  task automatic park_inside(int lane, int position);
+    string what = $sformatf("lane %0d parked at %0d", lane, position);
+    rejoin(lane, park_offset(lane, position), what);
+    expect_parks(lane, position, what);
+    check_rejoined(current_stream() + 2, what, 2);
+  endtask
+
+  task automatic test_window_edges();
+    cycle_limit = 60000;
+`ifndef PEQ_TB_PROBES
+    error("the park positions are measured only on the RTL with PEQ_TB_PROBES, so no case is known to test its edge");
+`endif
+    set_lane(0, 13700.0, 1'b0);
+    set_lane(1, 13850.3, 1'b1);
+    set_lane(2, 13620.7, 1'b1);
+    set_lane(3, 13780.0, 1'b0);
+    bring_up();
+
+    // Both edges on a lane with pair 0 on a rising edge
+    park_outside(3, 45);
+    park_inside(3, 46);
+    park_outside(3, 66);
+    park_inside(3, 65);
+
+    // Both edges and one position further out on a lane with pair 0 on a falling edge
+    park_outside(1, 44);
+    park_outside(1, 45);
+    park_inside(1, 46);
+    park_outside(1, 67);
+    park_outside(1, 66);
+    park_inside(1, 65);
+  endtask
+
   // Stimulus
 
   initial begin
@@ -1110,6 +1244,7 @@ module lane_stop_tb;
       "restart_slot": test_restart_slot();
       "rejoin_window": test_rejoin_window();
       "lane_reset_phase": test_lane_reset_phase();
+      "window_edges": test_window_edges();
       default: $fatal(1, "lane_stop: unknown test %s", test_name);
     endcase
     finish_test();

@@ -45,8 +45,9 @@ stitched from two blocks. A lane that rejoins is started only if it parked
 within the park window of 20 cycles, and is otherwise released to hunt
 again, so its buffer never wraps. The interface document states these
 rules (Alignment, History and freeze) with seven other behaviours at the
-ports. Four directed tests cover them and lane resets at every phase of a
-block outside the testbench (`make lane-stop`, `tests/lane_stop`). The latency, the block period, the register
+ports. Five directed tests cover them, the window's edges and lane resets
+at every phase of a block outside the testbench (`make lane-stop`,
+`tests/lane_stop`). The latency, the block period, the register
 map, the pins and the partition's layout do not change. The top was laid
 out again at three placement seeds and keeps seed 1. The record is
 `runs/run_end.rst`.
@@ -82,8 +83,11 @@ Open points of release 2.2, each with its figure in the record:
   the mended netlist, before the start-cycle mask was added, gave seed 1
   +22.5 ps of func_1250 setup and 3,850.0 um2, and seed 3 missed the area
   goal at 3,917.1 um2. The top's own power is 0.68 mW under its goal.
-- The rejoin window's early edge (position 46) is derived, not simulated:
-  the tests' lanes that return 8 UI away park at positions 50 and 61.
+- The rejoin window's early edge (position 46) is derived from the
+  alignment's timing. The lanes that return 8 UI away park at positions 50
+  and 61, and the edge test parks lanes at 44 to 46 and 65 to 67 with
+  offsets far beyond the skew that the interface allows. It confirms each
+  park position with a probe inside the design, so it runs on the RTL only.
 - Sign-off's mutant check keeps one survivor that the testbench can't
   reach, a lane's write pointer left where it was by a lane reset. The own
   lane reset test kills it at about a quarter of its resets, where the
@@ -360,7 +364,7 @@ Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
 | `make backend-lane`, `make backend-slice` | clock trees, routing, the top's hold ECO on the routed layout, GDS, reports and the timing views and abstract of each level, and a picture of the top with its spare cells marked |
 | `make flag-mutants` | the hand-written mutants of TRIGGER_MISSED, each run against the testbench |
 | `make own-tests` | the directed test of writes to HISTORY_CONTROL[17], the lane stop and rejoin tests, and the check of the CLIP cases against the model, each with its run on a bad input |
-| `make lane-stop`, `make lane-stop-self-test` | the four directed tests of the end of a run, the rejoin window and lane resets at every phase of a block (`tests/lane_stop`), and their runs on four patched copies of the RTL |
+| `make lane-stop`, `make lane-stop-self-test` | the five directed tests of the end of a run, the rejoin window and its edges, and lane resets at every phase of a block (`tests/lane_stop`), and their runs on six patched copies of the RTL |
 | `make targets` | the project's own checks on the top and the partition: flat timing, clock and lane skew reports, layout targets of both levels, scan shift and four-state checks on the routed netlists, latency, and the buffers by master against release 2.0 |
 | `make targets-self-test` | each own check on bad inputs, which it must fail |
 | `make latency` | the testbench's latency monitor in the simulator's probe build, on every test of the bench |
