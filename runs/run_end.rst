@@ -202,11 +202,11 @@ own check fail its bad input. The excerpts are
 Continuous integration
 ----------------------
 
-``.ci/run`` passed 12 of 12 steps in a clean clone of 7512ff4, outside the
-project's folder and beside the release run's partition steps (the slowest
-step, the top's mutants, 979 s). The own tests take 75 s there, the lane
-stop tests included. Later commits change only documents and the runs
-table.
+``.ci/run`` passed 12 of 12 steps in clean clones of 7512ff4 and of
+2fc38e2, outside the project's folder and beside the partition's whole
+sign-off runs in the release clone (the slowest step, the top's mutants,
+979 and 1,017 s). The own tests take 75 and 91 s there, the lane stop tests
+included. Later commits change only documents and the runs table.
 
 What failed or went unchecked
 -----------------------------
