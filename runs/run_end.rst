@@ -199,6 +199,12 @@ own check fail its bad input. The excerpts are
 ``runs/excerpts/peq_slice_release_2_2.txt`` and
 ``runs/excerpts/targets_release_2_2.txt``.
 
+``make signoff``, the same steps without ``--release``, then ran in the same
+clone from 16:11 to 17:49, beside the second CI run, and passed 9 of 9
+steps with the layouts unchanged: SIGNOFF PASS for the partition (28
+passed) and the top (30 passed), and every own check, hand-off and
+read-back as above.
+
 Continuous integration
 ----------------------
 
@@ -211,8 +217,6 @@ included. Later commits change only documents and the runs table.
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` was not run apart from ``make release``, whose steps are
-  the same with ``--release``.
 - The goals sit inside the layout-to-layout spread. The first set of top
   layouts, from a netlist that differed only by the start-cycle mask, gave
   seed 1 22 ps less setup and 52 um2 more cells than the final seed 1, and

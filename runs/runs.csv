@@ -86,3 +86,4 @@ run_end,peq_lane,"whole sign-off run with --record (SIGNOFF PASS, 27 passed), re
 run_end,peq_slice,"seed 1, whole sign-off run with --record (SIGNOFF PASS, 29 passed, every goal met)",0da1c4d,44.4,0,10.0,0,0,3798.2
 run_end,peq_lane,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 28 passed)",ed66318,44.0,0,9.1,0,0,1891.9
 run_end,peq_slice,"make release in a clean clone, whole run under --release (SIGNOFF PASS, 30 passed); 9 of 9 release steps passed",ed66318,44.4,0,10.0,0,0,3798.2
+run_end,peq_slice,"make signoff in the release clone, whole runs of both levels (SIGNOFF PASS, 28 and 30 passed); 9 of 9 steps passed",ed66318,44.4,0,10.0,0,0,3798.2

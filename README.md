@@ -18,8 +18,8 @@ folder, and passed its 9 steps. The partition's whole sign-off run under
 passed), with every goal of both grades met, and `make targets`, `make
 handoff`, `make handoff-check`, `make lef-pins` and `make targets-self-test`
 passed on the same layouts, which rebuilt byte for byte (final DEF 339062c8
-and 742e440d). `make signoff`, the same steps without `--release`, was not
-run apart. Release 2.1 (commit 84fdae7) stayed a candidate, and release 2.0
+and 742e440d). `make signoff`, the same steps without `--release`, then
+passed its 9 steps in the same clone. Release 2.1 (commit 84fdae7) stayed a candidate, and release 2.0
 (commit 5e49f21) is the last signed-off release without the mend of release
 2.2. The record is `runs/run_end.rst`.
 
@@ -77,8 +77,6 @@ func_1250 setup in sign-off and 3,798.2, 3,837.1 and 3,860.9 um2 of cells.
 
 Open points of release 2.2, each with its figure in the record:
 
-- `make signoff` was not run apart from `make release`, whose steps are
-  the same with `--release`.
 - The goals sit inside the layout-to-layout spread. The first layouts of
   the mended netlist, before the start-cycle mask was added, gave seed 1
   +22.5 ps of func_1250 setup and 3,850.0 um2, and seed 3 missed the area
