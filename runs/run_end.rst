@@ -235,6 +235,9 @@ What failed or went unchecked
   with a block more of latency would be misread rather than failed.
 - restart_slot cuts one block at one beat (after beat 35). Other cut points
   were not run.
+- A trigger sampled at the edge that loads the last beat sent arms the
+  freeze, and ARMED then reads 1 for one cycle after the run ends before it
+  clears. No test reads STATUS in that cycle.
 - The 1.125 GHz grade's power, 63.2 mW, is an estimate scaled by frequency,
   as in release 2.1 (design review, DR-41). Power was judged on the chosen
   layout only.
